@@ -1,0 +1,220 @@
+Design review
+=============
+
+Before design work the plan was reviewed by reviewers who had no part in it.
+They worked concrete cases through it and reported each fault with its
+failing case. The rows DR and L are faults and lesser points found in the
+plan, and the rows R2 come from a second review of it. Testbench runs
+are named by their plusarg (``+test=NAME``), and timing items by the report
+that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - A one-cycle count reset pulse into a word clock of unknown phase is
+       lost when the only edge that could sample it falls in its setup and
+       hold window, and always when that word clock is stopped. The module
+       keeps its old window and accumulators.
+     - The count reset is a toggle with its epoch held beside it,
+       synchronized once per partition and edge-detected. A module that does
+       not answer times out into a status bit.
+     - phase: each word clock's phase against ``core_clk`` in 10 ps steps,
+       and one word clock stopped
+   * - DR-2
+     - high
+     - A window that ends just after the scheduler issues the next count
+       reset sends its snapshot late, so the old offset's counts and the
+       settling time are drained into the new offset. With fixed timing this
+       repeats at each step.
+     - One window per count reset. Each snapshot carries its epoch, and the
+       drain takes only the current epoch.
+     - sweep: shortest window with ``SETTLE`` stepped over a full window
+   * - DR-3
+     - high
+     - Starting at a synchronized fill of 4 of 8 with 2 to 3 cycles of
+       synchronizer lag gives a true fill of 6 to 7. The headroom is 1 to
+       2 ns, and the writer reaches 8 in normal running.
+     - Start at one visible entry (true fill 3 to 5), a 2-bit lap tag per
+       entry to detect overflow and underflow at the read, and at least 2 ns
+       of wander each way. The plan's rule of not reading on equal pointers
+       was replaced (R2-1).
+     - ebuf: random word clock phase, Gray bus delays up to 0.7 ns and a slow
+       phase ramp past 2 ns, fill and both flags against the model
+   * - DR-4
+     - high
+     - Each buffer starts on its own core edge, which adds up to one word of
+       rounding and one of synchronizer resolution between modules. With
+       offsets 0 to 23 a skew of 2.125 ns fails at D = 3, and 3 ns never fits.
+     - Window of D+3 words and offsets to 8(D+2) - 1, widened again by DR-10.
+     - skew: module skew 0 to D ns in 1 UI steps against several word clock
+       phases per module
+   * - DR-5
+     - high
+     - On idle entry a word clock stops while its reader runs, so old entries
+       are read again with ``lane_valid`` high. On exit the word boundaries
+       are new and the stored offsets are wrong. A word reset alone moves the
+       write pointer under a running reader and resets the snapshot toggle in
+       mid-drain.
+     - Idle entry waits for ``flit_valid`` low and no drain. Idle exit and any
+       one-domain reset restart both pointers together through the restart
+       handshake, hold ``flit_valid`` low and realign. Each reset is carried
+       across, and the minimum lengths cover the handshake.
+     - * idle: a different stop and start time for each word clock and for
+         the gates
+       * resets: each reset alone in mid-traffic and in each cycle of a
+         pointer transfer, with an access in the first cycle after it ends
+   * - DR-6
+     - high
+     - In idle a ring read of the frozen history or of the counts reaches a
+       gated engine. No acknowledge comes, and the ring node blocks all
+       later accesses. A sideband message waits for the gated scheduler, and
+       ``IDLE_EXIT`` queues behind it.
+     - A pending ring access opens its target's gate, and the reply follows
+       completion. The ungated receiver decodes ``IDLE_EXIT`` and refuses
+       other messages in idle.
+     - idle: ring reads and clears of each SRAM in idle, a sideband request
+       followed by ``IDLE_EXIT``, and the gate closing after each
+   * - DR-7
+     - medium-high
+     - The count update was budgeted at 855 ps from a flop read register, but
+       a flop after ``rd_out`` makes the slot three cycles. In a two-cycle slot
+       the path starts at ``rd_out``, 240 ps after the clock with derate,
+       leaving 675 ps and about 40 um of wire.
+     - The SRAM's output register is the read register, and the operand and
+       slot select are registered a cycle earlier. Budget 675 ps, about 640
+       after OCV (an estimate on the typical-only model), with the engine
+       between the pin groups.
+     - * slow-corner timing from ``rd_out`` to ``wd_in`` after placement of
+         the top
+       * sweep: lane 0 offset 29 and lane 1 offset 0 (word 7)
+       * ring: a clear that meets a drain on one word
+   * - DR-8
+     - medium
+     - The gate enable flop sat on the ungated root branch, about 375 ps
+       earlier than the other registers. Its input path then had the
+       late-enable problem, and the flop broke the 100 ps skew limit.
+     - The enable flop stands beside its gate on the balanced tree. Only the
+       hop to the gate is captured at the early root clock, with about
+       600 ps available.
+     - * clock gating checks on each root gate at the slow corner after the
+         clock tree
+       * ``core_clk`` skew in flat timing across the hierarchy
+   * - DR-9
+     - not a fault
+     - With 550 ps of insertion the flit and sideband outputs appear to miss
+       their output delays.
+     - None. Port budgets count from the mean clock arrival at the port
+       registers. The sideband outputs carry 550 ps because the same wires
+       cross the adapter back.
+     - slow-corner output timing of ``flit_*`` and ``sb_*`` in the first routed
+       run of the top
+   * - DR-10
+     - high
+     - With a window of D+3 words and offsets 0 to 8(D+2) - 1, at D = 3 a
+       module whose marker reaches the core side two words less one UI later
+       than another's, after 3 ns of PHY skew, with a marker phase of 7 bits,
+       needs offset 24 + 15 + 7 = 46, beyond 39.
+     - Window of D+4 words and offsets 0 to 8(D+3) - 1. The largest offset
+       needed is 8D + 22.
+     - skew
+   * - L-1
+     - low
+     - In mode ``shift`` each tree is reached through its own multiplexer, so
+       two trees differ by about 200 ps and a chain across them can fail
+       hold.
+     - A chain stays within one tree or passes a lockup latch where it
+       changes trees.
+     - * scan shift simulation through every chain
+       * hold in mode ``shift`` at SS and FF
+   * - L-2
+     - low
+     - A ring reset alone inside the request handshake could leave a phantom
+       access.
+     - The access that ``core_clk`` had taken completes with no reply, and no
+       access is made that the node had not taken.
+     - resets: ring reset in each cycle of the request handshake
+   * - L-3
+     - low
+     - A core reset alone returns the remap to lanes 0 to 31 while the
+       partner keeps its map.
+     - Alignment agrees the maps again (``ALIGN_DONE`` carries them) before
+       ``flit_valid`` rises.
+     - resets: core reset alone in mid-traffic, flits after the realignment
+   * - L-4
+     - low
+     - The flit number is chosen when the proposal is accepted, and an
+       acknowledge that comes too late must leave both sides on one map.
+     - Replaced by R2-2.
+     - repair, and *Protocol models*
+   * - L-5
+     - low
+     - Bounding only the Gray pointers leaves the buffer data and the snapshot
+       unbounded.
+     - All crossing paths, data included, have a maximum delay of 0.7 ns.
+     - clock-domain crossing check and maximum-delay paths at both levels
+   * - L-6
+     - low
+     - The SRAM inputs need about 65 ps of hold at the fast corner.
+     - About five hold buffers per SRAM input, counted in the top's cells.
+       The figure rests on the typical-only model and is an estimate.
+     - hold at FF after routing of the top
+   * - L-7
+     - low
+     - The platform's default don't-use list bars ``SDF*`` and ``ICG*``, which
+       scan and clock gating need.
+     - The flow removes both patterns from its don't-use list.
+     - * synthesized netlist with scan flops and clock gates
+       * scan shift simulation
+   * - R2-1
+     - high
+     - A reader that reads only on unequal synchronized pointers keeps the
+       visible fill at 1. A small drift then skips a read and shifts one
+       module by a word, and no error is reported.
+     - Pointers are compared only to start. The reader then reads every
+       cycle, and the lap tag detects underflow.
+     - ebuf
+   * - R2-2
+     - high
+     - An acknowledgement that arrives after flit N has left leaves the two
+       sides on different maps.
+     - The partner holds flit N with alignment frames until ``REPAIR_CONF``,
+       and an acknowledged proposal is never cancelled.
+     - repair, and *Protocol models*
+   * - R2-3
+     - high
+     - A lane stuck at 0 seeds its PRBS checker with zeros and counts no
+       mismatch. One bit error in the seed gives a wrong reference.
+     - An all-zero seed is rejected, four words must match before lock, and
+       the mask is all ones until the lane is locked. This does not help in
+       live mode, where a stuck lane still matches its shadow, so dead lanes
+       are found only by training sweeps.
+     - training
+   * - R2-4
+     - high
+     - A word-domain reset during a sweep credits counts to the wrong offset
+       and can start a second window under the same epoch.
+     - After reset the edge detector takes the synchronized toggle as its
+       reference. ``sts_wrst`` reports the reset, and the scheduler discards
+       and repeats that module's windows.
+     - resets, sweep
+   * - R2-5
+     - medium-high
+     - Repair decisions use counts summed over all earlier sweeps, and after
+       power-up the SRAM contents are unknown.
+     - The replace bit of ``SWEEP_REQ`` makes the first window at each offset
+       replace the stored count.
+     - sweep
+   * - R2-6
+     - medium
+     - Back-to-back ring requests have no defined outcome.
+     - A node with an open access answers a further request busy and does not
+       execute it.
+     - ring

@@ -1,0 +1,758 @@
+Poitiers-D2D specification
+==========================
+
+Poitiers-D2D is the receive side of one die-to-die adapter. It takes four PHY
+modules of 34 lanes each (32 data lanes and two spares) at 8 GT/s, compares
+all 1,088 received bits with a reference in each word cycle, and delivers
+1,024 bits of flit data per core cycle on 128 good lanes. It runs at 1.0 GHz in
+ASAP7 and is built as one top level and one hardened partition placed four
+times. The ports and registers are specified in *Poitiers-D2D interface*. This
+specification gives the pipelines, clocks, floorplan and budgets behind them.
+
+Levels and sizes
+----------------
+
+=========  ===========  ===================  =============  =====================================================
+level      module       instances            planned cells  contents
+=========  ===========  ===================  =============  =====================================================
+top        ``lmr_top``  1                    14,000         count drain, history, sweep scheduler, repair,
+                                                            register ring, deskew control, flit output, idle
+                                                            control and root clock gates, eight SRAMs
+partition  ``lmr_mod``  4 (``u_mod0`` to     24,000 each    the receive path of one PHY module, word side and
+                        ``u_mod3``, west                    core side
+                        to east)
+=========  ===========  ===================  =============  =====================================================
+
+The block totals about 110,000 cells. The sizing parameter is
+``DESKEW_WORDS`` (D below), legal from 1 to 4 and set to 3 in the RTL. After
+the first synthesis of the whole partition it is set to the legal value whose
+cell count lies nearest 24,000. If no legal value comes near, the planned size
+in this table is corrected, and the partition is neither padded nor cut. Each
+word of D adds 272 window registers, 35 registers of flag and valid delay and
+eight inputs to each of the 272 selection multiplexers, about 1,100 cells
+(estimate).
+
+Data flow
+---------
+
+Partition word side
+~~~~~~~~~~~~~~~~~~~
+
+The word side runs on the module's word clock ``wclk``. Each word carries
+8 bits of each of the 34 lanes and a shadow sample of each lane, taken at the
+phase that the lane's offset code selects.
+
+=====================  ==============================================================  ===========
+stage                  registers                                                       word cycles
+=====================  ==============================================================  ===========
+capture                ``phy_data``, ``phy_shadow`` and ``phy_valid`` at the ports     1
+compare, buffer write  reference select, XOR and OR per lane, elastic buffer entry     1
+                       (272 data bits, 34 flags, valid, 2-bit lap tag), population
+                       count of each lane's mask
+accumulate             24-bit saturating add of the population count                   1
+=====================  ==============================================================  ===========
+
+In live mode the reference is the lane's shadow word. In training mode it is
+the prediction of the lane's PRBS-23 checker, and a lane whose checker has not
+locked compares against an all-ones mask. A dead lane then counts 8
+mismatches per word. The lock rule is given in *Poitiers-D2D interface*,
+section "Reference and compare".
+
+The count reset is one broadcast from the top to all four partitions, a toggle
+with its epoch held stable beside it. Each partition synchronizes the toggle
+once, and on its edge clears all 34 accumulators and starts its window counter
+in the same word cycle, which makes all lanes of a module count over the same
+2^``cfg_window`` valid words. The accumulators clear in the third word cycle
+after the toggle changes at the pin (two synchronizer stages and the edge). At
+the end of the window the accumulators are copied into the snapshot with the
+epoch, and the snapshot toggle changes. After a word-side reset the edge
+detector takes the synchronized toggle as its reference, and a reset alone
+starts no window.
+
+An offset command is loaded into the masked lanes in the third word cycle
+after ``cfg_ofs_toggle`` changes, and its acknowledge returns through two core
+stages.
+
+Note that live mode cannot find a dead lane. A lane stuck at one level gives
+a shadow sample stuck at the same level, which matches and counts nothing.
+Dead lanes are found by training sweeps, in which the unlocked checker's
+all-ones mask makes them fail at all 30 offsets.
+
+Partition core side
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 62 22
+
+   * - stage
+     - work
+     - core cycles
+   * - buffer read
+     - one entry per cycle into the read register, lap tag checked
+     - 1, after 3 to 5 in the buffer
+   * - deskew
+     - window of D+4 words per lane, 8 bits selected at bit offset ``o`` and
+       registered, flags and valid delayed by ``o`` div 8 words
+     - 1, plus ``o`` div 8 words
+   * - remap, output
+     - output lane j takes physical lane j + ``rmp_sel[2j+1:2j]``, and
+       ``lane_data``, ``lane_valid``, ``lane_start``, ``dsk_sdm`` and
+       ``flag_lanes`` are registered at the ports
+     - 1
+   * - marker search
+     - AM compared at delays 0 to 7 on the search lane, ``dsk_found`` and
+       ``dsk_phase`` registered
+     - 2 after the read register
+   * - drain port
+     - ``acc_count`` and ``acc_epoch`` loaded from snapshot lane ``acc_lane``
+     - 1
+
+A word reaches ``lane_data`` 6 to 8 cycles after it is captured at the PHY
+pins, plus ``o`` div 8 words, and ``flit_data`` one core cycle later. The
+deskew is the largest unit of the partition. At D = 3 its window is 7 words of
+272 bits, and it has 272 selection multiplexers of 48 inputs each.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - unit
+     - pipeline
+     - latency
+   * - flit output
+     - ``lane_data`` of partition K is registered in its 256 of the 1,024
+       flit registers along the north edge, above partition K. ``flit_valid`` and ``flit_start``
+       come from the alignment and repair state.
+     - 1 cycle
+   * - count drain (one per module)
+     - ``acc_lane`` registered, ``acc_count`` in the partition, snapshot
+       operand and slot select registered, SRAM read at one edge, saturating
+       add and merge from ``rd_out`` to ``wd_in``, write at the next edge. The
+       SRAM's own output register is the read register.
+     - first write 3 cycles after its lane is selected, 34 updates in 68
+       cycles
+   * - history (one per module)
+     - ``flag_lanes`` registered at the top and written at the next edge, all
+       four banks at one address. The trigger (mask and OR over 136 flags) is
+       registered, the post-trigger count of 0 to 255 cycles runs, and all
+       four banks freeze in the same cycle.
+     - 2 cycles from ``flag_lanes`` to the entry
+   * - sweep scheduler
+     - For each offset, the code load and its acknowledge (about 6 cycles),
+       ``SETTLE``, and for each window the count reset, the window, the
+       snapshot toggle (about 5 cycles) and the drain (70 cycles).
+     - about 8,400 cycles for a sweep at window code 7, one window per offset
+       and ``SETTLE`` = 64
+   * - repair
+     - 255 word reads per module in two-cycle slots. The widest run of good
+       offsets of each lane is tracked as its counts stream by, then the map
+       of each module is built and proposed.
+     - 510 cycles per module before its proposal
+   * - register ring
+     - Frames pass one register stage. An access is held with its address and
+       data, synchronized into ``core_clk``, executed, and acknowledged back.
+       The reply takes the first empty slot.
+     - frames 1 ring cycle, a register reply ready about 4 ring cycles after
+       its frame
+   * - deskew control
+     - Records each module's first ``dsk_found``, computes the offsets, loads
+       ``dsk_offset`` and checks ``lane_start`` at two frame boundaries.
+     - at most 256 cycles per attempt, then two frames
+   * - sideband
+     - ``sb_rx_*`` registered beside the west pins, decoder ungated,
+       ``sb_tx_*`` driven from registers in order of issue.
+     - 1 cycle
+   * - idle control
+     - Decides each gate enable one cycle ahead into an enable register beside
+       its gate.
+     - 1 cycle from decision to gate
+   * - repair select
+     - Slice K (64 bits) stands at the north edge of partition K and drives
+       ``rmp_sel`` directly. Its load enable is decided a cycle early at the
+       centre.
+     - new map in the first word of flit N
+
+The count address is lane-major (index = 30 lane + offset, word = index div 4,
+slot = index mod 4), and 255 of the 256 words are used. During a drain the
+updates of neighbouring lanes are 30 counts apart and never share a word, so
+only the ring and the repair's reads can meet a drain on one word. The count
+engine then serves the drain first.
+
+Two ideas come from detector readout systems. The count reset is a single
+broadcast to all modules, in the way that one bunch counter reset reaches all
+front-end boards and keeps their counters in step (the thesis chapter *La
+struttura di acquisizione* on the ATLAS muon spectrometer's acquisition and
+level-1 trigger, section "La sincronizzazione"). The history
+is a circular buffer that goes on writing for a programmed time after the
+trigger, and the frozen record holds the flags on both sides of it (*Soudan 2
+Data Acquisition and Trigger Electronics*, sections "Compactor Card" and
+"Operation"). Its four banks share one write address, as the delay memories
+of *A High-Rate FASTBUS Silicon Strip Readout System* do under one broadcast
+sync (sections "Delay/Encoder (D/E)" and "Master Timing Controller (MTC)"), so
+one trigger entry address serves all four modules.
+
+Deskew sizing
+-------------
+
+The word boundaries of two modules differ by the PHY skew and by what each
+elastic buffer adds when it starts. The tolerated PHY skew of D ns is 8D UI at
+8 GT/s. Each buffer starts on its own core edge, which rounds the module's
+phase by up to one word, and its first synchronized pointer resolves in 2 or
+3 cycles, which adds up to one more. The crossing uncertainty between two
+modules is therefore below two words (at most 15 UI). The latest module's
+offset is its marker phase ``d_K`` of 0 to 7 bits, and each other module adds
+its lead to that. The largest offset that alignment can ask for is
+
+   8D + 15 + 7 = 8D + 22,
+
+below 8D + 23 = 8(D+3) - 1, the largest offset ``DSK_MAX``. Offsets 0 to
+8(D+3) - 1 need the 8 bits at offset 8D + 23 in the window, that is
+8D + 31 bits, and the window holds D+4 words (8D + 32 bits). At D = 3 the
+offsets run from 0 to 47 in a window of 7 words. The 6-bit ``dsk_offset``
+covers ``DSK_MAX`` up to D = 4 (55).
+
+Elastic buffer
+--------------
+
+The buffer has 8 entries. The reader starts when its synchronized write
+pointer first shows one entry, and from then on reads one entry every core
+cycle. When the reader sees that entry, the synchronizer's lag of 2 to 3
+cycles means the writer has already written 2 or 3 more, and the phase
+between the word and core edges can add one. The true fill at the start is 3
+to 5 of 8.
+
+A read is safe while the entry was written at least one word earlier (the
+entry's data path is bounded at 0.7 ns), that is while the fill stays at 1 or
+more. The writer overwrites an unread entry when the fill reaches 8, and the
+fill must stay at 7 or less. From 3 to 5 the fill can move by 2 entries in
+either direction before it meets a limit, which tolerates at least 2 ns of
+phase wander each way after the start. Beyond that, the lap tag of the entry
+read differs from the reader's lap, and the read is reported as an overflow
+or an underflow and dropped from ``lane_valid``.
+
+The reader compares pointers only to start. A reader that waits whenever the
+synchronized pointers are equal holds the visible fill at 1, and a small drift
+then skips one read, which shifts that module by one word and reports no
+error (see *Design review*, R2-1).
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 12 28
+
+   * - clock
+     - source and pin
+     - period
+     - domain
+   * - ``core_clk``
+     - chiplet PLL, centre of the north edge
+     - 1.000 ns
+     - top, core side of each partition
+   * - ``wclk0`` to ``wclk3`` (``wclk`` in the partition)
+     - PHY module K, south edge under the centre of partition K
+     - 1.000 ns
+     - word side of partition K
+   * - ``ring_clk``
+     - management block, west edge
+     - 5.000 ns
+     - ring node
+   * - ``scan_clk``
+     - tester, west edge
+     - 10.000 ns
+     - every register in mode ``shift``
+
+The word clocks share the package reference but have unknown, wandering
+phase. They are asynchronous to ``core_clk`` and to each other, and
+``ring_clk`` is asynchronous to all. The PHY ports are timed on ``wclkK`` as it
+arrives at the pin, which is the divided clock itself.
+
+``core_clk`` is planned with 300 ps of insertion at the top to the partition
+pins and 250 ps inside a partition, 550 ps in all against the limit of 600 ps.
+Its skew across the four partitions and the top must stay within 100 ps. A
+word clock has at most 350 ps of insertion from the partition pin and 80 ps
+of skew.
+
+Each crossing uses ``lmr_sync`` (two stages) or a handshake whose data is
+held stable, and all crossing paths, data included, are bounded by a maximum
+delay of 0.7 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - crossing
+     - direction
+     - mechanism
+   * - buffer entries
+     - ``wclk`` to ``core_clk``
+     - An entry is read at least one word after it was written. The write
+       pointer (index and lap) crosses in Gray code through a synchronizer
+       with asynchronous reset, held at zero while the reader is disabled.
+   * - restart handshake
+     - both ways
+     - The reader enable goes to the word side, and the writer's stopped
+       state and the word reset state go to the core side, each through
+       ``lmr_sync``.
+   * - count reset
+     - ``core_clk`` to ``wclk``
+     - ``cfg_cnt_toggle`` through ``lmr_sync``, ``cfg_cnt_epoch`` held beside it
+   * - window settings
+     - ``core_clk`` to ``wclk``
+     - ``cfg_mode`` and ``cfg_window`` through ``lmr_sync``, changed only
+       between windows
+   * - snapshot
+     - ``wclk`` to ``core_clk``
+     - snapshot toggle through ``lmr_sync``, snapshot and epoch held until the
+       next window ends
+   * - offset command
+     - ``core_clk`` to ``wclk`` and back
+     - ``cfg_ofs_toggle`` through ``lmr_sync`` with code and mask held, the
+       acknowledge level back through ``lmr_sync``
+   * - register access
+     - ``ring_clk`` to ``core_clk`` and back
+     - request held with address and data until the acknowledge, read data
+       held until the reply leaves
+   * - resets
+     - pin to its own domain
+     - ``lmr_reset_sync``, and each side's reset state carried to the other
+       through ``lmr_sync``
+
+The Gray pointer buses also have a bit-to-bit arrival spread of at most
+250 ps. Successive pointer changes leave the word side 1 ns apart and differ
+in one bit. A sample reads either the old or the new pointer, as long as the
+changes arrive in order. With the spread bounded at 250 ps and 80 ps of
+word clock skew among the pointer registers, each change arrives at least
+670 ps after the previous one. The 0.7 ns bound covers the held data. Held
+data is stable from one cycle before its toggle changes, and it has settled
+at the far side before the first synchronizer stage can capture the new
+level.
+
+Modes and scan
+--------------
+
+The design has two modes. In mode ``func``, ``test_mode`` and ``scan_en`` are
+0. In mode ``shift`` both are 1, and a clock multiplexer (``lmr_clock_mux``) at
+each clock root replaces that clock with ``scan_clk``. The partition has two
+roots (``wclk`` and ``core_clk``), and the top has its ``core_clk`` and
+``ring_clk`` roots. The root gates are held open by their test enable in mode
+``shift``.
+
+Because each tree is reached through its own multiplexer, two trees differ by
+up to about 200 ps in mode ``shift``. A scan chain must stay within one tree
+or pass a lockup latch where it changes trees. The chains are
+stitched in the layout.
+
+=============  =============================  ===========================  ===================================
+chain ports    level                          clock tree                   registers per chain (estimate)
+=============  =============================  ===========================  ===================================
+8K to 8K+5     partition K                    ``wclk``                     about 1,000
+8K+6, 8K+7     partition K                    ``core_clk``                 about 1,400
+32 to 38       top                            ``core_clk``
+39             top                            ``ring_clk``
+=============  =============================  ===========================  ===================================
+
+The estimates come from the register count under "Floorplan" below.
+
+Resets
+------
+
+Registers use synchronous resets, because ASAP7 has no scan flop with
+asynchronous reset. Only the reset synchronizers and the pointer synchronizer
+use asynchronous-reset cells. Each reset is asserted asynchronously at its pin
+and released through ``lmr_reset_sync`` in two edges of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset alone
+     - clears
+     - what the other domains see
+   * - ``core_rst_n``
+     - the top and the core side of each partition, which gets it as a
+       registered copy one cycle later. Maps return to lanes 0 to 31.
+     - Each word side sees the reader disabled, stops writing, and restarts
+       from zero when the reader is enabled again. The ring node answers busy
+       while it sees the reset. Alignment agrees the maps again before
+       ``flit_valid`` rises.
+   * - ``wrstK_n``
+     - the word side of partition K, including its checkers, accumulators,
+       window, snapshot toggle, offset codes and buffer write side
+     - The core side sees the word reset, disables its reader, raises
+       ``sts_wrst`` and restarts with the writer. The scheduler discards and
+       repeats that module's windows, and the top realigns.
+   * - ``ring_rst_n``
+     - the ring node
+     - An access already taken by ``core_clk`` completes there, and no reply is
+       sent. No access is made that the node had not taken.
+
+The outcomes at the ports are given in *Poitiers-D2D interface*, sections
+"Partition resets" and "Resets at the top". Resets may come in any order,
+alone or together.
+
+The minimum length of each reset is 4 cycles of its own clock, with that clock
+running. This covers the synchronizers and handshakes for the following
+reasons.
+
+* Within its domain a reset needs one edge while asserted. Four cycles clear
+  the top's registers and the registered copy sent to the partitions.
+* A 4-cycle word reset keeps the synchronized reset low for about 6 ns (4
+  cycles and the 2 release edges). The core side's ``lmr_sync`` samples it at
+  least four times and cannot miss it. A core reset disables the reader
+  directly in the core domain.
+* The restart handshake then needs no minimum length. Once disabled, the
+  reader stays disabled until it has seen the writer stopped, and the writer
+  writes again only after it has seen the reader disabled and then enabled.
+  Each level is held until the other side has seen it, and both pointers
+  leave zero together.
+* The count reset and offset command handshakes need no minimum length
+  either. The window's edge detector follows the synchronized toggle during
+  reset, and a word reset returns the codes to 0. The scheduler repeats what
+  the reset cut short.
+* A ring reset of 4 ring cycles (20 ns) is sampled many times by
+  ``core_clk``, and the core side sees the request withdrawn.
+* A core reset of 4 ns can fall between two ``ring_clk`` edges, so the ring
+  node must not depend on seeing it. Its request stays raised, with address
+  and data held, until the acknowledge returns, and the core side executes a
+  raised request once it is out of reset.
+* Two fixed counters stretch the states that the other side must see. The
+  sideband ports (``sb_rx_ready``, ``sb_tx_valid``) stay low for 4 cycles after
+  a core reset, which covers the registered copy sent to the partitions and
+  the decoder. Idle exit holds the core side of the partitions in reset for
+  16 cycles.
+
+Note that ``acc_toggle`` and ``sts_wrst`` are synchronized separately. A word
+reset can change ``acc_toggle`` up to two cycles before ``sts_wrst`` rises.
+The scheduler checks ``sts_wrst`` until the last update of a drain, not only
+when the snapshot toggle changes.
+
+Root clock gates and idle power
+-------------------------------
+
+In link idle the PHY stops the word clocks while ``core_clk`` runs. Idle
+power therefore comes from the root gates on ``core_clk``
+(``lmr_clock_gate``). The eight gates stand at the root at the centre of the
+north edge, ahead of the balanced trunk. The ring node, the sideband receiver
+and idle control stay ungated.
+
+A root gate sees the clock about 400 ps earlier than the registers that
+compute its enable, which is why its enable arrives late in the cycle. Each
+enable is registered in a flop placed beside its gate and clocked from the
+balanced tree like the other registers. Only the short hop from that flop to
+the gate is captured at the early root clock, and it has the cycle less the
+400 ps, about 600 ps, for clock to output, a few micrometres of wire and the
+gate's setup. The flop's input path is an ordinary full-cycle path.
+
+Standard-cell power in link idle must be at most 15% of sustained full load.
+At full load nearly all registers of the block are clocked in each cycle and
+the data paths toggle with scrambled traffic. In idle the word sides have no
+clock, and the gates stop all core-clock branches but the short root segment,
+the enable flops, the sideband receiver, idle control and the ring node. That
+is a few hundred registers, about 1% of the block's. What remains of the 15%
+is leakage, which the SLVT limit holds down. The idle-power report measures
+both, with the activity of the workload run for full load and of the idle run
+for link idle.
+
+Floorplan
+---------
+
+The estimate below is for the first placement. It is derived again from the
+first synthesis and fixed at RTL freeze.
+
+Partition
+~~~~~~~~~
+
+==========================================  ======================
+register group at D = 3                     registers
+==========================================  ======================
+capture                                     545
+PRBS checkers and lock state                about 920
+mismatch counts                             136
+accumulators and snapshot                   about 1,640
+window, offset codes, handshakes            about 240
+elastic buffer and read register            about 2,840
+deskew window, flag and valid delay         about 2,150
+output and drain registers                  323
+**total**                                   **about 8,800**
+==========================================  ======================
+
+The registers become scan flops of 0.36 um2 (1.35 x 0.27 um), about
+3,200 um2. The other 15,200 cells are XOR, adder, multiplexer and buffer cells
+that average about 0.13 um2, the size of an AO22 cell, about 2,000 um2. The
+partition needs about 5,200 um2 of cells after scan and repair. At 58%
+utilization that is a core of about 9,000 um2, and twice as wide as tall
+gives 134 x 67 um.
+
+Word-side logic lies along the south edge under the PHY pins, the elastic
+buffer in the middle, and deskew, remap and the drain port along the north
+edge. The south edge carries 717 signal pins (the PHY buses, ``wclk`` and
+``wrst_n``) on 134 um, one per 0.19 um, which M3 and M5 together carry at
+about 9 tracks per pin. The north edge carries 486. Pins are spread along each
+edge in bus order on M3 and M5, lane 0 at the west. Routing uses M1 to M5,
+and the power pins are M5 straps.
+
+Block
+~~~~~
+
+The four partitions sit in a row along the south edge, each under its PHY
+module, with channels of at most 12 um between them (about 11 um planned).
+Above the row lies a strip of about 90 um, set by the 84 um height of the
+count SRAM and about 3 um of rows on each side of the SRAMs. The rows below
+the SRAMs hold the repair-select slices and the wires that leave the
+partitions' north pins, and those above hold the clock root, its gates and
+the flit output registers. A further 3 um of rows under the partitions hold
+the PHY port buffers. The block is therefore 67 + 90 + 3 um and its core
+margin, about 160 um tall, and four times as wide as tall gives about
+640 um. The row is 4 x 134 + 3 x 11 = about 570 um wide, and the rest of the
+width, about 70 um, is the west region.
+
+A count SRAM turned on its side would cut the strip to about 25 um but make
+the block more than six times as wide as tall, so the SRAMs stand upright.
+
+======================  ====================  ============  ==========
+macro                   size                  instances     total area
+======================  ====================  ============  ==========
+``fakeram_256x128``     16.72 x 84.0 um       4             5,620 um2
+``fakeram7_256x34``     8.93 x 42.0 um        4             1,500 um2
+======================  ====================  ============  ==========
+
+The die of about 102,000 um2, less the partitions (35,900 um2) and the macros
+(7,120 um2), leaves about 59,000 um2 for the top's 14,000 cells, which need
+about 3,000 um2 at the partition's average cell area. The outline is set by
+the SRAM height, the row's width and the aspect ratio, not by the top's
+cells, and the top is placed at low density.
+
+Above partition K stand ``u_countK`` and ``u_histK``. The SRAM pins are on one
+edge in M4, and ``u_histK`` is mirrored so that its pin edge faces that of
+``u_countK`` across a gap of about 22 um, which holds both engines and the SRAM
+hold buffers. On the count SRAM ``rd_out`` occupies the lower half of the edge
+and ``wd_in`` the upper half, about 40 um apart, and the count engine sits
+between the two groups. About five hold buffers per SRAM input are budgeted,
+about 3,600 of the top's cells. ``lane_data`` of partition K runs straight
+north to that module's flit registers and pins, which are spread over the
+width of partition K, and no module's data crosses another module's
+column. The slice of the repair-select register for
+module K stands at the north edge of partition K. The scheduler, repair, ring
+node and sideband logic sit in the west region, next to their pins. Top
+routing uses M1 to M7 and crosses the partitions on M6 and M7 only. The SRAMs
+block M1 to M4, and top wires cross them on M5 to M7.
+
+``core_clk`` enters at the centre of the north edge. The root gates stand
+there, and a balanced trunk feeds the ``core_clk`` pins at the centres of the
+partitions' north edges and the top's branches. Each ``wclkK`` enters
+under the centre of partition K.
+
+===========  ===========  ======================================================  ==============
+level        edge         signals                                                 signal pins
+===========  ===========  ======================================================  ==============
+top          south        PHY buses, ``wclkK`` and ``wrstK_n`` of each module     4 x 717
+top          north        flit bus, ``core_clk``, ``core_rst_n``                  1,028
+top          west         sideband, ring, test                                    347
+partition    south        PHY buses, ``wclk``, ``wrst_n``                         717
+partition    north        every other port                                        486
+===========  ===========  ======================================================  ==============
+
+Budgets
+-------
+
+Count update
+~~~~~~~~~~~~
+
+Each count update uses a fixed two-cycle slot, the read at the first edge and
+the write at the second. The path from the SRAM's ``rd_out`` to its ``wd_in``
+must then fit in one cycle. It carries the slot multiplexer, the 32-bit
+saturating add, the merge into the 128-bit word and about 40 um of wire
+between the pin groups. The slot select and the snapshot operand are registered a cycle
+earlier and do not count.
+
+   1,000 - 30 (uncertainty) - 55 (SRAM setup with derate) - 240 (SRAM clock to
+   output with derate) = 675 ps
+
+About 640 ps remain after 5% OCV. The SRAM figures come from a typical-only
+model with a 10% derate, and this budget is an estimate. No flop follows
+``rd_out``, because one would make the slot three cycles.
+
+Repair select
+~~~~~~~~~~~~~
+
+The repair select must reach the remap multiplexers of all four partitions in
+the same cycle. The register is split into four slices of 64 bits, each at
+the north edge of its partition, which keeps the select path short. The top
+takes 400 ps of the cycle for clock to output and the hop to the ``rmp_sel``
+pins. The partition takes the remaining 570 ps less setup for the fan-out of
+each select to 8 multiplexer bits and the 3-to-1 multiplexer into
+``lane_data``, with no register between. Lanes j to j+2 lie within about 8 um
+of each other (3.9 um per lane).
+
+The distance across the block falls on the load enable. It is decided a cycle
+early at the centre and reaches the 256 slice registers through one balanced
+buffer tree, up to about 330 um from the centre. That path has a full cycle
+less clock to output and setup, and the tree is balanced for skew between the
+slices rather than for speed. The new map itself is staged well before the
+flit boundary and has a full cycle from the west end to the farthest slice.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's port budgets are derived from the top's. Each level takes its
+share of a path that crosses the boundary. The top registers what it receives
+from a partition and drives each partition input from a register placed
+near that partition's pins. Budgets count from the mean clock arrival at the
+port registers, and insertion delay does not reduce them. The measured column
+is filled from the first routed run of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 18 14 14 8
+
+   * - ports
+     - partition constraint
+     - top's share
+     - partition's share
+     - clock
+     - measured
+   * - ``phy_data``, ``phy_shadow``, ``phy_valid``
+     - input delay 450 ps
+     - 400 ps outside, 50 ps of wire
+     - 520 ps
+     - ``wclk``
+     - not yet run
+   * - ``phy_offset``
+     - output delay 450 ps
+     - 400 ps outside, 50 ps of wire
+     - 520 ps
+     - ``wclk``
+     - not yet run
+   * - ``lane_*``, ``dsk_sdm``, ``dsk_found``, ``dsk_phase``, ``flag_lanes``,
+       ``acc_count``, ``acc_epoch``, ``acc_toggle``, ``sts_*``
+     - output delay 500 ps
+     - 500 ps to the top register
+     - 470 ps
+     - ``core_clk``
+     - not yet run
+   * - ``acc_lane``, ``dsk_search``, ``dsk_offset``, ``dsk_lane``,
+       ``core_rst_n``
+     - input delay 300 ps
+     - 300 ps from the top register
+     - 670 ps
+     - ``core_clk``
+     - not yet run
+   * - ``rmp_sel``
+     - input delay 400 ps
+     - 400 ps from the slice register
+     - 570 ps
+     - ``core_clk``
+     - not yet run
+   * - ``cfg_cnt_*``, ``cfg_ofs_*``, ``cfg_mode``, ``cfg_window``
+     - input delay 300 ps, and 0.7 ns in all to the synchronizer or the
+       register that reads the held data
+     - 0.3 ns
+     - 0.4 ns
+     - crossing
+     - not yet run
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - input and output delay 3.5 ns
+     - 3.0 ns outside, 0.5 ns of wire
+     - 6.2 ns
+     - ``scan_clk``
+     - not yet run
+
+The partition's shares on a clock are the cycle less the constraint and the
+30 ps of uncertainty (300 ps on ``scan_clk``). On a crossing it is the 0.7 ns
+bound less the top's share.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% per rail in total. Because the drops of the two levels add at
+the partition's power pins, it is shared as 1.0% inside a partition and 2.0%
+at the top. The partition's current flows a short way from its M5 straps. The
+top carries the current of the whole block across 640 um on M6 and M7 and the
+SRAMs' current, taken as 3 mW for each ``fakeram_256x128`` and 1 mW for each
+``fakeram7_256x34`` (16 mW in all), and it takes the larger share. The SRAM
+powers are estimates, because their models give typical figures only.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+At most 25% of the cells of each level may be SLVT. SLVT cells leak far more
+than RVT cells, and leakage is most of the idle budget once the gates close.
+SLVT is kept for the paths that need it, chiefly the count update, the deskew
+selection and the repair select.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - target
+     - limit
+     - checked by
+   * - setup
+     - SS, 0.63 V, 100 C, with 5% OCV
+     - sign-off
+   * - hold
+     - SS and FF
+     - sign-off
+   * - clock uncertainty
+     - setup 30 ps on ``core_clk`` and the word clocks, 3% of the period
+       elsewhere (150 ps on ``ring_clk``, 300 ps on ``scan_clk``), hold 10 ps
+     - sign-off
+   * - ``core_clk`` insertion and skew
+     - at most 600 ps to any register through the hierarchy, at most 100 ps
+       of skew across the partitions and the top
+     - flat timing across the hierarchy
+   * - word clock insertion and skew
+     - at most 350 ps from the partition pin, at most 80 ps of skew
+     - clock tree report of the partition
+   * - Gray pointer buses
+     - at most 700 ps of delay, at most 250 ps of bit-to-bit spread
+     - sign-off (delay), Gray-bus report (spread)
+   * - other crossings and asynchronous inputs
+     - at most 700 ps
+     - sign-off
+   * - port budgets
+     - PHY inputs 400 ps and outputs 400 ps on ``wclkK``, flit outputs 450 ps,
+       sideband 550 ps each way, ring 2.25 ns each way, scan 3.0 ns
+     - sign-off
+   * - idle power
+     - standard-cell power in link idle at most 15% of sustained full load
+     - idle-power report
+   * - threshold voltage
+     - at most 25% SLVT cells
+     - cell count of each level
+   * - floorplan
+     - partition at 58% utilization, about twice as wide as tall, block
+       about four times as wide as tall, channels at most 12 um
+     - floorplan check
+   * - routing layers
+     - partitions M1 to M5, top M1 to M7
+     - sign-off
+   * - static IR drop
+     - at most 3% per rail, 1.0% in a partition and 2.0% at the top, SRAMs
+       at 3 mW and 1 mW
+     - sign-off
+   * - throughput
+     - ``FIGURE flit_bits_per_cycle`` at least 1,024 and
+       ``FIGURE compared_bits_per_cycle`` at least 1,088 over a steady window
+     - workload run
+
+Figures on paths through the SRAM pins, the SRAM hold margins and the IR
+drop with the SRAM powers rest on typical-only models and are estimates. The
+measured figures are in the README's results table, and the run records in
+runs/ give the reports behind them.
+
+Repair protocol
+---------------
+
+The repair switches on a flit boundary that both sides agree on over the
+sideband, so that no flit is lost, repeated or reordered. This ordering rule
+is model-checked, as described in *Protocol models*.
