@@ -238,7 +238,8 @@ Alignment
 ~~~~~~~~~
 
 1. The top sends ``ALIGN_REQ``. The partner answers ``ALIGN_START`` once it
-   sends alignment frames.
+   has sent at least one whole alignment frame on every lane, so that the
+   search sees no older data.
 2. On ``ALIGN_START`` the top raises ``dsk_search`` in all four partitions and
    records, for each module, the core cycle ``c`` and delay ``d`` of its first
    ``dsk_found``. Cycles are taken modulo the 64-word frame.
@@ -268,7 +269,10 @@ failure is counted in ``ERRORS`` and the top sends ``ALIGN_REQ`` again.
 
 In data mode, ``lane_valid`` low in any module, a rising ``sts_wrst``, or AM at
 a flit boundary in only some modules lowers ``flit_valid`` in the next cycle,
-even in the middle of a flit, and the top realigns.
+even in the middle of a flit. The top then resets the core side of every
+partition for 16 cycles, which restarts every elastic buffer, and realigns.
+The same applies during a hold. The reset waits until no drain is running, and
+a sweep discards the windows that it cuts.
 
 Flit numbers
 ~~~~~~~~~~~~
@@ -284,7 +288,8 @@ Sideband messages
 Every message is 64 bits: ``[63:56]`` opcode and ``[55:0]`` payload, unused bits
 zero. ``sb_rx_ready`` is high whenever the receiver can take a message; it is
 low for at most 4 cycles after a message is taken. Transmit messages leave in
-the order they were raised.
+the order they were raised. ``sb_tx_valid`` stays high until the message is
+taken, and only bits [15:0] of a waiting ``REPAIR_PROP`` may change meanwhile.
 
 =======  ================  ====  ===================================================
 opcode   name              dir   payload
@@ -309,9 +314,9 @@ training mode, ``[43:39]`` window code (7 to 20), ``[47:44]`` windows per offset
 minus one, ``[48]`` replace, ``[49]`` repair after the sweep.
 
 A message that the current state does not expect is answered with
-``REFUSED`` and otherwise ignored. ``SWEEP_REQ`` is expected only in data mode
-or while the link waits for alignment, outside idle entry, idle and exit, and
-with no sweep or repair active. ``IDLE_ENTER`` is expected only outside idle,
+``REFUSED`` and otherwise ignored. ``SWEEP_REQ`` is expected only in data mode,
+in reset, or while ``ALIGN_REQ`` is pending or the top waits for
+``ALIGN_START``, and with no sweep or repair active. ``IDLE_ENTER`` is expected only outside idle,
 and ``IDLE_EXIT`` only in idle. Unknown opcodes are refused, and unused payload
 bits are not checked. At most two refusals wait to be sent; a third is
 dropped. ``sb_rx_ready`` is low for 2 cycles after each message.
@@ -350,7 +355,10 @@ lanes but always takes 68 cycles. A module that times out, or whose window is
 discarded a fourth time at one offset, leaves the sweep and the repair, and
 ``HOME_CODE`` goes only to the modules still in the sweep. A window is
 discarded when ``sts_wrst`` rises after the code load and before the window's
-drain has ended; windows already drained at that offset are kept. The repair's
+drain has ended; windows already drained at that offset are kept. A drain that
+meets a word reset stops after the slot in progress and keeps the lanes already
+written; the repeated window then drains only the remaining lanes, so each lane
+gets exactly one window. The repair's
 analysis runs before ``SWEEP_DONE``, and its proposals start after
 ``SWEEP_DONE`` has been accepted. Maps change without a proposal while no flits
 flow (waiting for alignment, in a training sweep, or in idle); the next
@@ -359,7 +367,9 @@ flow (waiting for alignment, in a training sweep, or in idle); the next
 Repair
 ------
 
-For each lane of each masked module the repair reads the 30 counts and finds
+A repair is made only for a module whose sweep had all 34 lanes in its lane
+mask; the other modules keep their maps. For each lane of such a module the
+repair reads the 30 counts and finds
 the widest run of consecutive offsets whose counts are at most ``THRESHOLD``.
 The lane is bad when that run is narrower than ``MIN_RUN``. The new map of a
 module skips its bad lanes, and where fewer than two are bad, the highest
@@ -371,7 +381,9 @@ time:
    current flit (the one ``FLIT_COUNT`` shows in that cycle) plus
    ``FLIT_LEAD``. A ``FLIT_LEAD`` below 8 is taken as 8.
 2. A ``REPAIR_ACK`` taken by ``sb_rx`` in cycle a is in time when
-   ``FLIT_COUNT`` in cycle a+3 is at most N-4. The top then sends
+   ``FLIT_COUNT`` in cycle a+2 is at most N-2. With flits back to back that is
+   at least 5 cycles before the first half of flit N would reach
+   ``flit_data``. The top then sends
    ``REPAIR_CONF`` and loads the module's new map so that flit N is the first
    flit on it.
 3. The partner holds flit N until it has received ``REPAIR_CONF``. While it
@@ -387,8 +399,11 @@ Answers carry the N of the proposal that they answer. A ``REPAIR_ACK`` or
 ``REPAIR_NACK`` with the N of the open proposal answers it. A ``REPAIR_NACK``
 with another N, or with no proposal open, is late and is consumed silently, in
 idle too. A ``REPAIR_ACK`` with another N, or with no proposal open, is
-answered ``REFUSED``. An acknowledged proposal is never cancelled. Only one
-proposal is open at a time.
+answered ``REFUSED``. An acknowledged proposal is never cancelled. It stays open until flit N
+starts, until its hold ends with SDM, or until flits stop, and only then may
+the next proposal be sent. Only one proposal is open at a time. A realignment
+cancels an unanswered proposal and keeps an acknowledged one, whose map the
+next ``ALIGN_DONE`` carries.
 
 The partner must answer every ``REPAIR_PROP`` exactly once. It may acknowledge
 only while it has not sent flit N, and answers ``REPAIR_NACK`` otherwise. It
@@ -400,7 +415,9 @@ Idle
 ----
 
 On ``IDLE_ENTER`` with flit number M, ``flit_valid`` falls at flit M, or at the
-first flit boundary whose search-lane word is AM if that comes first. An AM at
+first flit boundary whose search-lane word is AM if that comes first. An
+``IDLE_ENTER`` taken in cycle a stops the stream at M when ``FLIT_COUNT`` in
+cycle a+4 is at most M-1; a later one relies on the partner's AM. An AM at
 the boundary of flit N of an open proposal that has no answer yet is taken as
 a hold. If ``REPAIR_NACK`` then follows, the AM was the stop for idle: the
 proposal is cancelled and no flit has passed on the new map. An AM at any
@@ -419,7 +436,8 @@ idle, a ring access to a count or history SRAM opens that unit's gate for the
 access and closes it after the reply. Any message but ``IDLE_EXIT`` and a late
 ``REPAIR_NACK`` is answered with ``REFUSED``. ``IDLE_EXIT`` opens the gates,
 resets the core side of every partition for 16 cycles and starts an
-alignment. An ``IDLE_ENTER`` taken after ``ALIGN_DONE`` but before the SDM that
+alignment. The PHY must run every word clock before the partner sends
+``IDLE_EXIT``, so that each write side sees that reset. An ``IDLE_ENTER`` taken after ``ALIGN_DONE`` but before the SDM that
 starts flit 0 names a flit of the new numbering.
 
 Register ring
@@ -455,7 +473,9 @@ A ring reset alone abandons an open access: an access that reached
 ``core_clk`` completes there and no reply is sent, and no access is made that
 the node had not taken. After a ring reset the node answers busy until the
 core side has finished any access that it had already seen. A core reset alone with an access open executes the
-access after the reset and sends its reply.
+access after the reset and sends its reply. After a core reset the core side
+takes no ring request for 16 cycles, so an access acknowledged just before the
+reset is not executed twice.
 
 Register map
 ~~~~~~~~~~~~
