@@ -71,7 +71,8 @@ port                    dir  clock     function
 Output lane ``j`` of module ``K`` is ``flit_data[256K+8j+7 : 256K+8j]``. A flit
 is 256 bytes and takes two core cycles, ``flit_start`` high on the first.
 ``flit_valid`` and ``flit_start`` are low between flits and while the link is
-not in data mode.
+not in data mode. ``flit_data`` is loaded from the four partitions' ``lane_data``
+in every cycle, valid or not.
 
 Scan chains 8K to 8K+7 run through partition K (0 to 5 on its word clock tree,
 6 and 7 on its core clock tree). Chains 32 to 38 run through the top's
@@ -290,6 +291,9 @@ zero. ``sb_rx_ready`` is high whenever the receiver can take a message; it is
 low for at most 4 cycles after a message is taken. Transmit messages leave in
 the order they were raised. ``sb_tx_valid`` stays high until the message is
 taken, and only bits [15:0] of a waiting ``REPAIR_PROP`` may change meanwhile.
+While ``sb_tx_valid`` is low, ``sb_tx_data`` holds the last message taken (zero
+after reset); after a ``REPAIR_PROP`` its bits [15:0] keep showing the current
+flit plus ``FLIT_LEAD``.
 
 =======  ================  ====  ===================================================
 opcode   name              dir   payload
@@ -318,8 +322,8 @@ A message that the current state does not expect is answered with
 in reset, or while ``ALIGN_REQ`` is pending or the top waits for
 ``ALIGN_START``, and with no sweep or repair active. ``IDLE_ENTER`` is expected only outside idle,
 and ``IDLE_EXIT`` only in idle. Unknown opcodes are refused, and unused payload
-bits are not checked. At most two refusals wait to be sent; a third is
-dropped. ``sb_rx_ready`` is low for 2 cycles after each message.
+bits are not checked. At most two refusals wait behind the message offered
+on ``sb_tx``; a further one is dropped. ``sb_rx_ready`` is low for 2 cycles after each message.
 
 ``SWEEP_DONE`` bit [16] is set if any module's map will change. Bits [15:8]
 count the bad lanes found, saturating at 255.
@@ -459,7 +463,8 @@ bits        field       values
 ==========  ==========  =========================================
 
 Every frame and every empty cycle leaves on ``ring_out_*`` one ``ring_clk``
-cycle after it arrives. A read or write to node 0x21 is taken, and a valid
+cycle after it arrives; in a cycle that carries no reply and takes no frame,
+``ring_out_data`` is ``ring_in_data`` of the cycle before, valid or not. A read or write to node 0x21 is taken, and a valid
 all-zero frame (kind 0) leaves in its place. Replies, busy ones too, carry node
 0x21, the access's address and its data. A reply leaves 6 to 7 ring cycles
 after its request when no drain is running; a count access waits behind a
@@ -510,7 +515,8 @@ fields shown, answer result 2. Writes to read-only registers are ignored and
 answer result 0. ``CONTROL`` and ``HIST_CONTROL`` [17:16] read 0. A ``HOME_CODE``
 above 29 is stored as 29. ``HIST_MASK_K``, the trigger enables and the
 post-trigger count reset to 0. ``ERRORS`` [15:12] is set by a rising
-``sts_wrst``; overflow and underflow count only while the module's clock gate
+``sts_wrst``. A word reset can also set its module's overflow and underflow
+bits, through the reads between the reset and the restart; overflow and underflow count only while the module's clock gate
 is open. ``CONTROL`` [0] restarts alignment only while aligning, in data mode
 or in a hold, and [1] acts only in idle entry and idle.
 
