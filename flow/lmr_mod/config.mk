@@ -1,0 +1,67 @@
+# lmr_mod layout settings
+
+LMR_MOD_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+LMR_ROOT := $(abspath $(LMR_MOD_DIR)/../..)
+LMR_COMMON := $(LMR_ROOT)/flow/common
+
+# Design
+export DESIGN_NAME = lmr_mod
+export DESIGN_NICKNAME = lmr_mod
+export PLATFORM = asap7
+export SDC_FILE = $(LMR_ROOT)/constraints/lmr_mod_func.sdc
+export LMR_SDC_FILE = $(SDC_FILE)
+export LMR_SCAN_EN_FREE = 1
+
+# Libraries: RVT first (flops, clock buffers, taps and ties), then LVT and SLVT
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan: the outline comes from the synthesized area (flow/lmr_mod/outline.tcl)
+export FOOTPRINT_TCL = $(LMR_MOD_DIR)/pins.tcl
+export PDN_TCL = $(LMR_MOD_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+export LMR_PIN_LAYERS = M3 M5
+
+# Scan swap after the floorplan, stitch after the first global placement
+export POST_FLOORPLAN_TCL = $(LMR_COMMON)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(LMR_COMMON)/scan_stitch.tcl
+export LMR_SCAN_CHAINS = wclk:6 core_clk:2
+export LMR_SCAN_ENABLE = scan_en
+export LMR_SCAN_IN = scan_in
+export LMR_SCAN_OUT = scan_out
+export LMR_SCAN_MASTERS = DFFHQNx1_ASAP7_75t_R:SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R:SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R:SDFHx3_ASAP7_75t_R
+export LMR_SCAN_EXCLUDE = *.meta*
+
+# Placement
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export TNS_END_PERCENT = 100
+
+# Clock tree: the tree is built against the M5 wire, and timing repair
+# follows in the hook once the port budgets have been re-read
+export PRE_CTS_TCL = $(LMR_MOD_DIR)/cts.tcl
+export POST_CTS_TCL = $(LMR_MOD_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export LMR_CTS_MAX_SKEW = 50
+export HOLD_SLACK_MARGIN = 5
+export LMR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export SETUP_SLACK_MARGIN = 0
+
+# Routing, with a repair on extracted wires after it
+export PRE_GLOBAL_ROUTE_TCL = $(LMR_MOD_DIR)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(LMR_MOD_DIR)/detail_route_post.tcl
+export LMR_RCX_RULES = $(RCX_RULES)
+export ROUTING_LAYER_ADJUSTMENT = 0.2
+
+# Reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,13 @@
+# lmr_mod repair after detailed routing
+
+# Extract the wires, then read the constraints again for the built tree, so
+# that the port budgets count from the mean arrival with wires
+extract_parasitics -ext_model_file $::env(LMR_RCX_RULES)
+set ::clock_tree_built 1
+source $::env(LMR_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Repair setup and hold on extracted wires, with the layout tool's own step
+if {[info exists ::env(LMR_TOOL_HOOKS)] && [file exists $::env(LMR_TOOL_HOOKS)/route.tcl]} {
+  source $::env(LMR_TOOL_HOOKS)/route.tcl
+}

@@ -1,0 +1,11 @@
+# lmr_mod layout picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_def $::env(LMR_DEF)
+
+# Show cells and pins, with the power grid hidden
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LMR_IMAGE)
