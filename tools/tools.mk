@@ -38,3 +38,7 @@ PNR_UNMATCHED_PATTERN = not found\.|does nothing|there is no clock
 # The top Makefile's name for the partition's equivalence target
 .PHONY: mod-eqcheck
 mod-eqcheck: mod-equivalence
+
+# Four-state simulation of a bench: the top module name follows, then sources and plusargs
+SIM_RUN = $(SIM_EXE) sim --threads 1 --top
+SIM_RUN_RANDOM = $(SIM_EXE) sim --threads 1 --two-state=random:7 --two-state-module dut --top
