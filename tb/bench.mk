@@ -8,10 +8,12 @@ include tools/tools.mk
 
 RUNS ?=
 
+BUILD ?= build/tb
+
 bench:
-	SIM_RUN='$(SIM_RUN)' SIM_RUN_RANDOM='$(SIM_RUN_RANDOM)' tb/run_bench.sh both $(RUNS)
+	BUILD=$(BUILD) SIM_RUN='$(SIM_RUN)' SIM_RUN_RANDOM='$(SIM_RUN_RANDOM)' tb/run_bench.sh both $(RUNS)
 
 bench-all:
-	SIM_RUN='$(SIM_RUN)' SIM_RUN_RANDOM='$(SIM_RUN_RANDOM)' tb/run_bench.sh all $(RUNS)
+	BUILD=$(BUILD) SIM_RUN='$(SIM_RUN)' SIM_RUN_RANDOM='$(SIM_RUN_RANDOM)' tb/run_bench.sh all $(RUNS)
 
 .PHONY: bench bench-all

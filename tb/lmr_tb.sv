@@ -22,6 +22,8 @@ module lmr_tb;
   localparam int ANSWER_LATE = 1;
   localparam int ANSWER_NACK = 2;
   localparam int ANSWER_TIMED = 3;
+  localparam int ANSWER_SILENT = 4;
+  localparam int ANSWER_IDLE_STOP = 5;
 
   // Training behaviour of a lane
   localparam int TRAIN_CLEAN = 0;
@@ -140,6 +142,7 @@ module lmr_tb;
 
   // Case reporting
   string case_label;
+  string case_review;
   real case_start;
   int counts_compared;
   longint case_flits;
@@ -198,6 +201,7 @@ module lmr_tb;
   bit p_prop_in_hold;
   int p_answer [4];
   int p_late_ack_words;
+  logic [15:0] p_silent_number;
   int p_holds;
   int p_repairs_applied;
   bit p_switch_valid;
@@ -210,6 +214,20 @@ module lmr_tb;
   // Training lane behaviour, and bit errors per 128 words once the checkers have locked
   int train_kind [4][34];
   int train_errors [4][34];
+  int train_code_total [4][34][30];
+  int pbuf_prbs [256];
+  int train_lock_words;
+  int pbuf_kind [256];
+  longint pbuf_number [256];
+  longint flit_word [4096];
+  bit idle_latency_valid;
+  longint idle_latency;
+  int idle_latency_acks;
+  longint idle_words_checked;
+  localparam int WORD_OTHER = 0;
+  localparam int WORD_HOLD = 1;
+  localparam int WORD_IDLE = 2;
+  localparam int WORD_SDM = 3;
 
   // PHY model
   bit phy_resync [4];
@@ -358,6 +376,7 @@ module lmr_tb;
   function automatic void finish_run();
     $display("  %0d flits checked in %0d alignments, %0d cut after their first half, %0d not compared while disturbed",
              sb_total, sb_epoch, half_flits, flit_tolerated);
+    $display("  %0d flit_data words compared while flit_valid was low", idle_words_checked);
     $display("  %0d ring replies (%0d busy in their slot), reply latency %0d to %0d ring cycles",
              ring_replies, ring_busy_replies, ring_latency_min, ring_latency_max);
     $display("FIGURE cycles %0d", core_cycle);
@@ -371,7 +390,8 @@ module lmr_tb;
   endfunction
 
   task automatic case_begin(input string name, input string review = "");
-    case_label = (review == "") ? name : {name, " [", review, "]"};
+    case_label = name;
+    case_review = (review == "") ? "" : {", covers ", review};
     case_errors = 0;
     counts_compared = 0;
     case_flits = sb_total;
@@ -381,8 +401,8 @@ module lmr_tb;
 
   task automatic case_end();
     if (case_errors == 0)
-      $display("CASE %s ... ok (%0.1f ns, %0d flits, %0d counts compared)", case_label, $realtime - case_start,
-               sb_total - case_flits, counts_compared);
+      $display("CASE %s ... ok (%0.1f ns, %0d flits, %0d counts compared%s)", case_label, $realtime - case_start,
+               sb_total - case_flits, counts_compared, case_review);
     else
       $display("CASE %s ... FAILED with %0d errors", case_label, case_errors);
   endtask
@@ -488,6 +508,7 @@ module lmr_tb;
 
   task automatic wclk_stop(input int k);
     wclk_on[k] = 1'b0;
+    idle_latency_valid = 1'b0;
   endtask
 
   // Ramp a word clock's phase by a total in ns over a number of its cycles
@@ -508,17 +529,10 @@ module lmr_tb;
     end
   endfunction
 
-  // Skipped lanes carry filler, which like flit data never starts a flit with AM or SDM
-  function automatic logic [271:0] tx_flit_lanes(input int k, input logic [1023:0] half, input bit first);
+  // Send 0x00 on skipped lanes
+  function automatic logic [271:0] tx_flit_lanes(input int k, input logic [1023:0] half);
     logic [271:0] lanes;
-    lanes = filler_word(tx_word + 1, k);
-    if (first) begin
-      for (int l = 0; l < 34; l++) begin
-        /*verilator unroll_disable*/
-        if (lanes[8*l +: 8] == AM || lanes[8*l +: 8] == SDM)
-          lanes[8*l +: 8] = lanes[8*l +: 8] ^ 8'h80;
-      end
-    end
+    lanes = '0;
     for (int j = 0; j < 32; j++) begin
       /*verilator unroll_disable*/
       lanes[8*tx_lane_phys[k][j] +: 8] = half[256*k + 8*j +: 8];
@@ -527,6 +541,8 @@ module lmr_tb;
   endfunction
 
   function automatic void tx_begin_frames(input int purpose);
+    if (purpose == FRAMES_ALIGN)
+      idle_latency_valid = 1'b0;
     tx_state = TX_FRAMES;
     tx_frame_word = 0;
     tx_frame_purpose = purpose;
@@ -544,6 +560,7 @@ module lmr_tb;
     logic [30:0] step;
     logic [7:0] byte_value;
     int emit;
+    int word_kind;
 
     // Actions that take effect at any word
     if (p_align_req) begin
@@ -584,6 +601,12 @@ module lmr_tb;
         p_repairs_applied++;
         p_applied_flit[p_switch_module] = tx_flit;
         p_applied_hold[p_switch_module] = 1'b0;
+      end else if (p_prop_open && tx_flit == p_prop_flit && p_prop_answer == ANSWER_IDLE_STOP) begin
+        p_prop_open = 1'b0;
+        p_idle_last_flit = tx_flit - 1;
+        tx_begin_frames(FRAMES_IDLE);
+        sb_rx_q.push_back(message(OP_REPAIR_NACK, 56'(p_prop_number)));
+        sb_rx_q.push_back(message(OP_IDLE_ENTER, 56'(p_prop_number)));
       end else if (p_prop_open && tx_flit == p_prop_flit) begin
         if (p_prop_answer != ANSWER_NACK) begin
           tx_begin_frames(FRAMES_HOLD);
@@ -621,8 +644,13 @@ module lmr_tb;
     end
 
     // Emit the word
+    word_kind = WORD_OTHER;
     case (tx_state)
       TX_FRAMES: begin
+        if (tx_frame_purpose == FRAMES_HOLD)
+          word_kind = WORD_HOLD;
+        else if (tx_frame_purpose == FRAMES_IDLE)
+          word_kind = WORD_IDLE;
         for (int k = 0; k < 4; k++) begin
           /*verilator unroll_disable*/
           out[k] = (tx_frame_word == 0) ? {34{AM}} : '0;
@@ -637,6 +665,7 @@ module lmr_tb;
         end
       end
       TX_SDM: begin
+        word_kind = WORD_SDM;
         for (int k = 0; k < 4; k++) begin
           /*verilator unroll_disable*/
           out[k] = {34{SDM}};
@@ -645,12 +674,13 @@ module lmr_tb;
       end
       TX_FLITS: begin
         if (tx_half == 0) begin
+          flit_word[tx_flit & 4095] = tx_word + 1;
           tx_flit_half[0] = flit_half(tx_epoch, tx_flit, 0);
           tx_flit_half[1] = flit_half(tx_epoch, tx_flit, 1);
         end
         for (int k = 0; k < 4; k++) begin
           /*verilator unroll_disable*/
-          out[k] = tx_flit_lanes(k, tx_flit_half[tx_half], tx_half == 0);
+          out[k] = tx_flit_lanes(k, tx_flit_half[tx_half]);
         end
         if (tx_half == 1) begin
           tx_half = 0;
@@ -671,6 +701,8 @@ module lmr_tb;
               byte_value[tx_prbs_words % 8] = ~byte_value[tx_prbs_words % 8];
             if (tx_prbs_words >= 32 && int'(tx_prbs_words % 128) < train_errors[k][l])
               byte_value[3] = ~byte_value[3];
+            if (train_kind[k][l] != TRAIN_NEVER_LOCK && tx_prbs_words < train_lock_words && tx_prbs_words % 6 == 0)
+              byte_value[tx_prbs_words % 8] = ~byte_value[tx_prbs_words % 8];
             if (train_kind[k][l] == TRAIN_SEED_BURST && tx_prbs_words % 3 == 0 && tx_prbs_words < 16)
               byte_value[tx_prbs_words % 8] = ~byte_value[tx_prbs_words % 8];
             out[k][8*l +: 8] = byte_value;
@@ -687,6 +719,9 @@ module lmr_tb;
     endcase
 
     tx_word = tx_word + 1;
+    pbuf_prbs[tx_word & 255] = (tx_state == TX_PRBS) ? int'(tx_prbs_words) - 1 : -1;
+    pbuf_number[tx_word & 255] = tx_word;
+    pbuf_kind[tx_word & 255] = word_kind;
     for (int k = 0; k < 4; k++) begin
       /*verilator unroll_disable*/
       pbuf[k][tx_word & 255] = out[k];
@@ -799,6 +834,15 @@ module lmr_tb;
       else
         data = ((low_word >> r) & low_mask[r]) | ((high_word << (8 - r)) & ~low_mask[r]);
     end
+    // Training errors that depend on the lane's offset code, once its checker has locked
+    if (b >= 0 && pbuf_prbs[(b >>> 3) & 255] >= train_lock_words + 32) begin
+      for (int l = 0; l < 34; l++) begin
+        /*verilator unroll_disable*/
+        code = int'(codes[5*l +: 5]);
+        if (code <= 29 && train_code_total[k][l][code] >= 0)
+          data[8*l +: 8] = data[8*l +: 8] ^ training_error_bits(train_code_total[k][l][code], int'(phy_word[k] % 128));
+      end
+    end
     data = data & ~dead_mask[k];
 
     // Shadow at each lane's offset code
@@ -902,7 +946,10 @@ module lmr_tb;
         p_acked = 1'b0;
         if (flit_is_passed(number)) begin
           p_prop_open = 1'b0;
-          sb_rx_q.push_back(message(OP_REPAIR_NACK, 56'(number)));
+          if (p_prop_answer == ANSWER_SILENT)
+            p_silent_number = number;
+          else
+            sb_rx_q.push_back(message(OP_REPAIR_NACK, 56'(number)));
         end else if (p_prop_answer == ANSWER_PROMPT) begin
           p_acked = 1'b1;
           sb_rx_q.push_back(message(OP_REPAIR_ACK, 56'(number)));
@@ -973,7 +1020,7 @@ module lmr_tb;
                        sb_tx_prev_data, sb_tx_valid, sb_tx_data));
     end
     // While sb_tx_valid is low, sb_tx_data shows the last message taken (a proposal's flit field moves)
-    if (monitors_on && core_rst_n && core_quiet_cycles() > 4 && sb_tx_valid === 1'b0) begin
+    if (monitors_on && core_rst_n && core_quiet_cycles() >= 0 && sb_tx_valid !== 1'b1) begin
       if (sb_tx_data[63:16] !== sb_tx_last[63:16] ||
           (sb_tx_last[63:56] != OP_REPAIR_PROP && sb_tx_data[15:0] !== sb_tx_last[15:0]))
         fail($sformatf("sb_tx_data %016h while idle, the last message taken was %016h", sb_tx_data, sb_tx_last));
@@ -1048,6 +1095,7 @@ module lmr_tb;
 
   task automatic core_reset_assert();
     core_rst_n = 1'b0;
+    idle_latency_valid = 1'b0;
     core_assert_time = $realtime;
     core_assert_cycle = core_cycle;
     for (int k = 0; k < 4; k++) begin
@@ -1074,6 +1122,7 @@ module lmr_tb;
   // A half flit may end the stream while a word domain restarts
   task automatic word_reset_pulse(input int k, input real length);
     wrst_n[k] = 1'b0;
+    idle_latency_valid = 1'b0;
     wrst_time[k] = $realtime;
     sweep_reset_seen[k] = sweep_reset_seen[k] || sweep_active;
     disturbed_until = $realtime + length + 100.0;
@@ -1366,6 +1415,11 @@ module lmr_tb;
       sb_total++;
       sb_last_flit = sb_next - 1;
       flit_cycle[sb_last_flit & 4095] = core_cycle - 1;
+      if (sb_epoch == tx_epoch && $realtime > disturbed_until && !flit_tolerate) begin
+        idle_latency_valid = 1'b1;
+        idle_latency = core_cycle - 1 - flit_word[sb_last_flit & 4095];
+        idle_latency_acks = msg_count[OP_IDLE_ACK];
+      end
       return;
     end
 
@@ -1422,6 +1476,7 @@ module lmr_tb;
         if (sb_half_pending)
           half_flits++;
         sb_half_pending = 1'b0;
+        idle_data_check();
       end
     end else begin
       sb_half_pending = 1'b0;
@@ -1442,6 +1497,24 @@ module lmr_tb;
         measure_valid++;
     end
   end
+
+  // While flit_valid is low in a hold, in the SDM after it, or in the frames before an idle entry,
+  // flit_data shows the partner's word at the latency of the last flits, the same byte on every lane
+  function automatic void idle_data_check();
+    longint w;
+    logic [7:0] expected;
+    if (!idle_latency_valid || sb_epoch != tx_epoch || flit_tolerate || $realtime <= disturbed_until ||
+        msg_count[OP_IDLE_ACK] != idle_latency_acks || !(wclk_on[0] && wclk_on[1] && wclk_on[2] && wclk_on[3]))
+      return;
+    w = core_cycle - idle_latency;
+    if (w < 0 || w > tx_word || pbuf_number[w & 255] != w || pbuf_kind[w & 255] == WORD_OTHER)
+      return;
+    expected = pbuf[0][w & 255][7:0];
+    idle_words_checked++;
+    if (flit_data !== {128{expected}})
+      fail($sformatf("flit_data while flit_valid is low: %032h... in partner word %0d, expected %02h on every lane",
+                     flit_data[1023:896], w, expected));
+  endfunction
 
   // The flit that flit_data shows in the coming cycle, or the next one while flit_valid is low,
   // taken between edges so that it does not depend on the order of the edge's processes
@@ -1481,12 +1554,35 @@ module lmr_tb;
   // Sweep model
   // ---------------------------------------------------------------------------------------------
 
-  function automatic longint unsigned training_increment(input int k, input int l, input int window, input int windows);
+  // Bit errors of a lane per 128 words at its current offset code
+  function automatic int training_total(input int k, input int l, input int c);
+    if (train_code_total[k][l][c] >= 0)
+      return train_code_total[k][l][c];
+    return train_errors[k][l];
+  endfunction
+
+  // Spread the errors one bit a word up to 128, else in whole words from the first
+  function automatic logic [7:0] training_error_bits(input int total, input int phase);
+    if (total <= 128)
+      return (phase < total) ? 8'h08 : 8'h00;
+    if (phase < total / 8)
+      return 8'hFF;
+    if (phase == total / 8)
+      return 8'((16'h1 << (total % 8)) - 16'h1);
+    return 8'h00;
+  endfunction
+
+  function automatic longint unsigned training_increment(input int k, input int l, input int c, input int window,
+                                                         input int windows);
     longint unsigned words;
     words = longint'(1) << window;
     case (train_kind[k][l])
       TRAIN_DEAD, TRAIN_NEVER_LOCK: return 8 * words * longint'(windows);
-      default: return longint'(train_errors[k][l]) * (words / 128) * longint'(windows);
+      default: begin
+        if (c == 0 && train_lock_words > 0)
+          return 8 * words * longint'(windows);
+        return longint'(training_total(k, l, c)) * (words / 128) * longint'(windows);
+      end
     endcase
   endfunction
 
@@ -1509,7 +1605,7 @@ module lmr_tb;
         for (int c = 0; c < 30; c++) begin
           /*verilator unroll_disable*/
           if (training)
-            sweep_increment[k][l][c] = training_increment(k, l, window, windows);
+            sweep_increment[k][l][c] = training_increment(k, l, c, window, windows);
           else
             sweep_increment[k][l][c] = longint'(lane_rate[k][l][c]) * (longint'(1) << window) / 8 * longint'(windows);
         end
@@ -1692,6 +1788,7 @@ module lmr_tb;
     ring_assert_time = 0.0;
     ring_release_time = 0.0;
     tx_word = -1;
+    train_lock_words = 0;
     tx_state = TX_FILLER;
     tx_epoch = 0;
     tx_flit = 0;
@@ -1737,6 +1834,10 @@ module lmr_tb;
         /*verilator unroll_disable*/
         train_kind[k][l] = TRAIN_CLEAN;
         train_errors[k][l] = 0;
+        for (int c = 0; c < 30; c++) begin
+          /*verilator unroll_disable*/
+          train_code_total[k][l][c] = -1;
+        end
         tx_prbs_state[k][l] = prbs_seed(k, l);
       end
     end
@@ -2159,6 +2260,9 @@ module lmr_tb;
   task automatic run_sweep();
     logic [55:0] payload;
     logic [33:0] lanes;
+    bit seen;
+    bit reset_seen;
+    int waited;
 
     bring_up_random();
     lanes = '0;
@@ -2240,6 +2344,51 @@ module lmr_tb;
     ring_expect(REG_STATUS, 32'hF, 32'h2, "data mode after the sweeps");
     check_errors(32'h0, 32'h00FF_FFFF, "after the sweeps");
     case_end();
+
+    // A fourth discarded window at one offset takes the module out of the sweep, and a word reset
+    // while SWEEP_DONE waits for sb_tx_ready leaves the message as it was raised
+    case_begin("sweep_fourth_discard_leaves_sweep", "R2-4");
+    lanes = '0;
+    lanes[17] = 1'b1;
+    clear_errors();
+    ring_write(REG_SETTLE, 32'd64);
+    ring_write(REG_HOME_CODE, 32'd15);
+    home_code = 15;
+    mark_link();
+    sweep_start(lanes, 4'b0011, 1'b0, 7, 1, 1'b1, 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      wait_code(1, 17, 3, 6000, seen);
+      if (!seen) begin
+        fail($sformatf("offset code 3 not loaded in module 1 before discard %0d", i + 1));
+        break;
+      end
+      wait_cycles(30);
+      word_reset_pulse(1, 6.0);
+    end
+    sweep_timeout_offset[1] = 3;
+    wait_code(0, 17, 29, 20000, seen);
+    sb_tx_stop = 1'b1;
+    waited = 0;
+    while (!(sb_tx_valid === 1'b1 && sb_tx_data[63:56] == OP_SWEEP_DONE) && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 5000)
+      fail("SWEEP_DONE not raised");
+    reset_seen = sweep_reset_seen[0];
+    word_reset_pulse(0, 6.0);
+    sweep_reset_seen[0] = reset_seen;
+    wait_cycles(40);
+    sb_tx_stop = 1'b0;
+    sweep_finish(40000, 4'h0, payload);
+    if (lane_code(1, 17) != 0)
+      fail($sformatf("module 1 lane 17 at code %0d after leaving the sweep", lane_code(1, 17)));
+    check_lane_counts(1, 17, 1, "module that left the sweep");
+    check_lane_counts(0, 17, 3, "module that stayed in the sweep");
+    wait_link(8, 6000, "after the word resets in the sweep");
+    check_errors(32'h0000_3000, 32'h00FF_FF00, "after the discarded windows");
+    case_end();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2258,23 +2407,36 @@ module lmr_tb;
     bring_up_random();
 
     // Every lane of every module, with a repair that changes maps while no flits flow
-    // Every lane but the bad ones sees its own number of bit errors per 128 words, so the counts
-    // read back set every low bit of the accumulators
+    // One bit error in every sixth word keeps every checker from locking until the first window has
+    // ended, so offset 0 counts 1024 in every lane. Every lane but the bad ones then sees 1023 bit
+    // errors per 128 words at one offset and its own number at the others, so the counts read back
+    // set and clear every accumulator bit that a window of 128 words reaches. Two bad lanes per
+    // module put the skips at different places.
     case_begin("training_prbs_dead_lane_seed_errors_repair", "R2-3");
     for (int k = 0; k < 4; k++) begin
       /*verilator unroll_disable*/
       for (int l = 0; l < 34; l++) begin
         /*verilator unroll_disable*/
         train_errors[k][l] = int'(mix64({32'(k), 32'(l)}) % 128);
+        for (int c = 0; c < 30; c++) begin
+          /*verilator unroll_disable*/
+          train_code_total[k][l][c] = (train_errors[k][l] + 37 * c) % 128;
+        end
+        train_code_total[k][l][1 + (7 * l + k) % 29] = 1023;
+        train_errors[k][l] = 0;
       end
     end
     train_kind[0][9] = TRAIN_NEVER_LOCK;
+    train_kind[0][30] = TRAIN_NEVER_LOCK;
+    train_kind[3][0] = TRAIN_NEVER_LOCK;
+    train_kind[3][16] = TRAIN_NEVER_LOCK;
     train_kind[1][7] = TRAIN_NEVER_LOCK;
     train_kind[1][32] = TRAIN_DEAD;
     train_kind[2][12] = TRAIN_NEVER_LOCK;
     train_kind[2][25] = TRAIN_NEVER_LOCK;
     train_kind[3][20] = TRAIN_SEED_BURST;
     dead_mask[1][8*32 +: 8] = 8'hFF;
+    train_lock_words = 260;
     exp_threshold = 127;
     ring_write(REG_THRESHOLD, 32'(exp_threshold));
     mark_link();
@@ -2302,8 +2464,8 @@ module lmr_tb;
     end
     $display("  training repair: %0d bad lanes, maps %03h %03h %03h %03h", bad_total, exp_map[0], exp_map[1],
              exp_map[2], exp_map[3]);
-    if (changing != 4'b0111)
-      fail($sformatf("the model expects map changes in modules %b, the test was written for 0111", changing));
+    if (changing != 4'b1111)
+      fail($sformatf("the model expects map changes in modules %b, the test was written for 1111", changing));
     expect_message(OP_ALIGN_REQ, align_requests, 3000, "realignment after the training sweep");
     wait_link(8, 6000, "after training");
     check_maps("maps after the training repair");
@@ -2315,11 +2477,16 @@ module lmr_tb;
         /*verilator unroll_disable*/
         if (train_kind[k][l] != TRAIN_CLEAN)
           check_lane_counts(k, l, 1, "training lane");
-        else
-          check_count(k, l, (7 * l + k) % 30, "training lane with bit errors");
+        else begin
+          check_count(k, l, 0, "training lane before its checker locked");
+          check_count(k, l, 1 + (7 * l + k) % 29, "training lane with 1023 bit errors");
+          if (l % 4 == k)
+            check_count(k, l, 1 + (7 * l + k + 14) % 29, "training lane with its own bit errors");
+        end
       end
     end
     exp_threshold = 0;
+    train_lock_words = 0;
     ring_write(REG_THRESHOLD, 32'h0);
     case_end();
 
@@ -2425,6 +2592,9 @@ module lmr_tb;
 
   task automatic run_repair();
     int epoch;
+    int idle_acks;
+    int props0;
+    int props3;
     int waited;
     int holds;
     int confs;
@@ -2435,19 +2605,25 @@ module lmr_tb;
     ring_write(REG_SETTLE, 32'd8);
     sb_backpressure = 1'b1;
 
-    // Two modules with one bad lane each, one answered at once and one during its hold
+    // Every module changes its map: modules 0, 1 and 3 are answered at once and switch with no
+    // gap, module 2 is answered during its hold
     case_begin("repair_prompt_ack_and_late_ack_hold", "R2-2");
+    set_eye(0, 3, 12, 17);
     set_eye(1, 5, 12, 17);
     set_eye(1, 17, 13, 18);
     set_eye(2, 8, 10, 15);
+    set_eye(3, 26, 12, 17);
+    p_answer[0] = ANSWER_PROMPT;
     p_answer[1] = ANSWER_PROMPT;
     p_answer[2] = ANSWER_LATE;
+    p_answer[3] = ANSWER_PROMPT;
     p_late_ack_words = 100;
     epoch = sb_epoch;
     holds = p_holds;
-    repair_sweep(4'b0110, "first repair");
+    applied = p_repairs_applied;
+    repair_sweep(4'b1111, "first repair");
     waited = 0;
-    while (!p_prop_in_hold && p_repairs_applied < 2 && waited < 20000) begin
+    while (!p_prop_in_hold && p_repairs_applied < applied + 4 && waited < 20000) begin
       @(posedge core_clk);
       waited++;
     end
@@ -2455,49 +2631,73 @@ module lmr_tb;
       fail("the partner never held for the late acknowledge");
     wait_cycles(60);
     ring_expect(REG_STATUS, 32'h17, 32'h13, "hold with the repair active");
-    while (p_repairs_applied < 2 && waited < 20000) begin
+    while (p_repairs_applied < applied + 4 && waited < 40000) begin
       @(posedge core_clk);
       waited++;
     end
-    if (p_repairs_applied < 2)
-      fail($sformatf("only %0d of 2 repairs completed", p_repairs_applied));
+    if (p_repairs_applied < applied + 4)
+      fail($sformatf("only %0d of 4 repairs completed", p_repairs_applied - applied));
     wait_flits(100, 1000);
     if (sb_epoch != epoch)
       fail("the link realigned during the repair");
     if (p_holds != holds + 1)
       fail($sformatf("%0d holds during the repair, expected 1 (the late acknowledge)", p_holds - holds));
-    flit = p_applied_flit[1];
-    if (p_applied_hold[1] || flit_cycle[flit & 4095] != flit_cycle[(flit - 1) & 4095] + 2)
-      fail($sformatf("flit %0d on the new map did not follow flit %0d without a gap", flit, flit - 1));
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      if (k == 2)
+        continue;
+      flit = p_applied_flit[k];
+      if (p_applied_hold[k] || flit_cycle[flit & 4095] != flit_cycle[(flit - 1) & 4095] + 2)
+        fail($sformatf("module %0d: flit %0d on the new map did not follow flit %0d without a gap", k, flit, flit - 1));
+    end
     check_maps("maps after the repair");
     ring_expect(REG_STATUS, 32'h1F, 32'h02, "data mode after the repair");
     case_end();
 
-    // A FLIT_LEAD below 8 is taken as 8, which the partner has already sent, so it refuses
-    case_begin("repair_flit_lead_minimum_nack", "L-4");
+    // A FLIT_LEAD below 8 is taken as 8, which the partner has already sent, and its late
+    // REPAIR_NACK arrives during the next proposal. The partner stops for idle at the flit of that
+    // next proposal without answering it, then refuses it and sends IDLE_ENTER.
+    case_begin("repair_flit_lead_minimum_late_nack_idle_stop", "L-4, R2-2");
     set_eye(0, 2, 11, 16);
     set_eye(3, 17, 12, 17);
     ring_write(REG_FLIT_LEAD, 32'd2);
     exp_flit_lead = 8;
-    p_answer[0] = ANSWER_PROMPT;
-    p_answer[3] = ANSWER_PROMPT;
-    epoch = sb_epoch;
+    p_answer[0] = ANSWER_SILENT;
+    p_answer[3] = ANSWER_IDLE_STOP;
     confs = confs_seen;
     applied = p_repairs_applied;
-    repair_sweep(4'b1001, "short lead repair");
-    waited = 0;
-    while ((props_seen[0] < 1 || props_seen[3] < 1 || p_prop_open) && waited < 20000) begin
-      @(posedge core_clk);
-      waited++;
-    end
-    if (props_seen[0] < 1 || props_seen[3] < 1)
+    idle_acks = msg_count[OP_IDLE_ACK];
+    props0 = props_seen[0];
+    props3 = props_seen[3];
+    fork
+      repair_sweep(4'b1001, "short lead repair");
+      begin
+        waited = 0;
+        while (props_seen[0] == props0 && waited < 60000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        sb_tx_stop = 1'b1;
+        ring_write(REG_FLIT_LEAD, 32'd64);
+        exp_flit_lead = 64;
+        sb_tx_stop = 1'b0;
+        waited = 0;
+        while (props_seen[3] == props3 && waited < 20000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        sb_send_wait(message(OP_REPAIR_NACK, 56'(p_silent_number)));
+      end
+    join
+    if (props_seen[0] == props0 || props_seen[3] == props3)
       fail("no proposal for modules 0 and 3");
-    wait_flits(150, 2000);
+    expect_message(OP_IDLE_ACK, idle_acks, 20000, "IDLE_ACK after a stop at the flit of a refused proposal");
+    if (sb_last_flit != p_idle_last_flit)
+      fail($sformatf("stream stopped after flit %0d, the partner's last was %0d", sb_last_flit, p_idle_last_flit));
     if (confs_seen != confs || p_repairs_applied != applied)
-      fail("a proposal for a flit already sent was confirmed");
-    check_maps("maps after refused proposals");
-    if (sb_epoch != epoch)
-      fail("the link realigned after refused proposals");
+      fail("a refused proposal was confirmed");
+    idle_exit_message();
+    check_maps("maps after refused proposals and idle");
     ring_write(REG_FLIT_LEAD, 32'd64);
     exp_flit_lead = 64;
     case_end();
@@ -2533,7 +2733,7 @@ module lmr_tb;
     applied = p_repairs_applied;
     fork
       repair_sweep(4'b1011, "cutoff repair");
-      timed_acknowledges(12, 3);
+      timed_acknowledges(5, 4);
     join
     waited = 0;
     while (p_repairs_applied < applied + 2 && waited < 20000) begin
@@ -2823,6 +3023,8 @@ module lmr_tb;
   // ---------------------------------------------------------------------------------------------
 
   task automatic run_idle();
+    int epoch;
+    longint flits;
     logic [55:0] payload;
     logic [33:0] lanes;
     logic [31:0] data;
@@ -2908,6 +3110,7 @@ module lmr_tb;
     refused_expected[OP_IDLE_ENTER]++;
     sb_send_wait(message(OP_REPAIR_ACK, 56'h5));
     sb_send_wait(message(OP_IDLE_ENTER, 56'h9));
+    sb_send_wait(message(OP_REPAIR_NACK, 56'h6));
     wait_cycles(50);
     start_clocks(1, 3, 0, 2, 2.0, 7.0, 5.0, 9.0);
     refused_expected[OP_SWEEP_REQ]++;
@@ -2958,6 +3161,27 @@ module lmr_tb;
     if (sb_last_flit != p_idle_last_flit)
       fail($sformatf("stream stopped at flit %0d, the partner's last was %0d", sb_last_flit, p_idle_last_flit));
     start_clocks(2, 0, 3, 1, 1.0, 2.0, 3.0, 4.0);
+    idle_exit_message();
+    case_end();
+
+    // IDLE_ENTER for flit 0 taken before the SDM that follows ALIGN_DONE reaches the top
+    case_begin("idle_enter_flit_zero_after_sdm");
+    prior = msg_count[OP_IDLE_ACK];
+    epoch = tx_epoch;
+    ring_write(REG_CONTROL, 32'h1);
+    waited = 0;
+    while (tx_epoch == epoch && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    p_idle_flit = 0;
+    p_idle_pending = 1'b1;
+    sb_send(message(OP_IDLE_ENTER, 56'h0));
+    flits = sb_total;
+    expect_message(OP_IDLE_ACK, prior, 4000, "IDLE_ACK for flit 0 of the new numbering");
+    wait_cycles(50);
+    if (sb_total != flits)
+      fail($sformatf("%0d flits delivered after IDLE_ENTER for flit 0", sb_total - flits));
     idle_exit_message();
     case_end();
 
@@ -3418,6 +3642,51 @@ module lmr_tb;
     if (measure_valid != measure_cycles)
       fail($sformatf("flit_valid low in %0d of %0d cycles of wander within tolerance", measure_cycles - measure_valid, measure_cycles));
     check_errors(32'h0, 32'h0000_00FF, "wander within tolerance");
+    case_end();
+
+    // Restart every buffer at four phases of its word clock, then wander 1.95 ns each way from there
+    case_begin("ebuf_restart_phases_wander_each_way", "DR-3");
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      mark_link();
+      fork
+        word_reset_pulse(0, 6.0);
+        word_reset_pulse(1, 6.0);
+        word_reset_pulse(2, 6.0);
+        word_reset_pulse(3, 6.0);
+        begin
+          #(0.5);
+          for (int k = 0; k < 4; k++) begin
+            /*verilator unroll_disable*/
+            wclk_jump_phase[k] = 0.03 + 0.25 * real'(i) + 0.0625 * real'(k);
+            wclk_jump[k] = 1'b1;
+            phy_resync[k] = 1'b1;
+          end
+        end
+      join
+      wait_link(8, 6000, $sformatf("restart at phase step %0d", i));
+      clear_errors();
+      epoch = sb_epoch;
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        wclk_ramp(k, ((i + k) % 2 == 0) ? 1.95 : -1.95, 200);
+      end
+      wait_ramps();
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        wclk_ramp(k, ((i + k) % 2 == 0) ? -3.9 : 3.9, 400);
+      end
+      wait_ramps();
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        wclk_ramp(k, ((i + k) % 2 == 0) ? 1.95 : -1.95, 200);
+      end
+      wait_ramps();
+      wait_cycles(50);
+      if (sb_epoch != epoch)
+        fail($sformatf("phase step %0d: the link realigned during wander within tolerance", i));
+      check_errors(32'h0, 32'h0000_00FF, $sformatf("wander within tolerance at phase step %0d", i));
+    end
     case_end();
 
     // Past the tolerance each way: the status bit, then a restart and realignment by the top. The

@@ -2,7 +2,8 @@
 # Testbench runs
 #
 # Usage: tb/run_bench.sh [verilator|four-state|random|both|all] [run ...]
-# verilator builds the bench in build/tb/verilator as the sign-off check does. four-state runs the
+# verilator builds the bench in BUILD/verilator (BUILD from the environment, build/tb by default) as
+# the sign-off check does. four-state runs the
 # simulator of tools/tools.mk (SIM_RUN), and random the same from a random start state of the design
 # (SIM_RUN_RANDOM); tb/bench.mk sets both. All runs the three. Without run names every line of
 # tb/runs.txt is run. A summary with the wall time of each run closes the output.
@@ -11,7 +12,7 @@ cd "$(dirname "$0")/.."
 
 mode=${1:-both}
 shift || true
-build=build/tb
+build=${BUILD:-build/tb}
 mkdir -p "$build/logs"
 
 runs=()
