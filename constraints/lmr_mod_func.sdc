@@ -28,11 +28,15 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# PHY inputs, on the word clock
+# PHY inputs, on the word clock's edge at the pin
+# The top passes these ports through one buffer to the partition pins and
+# has no register of its own on the word clock, so the partition closes their
+# hold itself, next to its capture registers, and its timing view shows a
+# pin hold near zero.
 set word [at_mean_arrival wclk]
 set phy_inputs [get_ports {phy_data[*] phy_shadow[*] phy_valid}]
-set_input_delay {*}$word -max 450 $phy_inputs
-set_input_delay {*}$word -min 0 $phy_inputs
+set_input_delay -clock wclk -max 450 $phy_inputs
+set_input_delay -clock wclk -min 0 $phy_inputs
 
 # PHY offset codes, on the word clock
 set_output_delay {*}$word -max 450 [get_ports {phy_offset[*]}]

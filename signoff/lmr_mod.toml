@@ -27,14 +27,35 @@ load_ff = 4
 
 [[timing.port]]
 name = "phy_data*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+against = "pin"
+
+[[timing.port]]
+name = "phy_data*"
+modes = ["shift"]
 input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "phy_shadow*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+against = "pin"
+
+[[timing.port]]
+name = "phy_shadow*"
+modes = ["shift"]
 input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "phy_valid"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+against = "pin"
+
+[[timing.port]]
+name = "phy_valid"
+modes = ["shift"]
 input_ns = [0.0, 0.45]
 
 [[timing.port]]
@@ -188,3 +209,71 @@ input_ns = [0.03, 3.5]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.03, 3.5]
+
+# Clock-domain crossings between the word clock and the core clock
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_cnt_toggle", "cfg_ofs_toggle"]
+reason = "count reset and offset command toggles from the top's core-clock slices"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_window", "cfg_mode"]
+reason = "configuration that changes only between windows, synchronized before use"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer.write_gray"]
+reason = "Gray-coded write pointer of the elastic buffer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer.reader_enable", "u_elastic_buffer.write_stopped"]
+reason = "restart handshake of the elastic buffer, each side's reset state carried to the other"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_offset_codes.ofs_ack", "u_window.snapshot_toggle"]
+reason = "offset acknowledge and snapshot toggles back to the core side"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["wrst_n"]
+reason = "word reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_word_reset_sync.rst_n"]
+reason = "the synchronized word reset clears the core-side stage of the write pointer synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["cfg_cnt_epoch"]
+reason = "the structure check does not trace the toggle edge that enables these registers; epoch held stable beside the count reset toggle and taken on its synchronized edge"
+
+[[crossing]]
+scheme = "other"
+from = ["cfg_ofs_code", "cfg_ofs_mask"]
+reason = "the structure check does not trace the toggle edge that enables these registers; offset code and lane mask held stable beside the offset toggle and taken on its synchronized edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_buffer.g_entry[*].data", "u_elastic_buffer.g_entry[*].valid", "u_elastic_buffer.g_entry[*].lap"]
+reason = "elastic buffer entries, read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "other"
+from = ["g_lane[*].u_accumulator.snapshot", "u_window.snapshot_epoch"]
+reason = "the drain register loads every cycle and the top takes it only after the synchronized toggle, which no enable shows; snapshot held from the end of one window to the end of the next, read after its toggle is synchronized"
+
+# Mutants
+[[mutants.keep]]
+module = "lmr_clock_mux"
+reason = "one kit cell that selects the scan clock in mode shift; the scan shift simulation of every chain shows it, and no functional run can"
+
+[[mutants.keep]]
+module = "lmr_clock_gate"
+reason = "one kit clock gate cell; its clock edge and enable timing are judged by static timing, and a phase change inside it shows at no port"

@@ -33,3 +33,12 @@ name = "lmr_mod"
 lef = "build/lmr_mod/views/lmr_mod.lef"
 gds = "build/lmr_mod/final/lmr_mod.gds"
 lib = { slow = "build/lmr_mod/views/lmr_mod_slow.lib", fast = "build/lmr_mod/views/lmr_mod_fast.lib" }
+
+# Mutants
+[[mutants.keep]]
+module = "lmr_clock_mux"
+reason = "one kit cell that selects the scan clock in mode shift; the scan shift simulation of every chain shows it, and no functional run can"
+
+[[mutants.keep]]
+module = "lmr_clock_gate"
+reason = "one kit clock gate cell; its clock edge and enable timing are judged by static timing, and a phase change inside it shows at no port"

@@ -155,9 +155,28 @@ foreach entry $::env(LMR_SCAN_CHAINS) {
     }
     set out_name "$::env(LMR_SCAN_OUT)\[$chain\]"
     free_output_port $block $out_name
-    [$block findBTerm $out_name] connect $previous
+    if {[info exists ::env(LMR_SCAN_OUT_BUFFER)]} {
+      # Drive the port through a buffer beside the chain's last flop, since
+      # the stitch removed the port buffer and every port needs one
+      set master [[ord::get_db] findMaster $::env(LMR_SCAN_OUT_BUFFER)]
+      set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+      [$buffer findITerm A] connect $previous
+      set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+      [$buffer findITerm Y] connect $port_net
+      [$block findBTerm $out_name] connect $port_net
+      set last [lindex $order end 0]
+      $buffer setLocation {*}[$last getLocation]
+      $buffer setPlacementStatus PLACED
+    } else {
+      [$block findBTerm $out_name] connect $previous
+    }
 
     puts "scan stitch: chain $chain on $port, [llength $order] flops"
     incr chain
   }
+}
+
+# Join the new buffers to the supplies
+if {[info exists ::env(LMR_SCAN_OUT_BUFFER)]} {
+  global_connect
 }

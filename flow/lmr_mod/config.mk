@@ -35,6 +35,7 @@ export LMR_SCAN_IN = scan_in
 export LMR_SCAN_OUT = scan_out
 export LMR_SCAN_MASTERS = DFFHQNx1_ASAP7_75t_R:SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R:SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R:SDFHx3_ASAP7_75t_R
 export LMR_SCAN_EXCLUDE = *.meta*
+export LMR_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Placement
 export PLACE_DENSITY = 0.66
@@ -49,6 +50,8 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(LMR_MOD_DIR)/cts.tcl
 export POST_CTS_TCL = $(LMR_MOD_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Keep the port buffers, which sign-off asks for on every port
+export SKIP_BUFFER_REMOVAL = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40

@@ -1,0 +1,103 @@
+Partition runs
+==============
+
+Run 2: grid built twice
+-----------------------
+
+The partition's pdn.tcl ended with pdngen, and the stock step runs pdngen after sourcing it. The second
+insertion found its channels taken (``PDN-0178 Remaining channel ... on M2``, ``PDN-0179``). The hook now only
+defines the grid.
+
+Run 3: exceptions lost at the scan swap
+---------------------------------------
+
+The swap makes each scan flop anew (the database's own swap refuses a master with two more pins), and the
+timer drops exceptions whose objects are gone (``write_sdc: 4 exception(s) are left out``). The swap script
+reads the SDC again; the written SDC then holds all crossing exceptions. check_setup then named scan_clk and
+wrst_n: scan_clk is held at 0 in mode func, wrst_n has a 0 ps delay beside its 700 ps bound.
+
+Run 4: held configuration in mode shift
+---------------------------------------
+
+::
+
+   cfg_ofs_code[3] -> u_offset_codes.phy_offset[158]/D   3739.3 arrival  657.6 required  -3081.7 (max_delay 700)
+
+The held-configuration bound belongs to the crossing in mode func; it moved out of the shared crossing file
+into lmr_mod_func.sdc, and mode shift uses the functional budgets.
+
+Runs 5 to 10: clock tree and hold
+---------------------------------
+
+Most hold buffers sit on the PHY capture registers (534 inputs with a minimum delay of 0 at the mean clock
+arrival, about -35 ps each before repair) and on scan shift paths within 5 ps. A margin of 5 ps instead of 15
+saved 500 buffers. A tighter skew bound raised the insertion over both limits. Without cloned clock gates
+one ICGx1 drives about 2,000 registers and the word tree reached 500 ps, so clones stay (the originals
+remain in the netlist). Larger tree buffers took core_clk from 252 to 233 ps.
+Run 6 also met a model artefact: a crossing bound from a port counts from the mean core arrival (about 250 ps)
+plus the input delay, so cfg_* got 250 ps instead of 300:
+::
+
+   cfg_ofs_mask[29] -> u_offset_codes.phy_offset[149]/D  input external delay 300.0 at 549.6, slack -8.3
+
+
+Run 11: after routing
+---------------------
+
+The first timing report read the SDC before the extracted wires, so ``at_mean_arrival`` picked its register
+without wires and the scan chain heads showed -48 ps of hold. With the parasitics read first, hold is +9.7 ps,
+as the layout tool's post-route repair also reports. A repair on extracted wires now runs after detailed
+routing (509 hold buffers in run 12). In mode shift the mean arrival of scan_clk spans both trees, so outputs
+launched from the core tree failed hold by 24 ps; every flop takes its scan input in that mode, so the
+functional ports keep setup only, and the scan ports take the top level's 30 ps of wire as their minimum.
+
+Runs 13 to 15: shift mode without cut hold checks
+-------------------------------------------------
+
+Sign-off's early run refused the hold cuts on functional ports in mode shift
+(``fail port_hold: 1173 ports are timed against a clock for setup, with hold cut``). Inputs that top-level
+registers drive now have a 30 ps minimum (a register's clock-to-output at FF) in both modes, and every output
+has 30 ps in mode shift (the top level's wire and buffer). The flow repairs in mode func only, so a session
+after detailed routing now repairs hold against the shift constraints before fill:
+::
+
+   shift hold: worst -13.9 ps before repair
+   shift hold: worst 9.5 ps after repair      (433 hold buffers)
+
+Final figures of the clean run (own report, rcx extraction, both corners):
+::
+
+   func   slow  setup worst     31.3 ps  total negative 0.0    fast hold worst 10.2 ps
+   shift  slow  setup worst     88.3 ps  total negative 0.0    fast hold worst  9.5 ps
+   core_clk latency at SS with derates: 184 to 231 ps (rise), skew 47 ps
+   wclk     latency at SS with derates: 255 to 336 ps (rise), 264 to 354 ps (fall), skew 81 ps (rise, derates without CRPR)
+   tree builder's own figures (no derates): core_clk 220 to 230 ps, skew 10 ps; wclk 305 to 330 ps, skew 25 ps
+   cells 33,543 after routing (92.2% RVT, 5.5% LVT, 2.3% SLVT); hold buffers 4,994 (tree) + 862 (route) + 433 (shift)
+   utilization: placed 54.2%, final 61.3%; detailed route 0 violations, 0 antenna violations
+
+Equivalence: RTL = synthesized netlist (hints, 6 s), synthesized = placed netlist (12 s), and
+synthesized = final routed netlist (12 s), with scan_en held at 0 and scan_out removed.
+Times: synthesis 4 s, floorplan 6 s, global placement 6 s, placement 4 s plus checks, clock tree 16 s,
+routing 21 s, shift hold repair 9 s, final and GDS 13 s, views 12 s; ``mod-ci`` 40 s.
+
+Not run at that point: the full sign-off, static IR drop, the DRC and LVS decks, and timing
+with sign-off's own extraction. The early sign-off run on the placed DEF first failed only on
+the missing port entries of the partition's sign-off configuration; with those entries added it
+gives SIGNOFF PARTIAL (lock, placement, constrained, exceptions and sdc pass).
+
+Run 16: PHY hold closed inside the partition
+--------------------------------------------
+
+The top's clock tree with the views of run 15 found 4,485 hold ends at the
+PHY pins, worst -233 ps at ``u_mod1/phy_shadow[119]``, and stopped at the
+buffer limit after 14,045 hold buffers. The partition's view asked for 113 ps
+of hold at those pins, because its PHY inputs counted from the mean clock
+arrival at the capture registers, which lie about 300 ps behind the word clock
+pin, while the top has no register of its own on the word clock and times the
+ports from their edge.
+
+The PHY inputs of the partition are now timed against the word clock's edge at
+the pin, so the partition pads their hold next to its capture registers. The
+view's pin hold at the fast corner went from +113 ps to about -25 ps, and the
+routed partition grew from 33,543 to 40,013 cells. Its sign-off configuration
+holds these ports to pin timing in mode func.

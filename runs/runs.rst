@@ -1,0 +1,37 @@
+Runs
+====
+
+Every run that decided something, with its stage and figures. Timing figures
+before sign-off come from the flow's own reports (both corners, propagated
+clocks after the tree, the kit's extraction rules after routing), not from
+the sign-off command, unless the row says so. Figures that rest on the SRAMs'
+typical-only models are estimates. The records below the table give cause and
+fix for each run that changed the plan.
+
+Partition ``lmr_mod``
+---------------------
+
+=====  ======================  ==================  =========  ========  =======  ==============  =====================================================
+run    stage reached           setup WNS/TNS (SS)  hold (FF)  overflow  DRC      cells / util    what changed
+=====  ======================  ==================  =========  ========  =======  ==============  =====================================================
+S1-S4  synthesis               see sizing record   n/a        n/a       n/a      23,532-26,087   DESKEW_WORDS 1 to 4, gated buffer entries
+1      synthesis               -63 ps (estimate)   n/a        n/a       n/a      32,063          first synthesis of the early RTL (hold muxes)
+2      floorplan (failed)      n/a                 n/a        n/a       n/a      n/a             grid built twice (PDN-0179)
+3      placement               0 / 0 (ideal)       +17.7 (SS) n/a       n/a      54.2%           scan swap re-reads the SDC
+4      placement, shift        -3,082 ps           n/a        n/a       n/a      n/a             held-configuration bound wrongly in mode shift
+5      clock tree              -8.9 / -290         met        n/a       n/a      62.9%           hold margin 15 ps: too many hold buffers
+6      clock tree              +12.6 / 0           met        n/a       n/a      61.9%           hold margin 5 ps, cfg budget 250 ps
+7      clock tree              +4.0                met        n/a       n/a      62.3%           skew bound 20 ps: insertion over the limits
+8      clock tree              +1.7                met        n/a       n/a      62.4%           no cloned gates: wclk insertion 500 ps
+9      clock tree              +10.1               met        n/a       n/a      61.0%           core_clk insertion 245-252 ps
+10     clock tree              +18.1               +8.0       n/a       n/a      61.3%           larger tree buffers: core_clk 221-233 ps
+11     routing                 +39 (func)          -30        0         0        n/a             SDC read before parasitics; post-route repair
+12     GDS                     +12.9 / 0           +9.8       0         0        60.9%           shift hold cut on functional ports
+13     early sign-off          n/a                 n/a        n/a       n/a      n/a             sign-off refuses those hold cuts
+14     GDS                     +72.9               -7.8 shift 0         0        62.2%           shift hold not repaired by the flow
+15     GDS, clean              +31.3 / 0           +10.2      0         0        33,543 / 61.3%  hold repair in mode shift after routing
+16     GDS, clean              see record          see record 0         0        40,013 cells    PHY inputs timed at the pin, hold closed inside
+=====  ======================  ==================  =========  ========  =======  ==============  =====================================================
+
+Records: *Partition runs* (``lmr_mod.rst``) and *Sizing of DESKEW_WORDS*
+(``sizing-deskew-words.rst``).
