@@ -1,0 +1,94 @@
+# lmr_top flow settings
+
+export DESIGN_NAME = lmr_top
+export PLATFORM = asap7
+export TOP_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_FLOW_DIR = $(TOP_DIR)/flow/lmr_top
+
+# Synthesis
+# The netlist comes from the project's own synthesis step, with the partition as a hardened macro.
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_DIR)/constraints/lmr_top_func.sdc
+export TOP_SDC_FUNC = $(TOP_DIR)/constraints/lmr_top_func.sdc
+export TOP_SDC_SHIFT = $(TOP_DIR)/constraints/lmr_top_shift.sdc
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# Macros: the partition and the SRAMs
+SRAM_MASTERS = fakeram_256x128 fakeram7_256x34
+export ADDITIONAL_LEFS = $(MOD_LEF) $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+SRAM_LIBS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LIBS = $(MOD_LIB_SLOW) $(SRAM_LIBS)
+
+# Corners
+# Setup and hold are repaired at the slow and the fast corner together. The SRAMs have a
+# typical view only, which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MOD_LIB_SLOW) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MOD_LIB_FAST) $(SRAM_LIBS)
+
+# Floorplan
+# The die is sized in the floorplan hook from the partition's outline. The macros are placed
+# by script, and their halos are the rows cut by the tap cell step, so the macro placer adds
+# no soft blockages of its own.
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pin_place.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell_post.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Scan: flops swapped after the floorplan, synchronizer first stages left plain
+export POST_FLOORPLAN_TCL = $(LMR_COMMON_DIR)/scan_swap.tcl
+export LMR_SCAN_ENABLE = scan_en
+export LMR_SCAN_IN = scan_in
+export LMR_SCAN_OUT = scan_out
+export LMR_SCAN_MASTERS = $(foreach vt,R L SL,$(foreach size,1 2 3,DFFHQNx$(size)_ASAP7_75t_$(vt):SDFHx$(size)_ASAP7_75t_$(vt)))
+export LMR_SCAN_EXCLUDE = *.meta*
+export LMR_SCAN_CHAINS ?= core_clk:7 ring_clk:1
+export LMR_SCAN_FIRST = 32
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+export DONT_BUFFER_PORTS = 1
+
+# Clock tree
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_DISTANCE ?= 150
+export CTS_CLUSTER_SIZE ?= 20
+export CTS_CLUSTER_DIAMETER ?= 40
+export CTS_BUF_LIST ?= BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+export TOP_CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_R
+export LMR_CTS_MAX_SKEW ?= 50
+
+# Repair
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# Routing
+# Timing is repaired after the tree and again on extracted wires after detailed routing. The
+# repair on global routes is left out: its estimates asked for about 7,000 hold buffers at the
+# flit outputs that extraction then showed to be surplus.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_post.tcl
+export LMR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export LMR_RCX_RULES = $(RCX_RULES)
+
+# Reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,16 @@
+# lmr_top layout picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/fakeram_256x128.lef
+read_lef $platform/fakeram7_256x34.lef
+foreach lef $::env(LMR_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LMR_DEF)
+
+# Show cells, macros and pins, with the power grid hidden
+save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {{Misc/Detailed view} true} $::env(LMR_IMAGE)

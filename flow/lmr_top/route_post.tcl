@@ -1,0 +1,11 @@
+# lmr_top repair after detailed routing
+
+# Extract the wires, then read both modes again for the built tree, so that the port budgets
+# count from the mean arrival with wires
+extract_parasitics -ext_model_file $::env(LMR_RCX_RULES)
+source $::env(TOP_FLOW_DIR)/modes.tcl
+
+# Repair setup and hold on extracted wires, with the layout tool's own step where it has one
+if {[info exists ::env(LMR_TOOL_HOOKS)] && [file exists $::env(LMR_TOOL_HOOKS)/route.tcl]} {
+  source $::env(LMR_TOOL_HOOKS)/route.tcl
+}
