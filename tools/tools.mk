@@ -42,3 +42,7 @@ mod-eqcheck: mod-equivalence
 # Four-state simulation of a bench: the top module name follows, then sources and plusargs
 SIM_RUN = $(SIM_EXE) sim --threads 1 --top
 SIM_RUN_RANDOM = $(SIM_EXE) sim --threads 1 --two-state=random:7 --two-state-module dut --top
+
+# Four-state run of one bench for the project's checks (SIM_FILES, SIM_TOP,
+# SIM_SEED and SIM_PLUSARGS in the environment)
+SIM_FOUR_STATE = $(SIM_EXE) sim --threads 1 -f $$SIM_FILES --top $$SIM_TOP --seed $$SIM_SEED $$SIM_PLUSARGS
