@@ -1,0 +1,229 @@
+# Timing session of one level, or of the top with its partitions
+
+proc session_fail {message} {
+  puts "timing session: FAIL, $message"
+  exit 1
+}
+
+proc need {path} {
+  if {![file readable $path]} {
+    session_fail "no file $path"
+  }
+  return $path
+}
+
+# Run a script at global level and return what it printed; an error in it
+# ends the session, since the tool's own capture would swallow it
+proc printed_by {script} {
+  sta::redirect_string_begin
+  set status [catch {uplevel #0 $script} message]
+  set text [sta::redirect_string_end]
+  if {$status} {
+    puts -nonewline $text
+    session_fail $message
+  }
+  return $text
+}
+
+proc env_or_empty {name} {
+  expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
+
+set corner $::env(CHECK_CORNER)
+set copies [env_or_empty CHECK_COPIES]
+set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+
+# Read the cells at the corner, every threshold flavour, then the SRAMs
+foreach vt {RVT LVT SLVT} {
+  foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    read_liberty [need $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date]
+  }
+}
+foreach lib [env_or_empty CHECK_MACRO_LIBS] {
+  read_liberty [need $lib]
+}
+
+# Link the netlists
+foreach netlist $::env(CHECK_NETLISTS) {
+  read_verilog [need $netlist]
+}
+if {![link_design $::env(CHECK_TOP)]} {
+  session_fail "link of $::env(CHECK_TOP)"
+}
+puts "timing session: linked $::env(CHECK_TOP) at $corner, [llength [get_cells -hierarchical *]] instances, copies: [expr {[llength $copies] ? $copies : {none}}]"
+
+set session_start [clock seconds]
+proc progress {message} {
+  puts "timing session: $message ([expr {[clock seconds] - $::session_start}] s)"
+}
+
+proc read_parasitics {copies} {
+  progress "reading parasitics"
+  read_spef [need $::env(CHECK_TOP_SPEF)]
+  foreach copy $copies {
+    read_spef -path $copy [need $::env(CHECK_COPY_SPEF)]
+  }
+}
+
+# A partition's pins are hierarchical here, so they can neither start nor end
+# a path. Exceptions written from or to them pass through them instead.
+proc through_hierarchy {command arguments} {
+  set kept {}
+  set before {}
+  set after {}
+  for {set i 0} {$i < [llength $arguments]} {incr i} {
+    set word [lindex $arguments $i]
+    if {$word ni {-from -to}} {
+      lappend kept $word
+      continue
+    }
+    set leaves {}
+    set inner {}
+    foreach object [lindex $arguments [incr i]] {
+      if {[sta::object_type $object] eq "Pin" && [get_property $object is_hierarchical]} {
+        lappend inner $object
+      } else {
+        lappend leaves $object
+      }
+    }
+    if {[llength $leaves] || ![llength $inner]} {
+      lappend kept $word $leaves
+    }
+    if {[llength $inner] && $word eq "-from"} {
+      lappend before -through $inner
+    } elseif {[llength $inner]} {
+      lappend after -through $inner
+    }
+  }
+  ::flat::$command {*}$kept {*}$before {*}$after
+}
+
+namespace eval flat {}
+foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
+  rename ::$command ::flat::$command
+  proc ::$command {args} "through_hierarchy $command \$args"
+}
+
+# Record the clock-path slew limits as the constraints set them, by clock
+set clock_path_limits {}
+rename ::set_max_transition ::flat::set_max_transition
+proc ::set_max_transition {args} {
+  if {"-clock_path" in $args} {
+    set value [lindex [lsearch -all -inline -not -glob $args -*] 0]
+    foreach clock [lindex $args end] {
+      set name [get_name $clock]
+      if {![dict exists $::clock_path_limits $name] || $value < [dict get $::clock_path_limits $name]} {
+        dict set ::clock_path_limits $name $value
+      }
+    }
+  }
+  ::flat::set_max_transition {*}$args
+}
+
+# Name objects inside one copy of the partition; its ports are the copy's pins
+proc in_copy {copy command arguments} {
+  set patterns [lindex $arguments end]
+  set options [lrange $arguments 0 end-1]
+  set named [lmap pattern $patterns { string cat $copy / $pattern }]
+  if {$command eq "get_ports"} {
+    set command get_pins
+  }
+  ::flat::$command {*}$options $named
+}
+
+proc source_in_copy {copy path} {
+  foreach command {get_ports get_pins get_cells get_nets} {
+    rename ::$command ::flat::$command
+    proc ::$command {args} "in_copy $copy $command \$args"
+  }
+  set status [catch {uplevel #0 [list source $path]} message]
+  foreach command {get_ports get_pins get_cells get_nets} {
+    rename ::$command {}
+    rename ::flat::$command ::$command
+  }
+  if {$status} {
+    error "$path in $copy: $message"
+  }
+}
+
+# Power takes its activity from the simulation alone, clock pins included, so
+# the session has only the SDC's drivers and loads and a virtual clock
+proc read_drivers_and_loads {path} {
+  set found 0
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
+      uplevel #0 $line
+      incr found
+    }
+  }
+  close $file
+  if {!$found} {
+    session_fail "$path sets no driving cell or load"
+  }
+}
+
+read_parasitics $copies
+if {[env_or_empty CHECK_POWER] ne ""} {
+  progress "reading drivers and loads"
+  read_drivers_and_loads [need $::env(CHECK_SDC)]
+  create_clock -name virtual -period 1000
+  read_parasitics $copies
+} else {
+  set ::clock_tree_built 1
+  progress "reading constraints"
+  set sdc_messages [printed_by [list source [need $::env(CHECK_SDC)]]]
+  foreach copy $copies {
+    append sdc_messages [printed_by [list source_in_copy $copy [need $::env(CHECK_COPY_SDC)]]]
+  }
+  puts -nonewline $sdc_messages
+
+  # Refuse constraints that name nothing here, since each would time paths
+  # other than the sign-off's
+  set unmatched 0
+  foreach line [split $sdc_messages "\n"] {
+    if {[string match "*not found*" $line] || [string match "*required*" $line]} {
+      puts "timing session: $line"
+      incr unmatched
+    }
+  }
+  if {$unmatched} {
+    session_fail "$unmatched constraints match nothing"
+  }
+  set_propagated_clock [all_clocks]
+  read_parasitics $copies
+}
+
+# Require parasitics on every net that has a driver and a load
+progress "checking the annotation"
+set annotation [printed_by {report_parasitic_annotation -report_unannotated}]
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+  session_fail "no parasitic annotation report"
+}
+set unannotated 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^ (\S+)$} $line -> name]} continue
+  set driver [get_pins -quiet $name]
+  set own 1
+  if {$driver ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set driver [get_ports -quiet $name]
+    set net [get_nets -quiet $name]
+    set own 0
+  }
+  if {$driver eq "" || ($net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] > $own)} {
+    incr unannotated
+    if {$unannotated <= 10} {
+      puts "timing session: no parasitics on the net of $name"
+    }
+  }
+}
+puts "timing session: $unannotated loaded drivers without parasitics"
+if {$unannotated > 0} {
+  session_fail "$unannotated loaded drivers have no parasitics"
+}
+
+# Run the late and the early arrival search
+progress "timing"
+printed_by {report_tns -max; report_tns -min}

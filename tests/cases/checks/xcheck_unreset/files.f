@@ -1,0 +1,1 @@
+tests/cases/checks/xcheck_unreset/lmr_top.sv
