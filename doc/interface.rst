@@ -255,7 +255,10 @@ Alignment
    following word. The top raises ``flit_valid`` with flit 0.
 
 The search lane of module K is the physical lane that output lane 0 uses under
-the module's current map. It changes only while ``flit_valid`` is low.
+the module's current map. It changes only while ``flit_valid`` is low. After
+a repair without a hold it can therefore be a skipped lane until the next
+alignment. The partner sends 0x00 on a skipped lane, except that alignment
+frames and SDM go on all 34 lanes, so holds and stops are still seen there.
 
 After a reset or an idle exit the top sends ``ALIGN_REQ`` once all four
 partitions show ``sts_running`` and none shows ``sts_wrst``. It waits for

@@ -32,7 +32,7 @@ model = ["tb/models/fakeram7_256x34.v"]
 name = "lmr_mod"
 lef = "build/lmr_mod/views/lmr_mod.lef"
 gds = "build/lmr_mod/final/lmr_mod.gds"
-lib = { slow = "build/lmr_mod/views/lmr_mod_slow.lib", fast = "build/lmr_mod/views/lmr_mod_fast.lib" }
+lib = { slow = "build/lmr_mod/views/lmr_mod_slow.lib", typical = "build/lmr_mod/views/lmr_mod_typical.lib", fast = "build/lmr_mod/views/lmr_mod_fast.lib" }
 
 # Mutants
 [[mutants.keep]]

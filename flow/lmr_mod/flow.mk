@@ -25,6 +25,7 @@ MOD_VIEWS := $(MOD_BUILD)/views
 MOD_VIEW_LEF := $(MOD_VIEWS)/lmr_mod.lef
 MOD_VIEW_LIB_SLOW := $(MOD_VIEWS)/lmr_mod_slow.lib
 MOD_VIEW_LIB_FAST := $(MOD_VIEWS)/lmr_mod_fast.lib
+MOD_VIEW_LIB_TYPICAL := $(MOD_VIEWS)/lmr_mod_typical.lib
 
 # Sources
 MOD_RTL_LISTS := $(MOD_ROOT)/rtl/common/files.f $(MOD_ROOT)/rtl/mod/files.f
@@ -41,6 +42,8 @@ MOD_SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE S
   $(firstword $(wildcard $(MOD_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
 MOD_FAST_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(firstword $(wildcard $(MOD_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))
+MOD_TYPICAL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(firstword $(wildcard $(MOD_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))
 MOD_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 MOD_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -206,6 +209,8 @@ $(MOD_DONE)/views: $(MOD_STAMPS)/views
 	  LMR_VIEW_LIB=$(MOD_VIEW_LIB_SLOW) LMR_VIEW_LEF=$(MOD_VIEW_LEF) $(MOD_VIEW_RUN),views_slow)
 	$(call mod_stage,fast view,LMR_VIEW_CORNER=fast LMR_VIEW_LIBS="$(MOD_FAST_LIBS)" \
 	  LMR_VIEW_LIB=$(MOD_VIEW_LIB_FAST) $(MOD_VIEW_RUN),views_fast)
+	$(call mod_stage,typical view,LMR_VIEW_CORNER=typical LMR_VIEW_LIBS="$(MOD_TYPICAL_LIBS)" \
+	  LMR_VIEW_LIB=$(MOD_VIEW_LIB_TYPICAL) $(MOD_VIEW_RUN),views_typical)
 	@echo "$(MOD_VIEW_STAGE)" > $(MOD_VIEWS)/source_stage
 	@touch $@
 

@@ -30,12 +30,13 @@ TOP_MOD_LIB_SLOW ?= $(MOD_VIEW_LIB_SLOW)
 TOP_MOD_LIB_FAST ?= $(MOD_VIEW_LIB_FAST)
 TOP_MOD_VIEWS = $(TOP_MOD_LEF) $(TOP_MOD_LIB_SLOW) $(TOP_MOD_LIB_FAST)
 
-# Cells: the slow corner in every threshold, then the partition and the SRAMs, for synthesis
+# Cells: the slow corner in every threshold, then the partition and the SRAMs, for synthesis.
+# Without the partition's views yet, synthesis keeps it as a black box from its RTL's ports.
 TOP_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_SRAM_LIBS := $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_LIB_DIR)/fakeram7_256x34.lib
 TOP_SYNTH_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(firstword $(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
-  $(TOP_MOD_LIB_SLOW) $(TOP_SRAM_LIBS)
+  $(wildcard $(TOP_MOD_LIB_SLOW)) $(TOP_SRAM_LIBS)
 TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -84,7 +85,7 @@ top-check-views:
 
 # Synthesis, with the partition as a hardened macro
 $(eval $(call stamp_rule,$(TOP_STAMPS)/synth,$(TOP_RTL_LISTS) $(TOP_RTL) $(TOP_SDC_FUNC) \
-  $(TOOLS_DIR)/synth.tcl $(TOP_SYNTH_LIBS),$(TOP_SYNTH_DONT_USE) $(SYNTH_EXE) $(TOOL_THREADS),top-check-views))
+  $(TOOLS_DIR)/synth.tcl $(TOP_SYNTH_LIBS),$(TOP_SYNTH_DONT_USE) $(SYNTH_EXE) $(TOOL_THREADS),))
 
 $(TOP_DONE)/synth: $(TOP_STAMPS)/synth
 	@mkdir -p $(TOP_BUILD)/synth $(TOP_LOGS) $(@D)
@@ -103,7 +104,7 @@ top-synth: $(TOP_DONE)/synth
 
 # Floorplan: die from the partition outline, partitions and SRAMs, pins, taps, grid
 $(eval $(call stamp_rule,$(TOP_STAMPS)/floorplan,$(TOP_SYNTH_NETLIST) $(TOP_FLOORPLAN_FILES) \
-  $(TOP_SDC_FUNC) $(TOP_MOD_VIEWS),$(TOP_DONT_USE) $(ORFS_TOOL_VARS),$(TOP_DONE)/synth))
+  $(TOP_SDC_FUNC) $(TOP_MOD_VIEWS),$(TOP_DONT_USE) $(ORFS_TOOL_VARS),$(TOP_DONE)/synth top-check-views))
 
 $(TOP_DONE)/floorplan: $(TOP_STAMPS)/floorplan
 	@mkdir -p $(TOP_RESULTS) $(TOP_LOGS) $(@D)

@@ -13,7 +13,7 @@ namespace eval ::top {
   # twelve rows leave them at a low density with room for the taps and the macro halo.
   variable south_strip 3.24
 
-  # Rows between the partitions' north edges and the SRAMs, for the repair-select slices and
+  # Rows between the partitions' north edges and the SRAMs, for the partitions' edge registers and
   # the wires that leave the partitions' north pins sideways
   variable mid_strip 6.48
 

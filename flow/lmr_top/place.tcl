@@ -1,4 +1,4 @@
-# lmr_top placement regions
+# lmr_top before global placement
 
 source $::env(TOP_FLOW_DIR)/geometry.tcl
 
