@@ -11,9 +11,9 @@ THREADS ?= 4
 include tools/tools.mk
 include flow/lmr_mod/flow.mk
 -include flow/lmr_top/flow.mk
--include tb/tb.mk
+-include checks/checks.mk
 
-.PHONY: help ci ci-signoff ci-flow ci-early signoff model views clean
+.PHONY: help ci ci-signoff-mod ci-signoff-top ci-flow ci-early signoff bench model clean
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -23,20 +23,41 @@ help:
 	@echo "make views     hand-off views of both levels"
 
 # Checks on every landing
-ci: ci-signoff ci-flow ci-early
+# The two sign-off runs go side by side with the partition's flow
+ci:
+	$(MAKE) -j 3 ci-signoff-mod ci-signoff-top ci-flow
+	$(MAKE) ci-early
 
-ci-signoff:
-	@echo "== sign-off: lock, design, bench and mutants of both levels"
-	signoff lock
-	signoff run signoff/lmr_mod.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_lmr_mod
-	signoff run signoff/lmr_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_lmr_top
+ci-signoff-mod:
+	@echo "== sign-off: lock, design, bench, coverage and mutants of lmr_mod"
+	signoff run signoff/lmr_mod.toml --only lock,design,bench,coverage,mutants -j 5 --out $(BUILD)/signoff/ci_lmr_mod
 
-ci-flow: mod-place mod-equivalence mod-floorplan-check
+ci-signoff-top:
+	@echo "== sign-off: lock, design, bench, coverage and mutants of lmr_top"
+	signoff run signoff/lmr_top.toml --only lock,design,bench,coverage,mutants -j 5 --out $(BUILD)/signoff/ci_lmr_top
 
-ci-early: mod-place top-synth
+# Partition flow through placement, its checks and the equivalence of its netlist
+ci-flow:
+	$(MAKE) mod-ci
+
+# Early sign-off of both levels: the partition's placed layout, the top's netlist
+ci-early:
+	$(MAKE) mod-views
+	$(MAKE) top-synth
 	@echo "== sign-off: early checks of both levels"
 	signoff run signoff/lmr_mod.toml --early $(MOD_PLACED_DEF) --out $(BUILD)/signoff/early_lmr_mod
 	signoff run signoff/lmr_top.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/signoff/early_lmr_top
+
+# Every level to GDS, then sign-off and the project's own checks
+signoff:
+	$(MAKE) mod-final mod-views
+	$(MAKE) top-final
+	signoff run signoff/lmr_mod.toml -j 8
+	signoff run signoff/lmr_top.toml -j 8
+	$(MAKE) checks
+
+bench:
+	$(MAKE) -f tb/bench.mk bench
 
 # Protocol models, outside CI
 model:

@@ -24,7 +24,7 @@ partition  ``lmr_mod``  4 (``u_mod0`` to     24,000 each    the receive path of 
 =========  ===========  ===================  =============  =====================================================
 
 The block totals about 110,000 cells. The sizing parameter is
-``DESKEW_WORDS`` (D below), legal from 1 to 4 and set to 3 in the RTL. After
+``DESKEW_WORDS`` (D below), legal from 1 to 4 and planned at 3; the first synthesis set it to 2. After
 the first synthesis of the whole partition it is set to the legal value whose
 cell count lies nearest 24,000. If no legal value comes near, the planned size
 in this table is corrected, and the partition is neither padded nor cut. Each

@@ -33,5 +33,31 @@ S1-S4  synthesis               see sizing record   n/a        n/a       n/a     
 16     GDS, clean              see record          see record 0         0        40,013 cells    PHY inputs timed at the pin, hold closed inside
 =====  ======================  ==================  =========  ========  =======  ==============  =====================================================
 
-Records: *Partition runs* (``lmr_mod.rst``) and *Sizing of DESKEW_WORDS*
-(``sizing-deskew-words.rst``).
+The records *Partition runs* and *Sizing of DESKEW_WORDS* in this folder give
+cause and fix of each row. Run M1 below is the partition's whole sign-off and
+M2 the partial one after the port buffers.
+
+=====  =============================  ===================================================================
+run    sign-off                       result
+=====  =============================  ===================================================================
+M1     whole run, partition           23 groups pass; mutants 80%, crossings unlisted, 5 ports unbuffered, no record
+M2     electrical, crossings, slack   electrical, slack, placement, routing and structure pass (+69 ps setup, +4 ps hold)
+=====  =============================  ===================================================================
+
+Top level ``lmr_top``
+---------------------
+
+=====  ======================  ==================  ===========  ========  =======  ==============  =====================================================
+run    stage reached           setup WNS/TNS (SS)  hold (FF)    overflow  DRC      cells           what changed
+=====  ======================  ==================  ===========  ========  =======  ==============  =====================================================
+T1-T2  clock tree, stub        n/a                 n/a          n/a       n/a      n/a             hooks on a stub netlist; tree latency 713-760 to 472-494 ps
+T3     clock tree              -176.4 / -19,687    +15.1        n/a       n/a      n/a             first partition views; crossing bound on command pins found
+T4     clock tree              -259.1 / -18,747    +15.0        n/a       n/a      33,389          lane_start and command crossing paths across the block
+T5     placement               +11.2 / 0           -13.0 ideal  n/a       n/a      25,902          register slices beside each partition (RTL)
+T6     routing                 +91.3 / 0           -19.0        0         0        33,537          halo off, doubled M6-M7 vias removed, crosstalk cures off
+=====  ======================  ==================  ===========  ========  =======  ==============  =====================================================
+
+Run T6 still misses hold by up to 23 ps after routing, and the top's registers
+are clocked about 150 ps before the partitions' registers, because the
+partition views carry no clock insertion. Both are open.
+
