@@ -12,6 +12,11 @@ set_case_analysis 1 [get_ports test_mode]
 # Every scan flop takes its scan input in this mode
 set_case_analysis 1 [get_ports scan_en]
 
+# Hold the word clocks low, as the tester does in shift: each partition's
+# own clock multiplexer takes its word-side registers to scan_clk, so the
+# word clock pins reach no register in this mode
+set_case_analysis 0 [get_ports {wclk0 wclk1 wclk2 wclk3}]
+
 # Port electrical environment
 set_load 4 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -41,6 +46,11 @@ set_false_path -hold -from $functional_in
 # Functional outputs: bounded the same way
 set_max_delay -ignore_clock_latency 700 -to $functional_out
 set_false_path -hold -to $functional_out
+# The partitions' offset registers move to scan_clk inside each partition,
+# which its function-mode view does not show, so their outputs take the
+# scan chains' budget against scan_clk
+set_output_delay {*}$scan -max 3000 [get_ports {phy*_offset[*]}]
+set_output_delay {*}$scan -min 0 [get_ports {phy*_offset[*]}]
 
 # The ring and core handshake joins the ring and core trees, which come from different clock
 # muxes. In this mode the synchronizer first stages are in no chain and every other register

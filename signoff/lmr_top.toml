@@ -42,3 +42,10 @@ reason = "one kit cell that selects the scan clock in mode shift; the scan shift
 [[mutants.keep]]
 module = "lmr_clock_gate"
 reason = "one kit clock gate cell; its clock edge and enable timing are judged by static timing, and a phase change inside it shows at no port"
+
+# The partitions' offset outputs in mode shift, where their registers run
+# on scan_clk and take the scan chains' budget
+[[timing.port]]
+name = "phy*_offset*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
