@@ -38,12 +38,12 @@ ci-signoff-top:
 
 # Partition flow through placement, its checks and the equivalence of its netlist
 ci-flow:
-	$(MAKE) mod-ci
+	$(MAKE) -j1 mod-ci
 
 # Early sign-off of both levels: the partition's placed layout, the top's netlist
 ci-early:
-	$(MAKE) mod-views
-	$(MAKE) top-synth
+	$(MAKE) -j1 mod-views
+	$(MAKE) -j1 top-synth
 	@echo "== sign-off: early checks of both levels"
 	signoff run signoff/lmr_mod.toml --early $(MOD_PLACED_DEF) --out $(BUILD)/signoff/early_lmr_mod
 	signoff run signoff/lmr_top.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/signoff/early_lmr_top
