@@ -17,7 +17,10 @@ The pictures in `doc/img/` are written by the flows' picture scripts (`flow/lmr_
 figure, with the run that measured it. Figures come from the runs named in the last column, made on the tree of
 commit `e88a7a2` plus the changes committed with this table (partition
 sign-off: run M2 after routing; top level: run T5 after placement; bench,
-coverage and mutants: the sign-off command's function checks).
+coverage and mutants: the sign-off command's function checks). C1 is the
+project's own checks (`checks/`) run on development layouts, the routed
+partition and the top's trial routing (run T6) with the partition's earlier
+views, so those figures are not yet a final layout's.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -25,11 +28,11 @@ coverage and mutants: the sign-off command's function checks).
 | bits compared | 1,088 per word cycle | 1,088 | bench, workload run |
 | setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +44 ps (func), +89 ps (shift); top +11 ps placed, ideal clocks | M1 whole sign-off; T5 |
 | hold at SS and FF | slack >= 0 | partition +5 ps (FF); top not yet through its tree | M1 whole sign-off |
-| core_clk insertion / skew | <= 600 ps through the hierarchy / <= 100 ps | partition 207 ps mean at SS; through the hierarchy not measured | M1 |
-| word clock insertion / skew | <= 350 ps / <= 80 ps | 296 ps mean at SS; skew not measured by the project's check yet | M1 |
-| Gray pointer buses | <= 700 ps, <= 250 ps spread | bounded to 700 ps by the constraints; the spread check has not run on a final layout | open |
-| idle power | <= 15% of full load | not measured (needs the top's final layout) | open |
-| SLVT share | <= 25% of cells | partition 3.4%, top synthesis 3.4% | M2, T5 |
+| core_clk insertion / skew | <= 600 ps through the hierarchy / <= 100 ps | 653 ps and 256 ps flat at SS: missed, the top's tree was balanced against views without insertion | C1 |
+| word clock insertion / skew | <= 350 ps / <= 80 ps | 272 ps, 20 ps flat at SS | C1 |
+| Gray pointer buses | <= 700 ps, <= 250 ps spread | 124 ps delay, 81 ps spread flat at SS (development layouts) | C1 |
+| idle power | <= 15% of full load | 1.9% (1.79 of 94.5 mW, standard cells at TT, development layouts) | C1 |
+| SLVT share | <= 25% of cells | partition 3.4%, block 4.9% (top 15.2% after its trial routing) | M2, C1 |
 | partition utilization, aspect | 58%, about 2:1 | 54% placed, 69% final (hold padding of the PHY inputs); 1.98:1 | M1 |
 | block aspect, channels | about 4:1, <= 12 um | 663 x 166 um (4.0:1), 10.8 um | T5 |
 | layers | partition M1-M5, top M1-M7 | partition routed on M2-M5 | M1 |
@@ -53,9 +56,10 @@ Closed:
 Open (each row of `signoff/pending`):
 
 - The partition's mutant draw (80% of 30 against 85%).
-- The top level's clock tree, routing, GDS and whole sign-off, and with them
-  the flat timing, clock insertion and skew through the hierarchy, Gray-bus
-  spread, idle power and clock-slew checks.
+- The top level's clock tree, routing, GDS and whole sign-off. On the trial
+  routing the flat core_clk insertion (653 ps) and skew (256 ps) miss their
+  targets, flat timing misses setup by 229 ps and hold by 123 ps, and the top's
+  own scan chains are not yet stitched.
 - The partition's utilization is 69% after routing against the 58% target,
   because hold on the 545 PHY inputs is padded inside the partition.
 - A scripted proof of the crossing hold cuts in mode shift.
