@@ -42,7 +42,7 @@ ci-flow:
 
 # Early sign-off of both levels: the partition's placed layout, the top's netlist
 ci-early:
-	$(MAKE) -j1 mod-views
+	$(MAKE) -j1 mod-views MOD_VIEW_STAGE=placed MOD_VIEW_AFTER=place
 	$(MAKE) -j1 top-synth
 	@echo "== sign-off: early checks of both levels"
 	signoff run signoff/lmr_mod.toml --early $(MOD_PLACED_DEF) --out $(BUILD)/signoff/early_lmr_mod

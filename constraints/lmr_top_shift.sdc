@@ -78,6 +78,3 @@ set_false_path -hold -from $core_held -to $core_held_readers
 # Core and ring resets assert asynchronously and are released by reset synchronizers
 set_max_delay -ignore_clock_latency 700 -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
-# Word-domain resets go straight to the synchronizer inside their partition
-set_max_delay -ignore_clock_latency 700 -to [get_pins {u_mod0/wrst_n u_mod1/wrst_n u_mod2/wrst_n u_mod3/wrst_n}]
-set_false_path -hold -to [get_pins {u_mod0/wrst_n u_mod1/wrst_n u_mod2/wrst_n u_mod3/wrst_n}]

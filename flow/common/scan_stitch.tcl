@@ -1,7 +1,9 @@
 # Scan chain stitching by location
 
 # LMR_SCAN_CHAINS gives CLOCK_PORT:COUNT for each clock tree; the chains are
-# numbered in that order on the ports LMR_SCAN_IN and LMR_SCAN_OUT
+# numbered in that order on the ports LMR_SCAN_IN and LMR_SCAN_OUT, from
+# LMR_SCAN_FIRST (0 if unset), so that a top level can leave the partitions'
+# chain ports alone
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -130,7 +132,7 @@ proc free_output_port {block name} {
 }
 
 # Cut each tree's flops into equal strips from west to east, one strip a chain
-set chain 0
+set chain [expr {[info exists ::env(LMR_SCAN_FIRST)] ? $::env(LMR_SCAN_FIRST) : 0}]
 foreach entry $::env(LMR_SCAN_CHAINS) {
   lassign [split $entry :] port count
   set members [lsort -real -index 1 $flops($port)]

@@ -31,3 +31,45 @@ if {[info exists ::env(LMR_VIEW_LEF)] && $::env(LMR_VIEW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(LMR_VIEW_LEF)
   puts "views: $::env(LMR_VIEW_LEF)"
 }
+
+# Record each clock's insertion from its pin to the registers, as the mean of
+# early and late arrival, for the top level's tree: the model's clock tree
+# path arcs come out as zero
+proc register_arrival {pin clock} {
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 3] eq $clock} {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}
+}
+
+if {$::env(LMR_CLOCK_TREE_BUILT) && [info exists ::env(LMR_VIEW_INSERTION)]} {
+  set out [open $::env(LMR_VIEW_INSERTION) w]
+  puts $out "# clock registers earliest_ps mean_ps latest_ps, $::env(LMR_VIEW_CORNER) corner"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set times {}
+    foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+      set time [register_arrival $pin $name]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {![llength $times]} continue
+    set mean [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $out [format "%s %d %.1f %.1f %.1f" $name [llength $times] \
+      [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+  }
+  close $out
+  puts "views: $::env(LMR_VIEW_INSERTION)"
+}

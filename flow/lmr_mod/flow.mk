@@ -189,8 +189,8 @@ mod-final: $(MOD_DONE)/final
 # Abstract views for the top level: LEF, and Liberty at the slow and the fast
 # corner, each from a session with that corner alone and from the functional
 # constraints without their driving cells, which a model would count in
-MOD_VIEW_STAGE ?= placed
-MOD_VIEW_AFTER ?= place
+MOD_VIEW_STAGE ?= final/lmr_mod
+MOD_VIEW_AFTER ?= final
 MOD_VIEW_SPEF = $(if $(filter final/lmr_mod,$(MOD_VIEW_STAGE)),$(MOD_FINAL)/lmr_mod.spef)
 MOD_VIEW_RUN = LMR_ODB=$(MOD_BUILD)/$(MOD_VIEW_STAGE).odb LMR_VIEW_SDC=$(MOD_VIEWS)/lmr_mod_views.sdc \
   LMR_SPEF=$(MOD_VIEW_SPEF) \
@@ -206,11 +206,11 @@ $(MOD_DONE)/views: $(MOD_STAMPS)/views
 	sed '/set_driving_cell/d' $(MOD_SDC_FUNC) > $(MOD_VIEWS)/lmr_mod_views.sdc
 	cp $(MOD_ROOT)/constraints/lmr_mod_crossings.sdc $(MOD_VIEWS)/
 	$(call mod_stage,slow view,LMR_VIEW_CORNER=slow LMR_VIEW_LIBS="$(MOD_SLOW_LIBS)" \
-	  LMR_VIEW_LIB=$(MOD_VIEW_LIB_SLOW) LMR_VIEW_LEF=$(MOD_VIEW_LEF) $(MOD_VIEW_RUN),views_slow)
+	  LMR_VIEW_LIB=$(MOD_VIEW_LIB_SLOW) LMR_VIEW_INSERTION=$(MOD_VIEWS)/lmr_mod_slow.insertion LMR_VIEW_LEF=$(MOD_VIEW_LEF) $(MOD_VIEW_RUN),views_slow)
 	$(call mod_stage,fast view,LMR_VIEW_CORNER=fast LMR_VIEW_LIBS="$(MOD_FAST_LIBS)" \
-	  LMR_VIEW_LIB=$(MOD_VIEW_LIB_FAST) $(MOD_VIEW_RUN),views_fast)
+	  LMR_VIEW_LIB=$(MOD_VIEW_LIB_FAST) LMR_VIEW_INSERTION=$(MOD_VIEWS)/lmr_mod_fast.insertion $(MOD_VIEW_RUN),views_fast)
 	$(call mod_stage,typical view,LMR_VIEW_CORNER=typical LMR_VIEW_LIBS="$(MOD_TYPICAL_LIBS)" \
-	  LMR_VIEW_LIB=$(MOD_VIEW_LIB_TYPICAL) $(MOD_VIEW_RUN),views_typical)
+	  LMR_VIEW_LIB=$(MOD_VIEW_LIB_TYPICAL) LMR_VIEW_INSERTION=$(MOD_VIEWS)/lmr_mod_typical.insertion $(MOD_VIEW_RUN),views_typical)
 	@echo "$(MOD_VIEW_STAGE)" > $(MOD_VIEWS)/source_stage
 	@touch $@
 

@@ -19,6 +19,9 @@ SRAM_MASTERS = fakeram_256x128 fakeram7_256x34
 export ADDITIONAL_LEFS = $(MOD_LEF) $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
 SRAM_LIBS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export ADDITIONAL_LIBS = $(MOD_LIB_SLOW) $(SRAM_LIBS)
+# The partition's own layout goes into the merged GDS; the SRAMs have none, and the
+# platform leaves their cells empty
+export ADDITIONAL_GDS = $(MOD_GDS)
 
 # Corners
 # Setup and hold are repaired at the slow and the fast corner together. The SRAMs have a
@@ -87,7 +90,9 @@ export TNS_END_PERCENT = 100
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_post.tcl
-export LMR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The repair on extracted wires keeps a wider hold margin: a fresh extraction of its result
+# read hold about 20 ps worse than the repair's own last round
+export LMR_HOLD_MARGIN = 30
 export LMR_RCX_RULES = $(RCX_RULES)
 
 # Reports

@@ -19,6 +19,24 @@ foreach inst [::top::macros_of fakeram*] {
 }
 puts "Clock tree: [llength $::top_sram_clocks] SRAM clock pins held apart"
 
+# Take the partitions' root clock gates off the tree as well. The tree builder clocks a
+# partition pin as late as the top's registers, and the partition's own tree then adds its
+# insertion behind the pin; the gates are hung on the root net once the tree is built.
+set ::top_partition_gates {}
+foreach inst [::top::partitions] {
+  foreach iterm [[[$inst findITerm core_clk] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} continue
+    set clock [$gate findITerm CLK]
+    lappend ::top_partition_gates [list [$gate getName] [[$clock getNet] getName]]
+    $clock disconnect
+  }
+}
+if {[llength $::top_partition_gates] != [llength [::top::partitions]]} {
+  error "found [llength $::top_partition_gates] root clock gates for [llength [::top::partitions]] partitions"
+}
+puts "Clock tree: [llength $::top_partition_gates] partition clock gates held apart"
+
 # Build the tree from the root clock gates at the centre of the north edge, with the layout
 # tool's own options (a bound on skew) where it has them, and a strong root buffer
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \

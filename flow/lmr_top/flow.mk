@@ -28,6 +28,7 @@ TOP_SYNTH_NETLIST := $(TOP_BUILD)/synth/lmr_top.v
 TOP_MOD_LEF ?= $(MOD_VIEW_LEF)
 TOP_MOD_LIB_SLOW ?= $(MOD_VIEW_LIB_SLOW)
 TOP_MOD_LIB_FAST ?= $(MOD_VIEW_LIB_FAST)
+TOP_MOD_GDS ?= $(MOD_FINAL)/lmr_mod.gds
 TOP_MOD_VIEWS = $(TOP_MOD_LEF) $(TOP_MOD_LIB_SLOW) $(TOP_MOD_LIB_FAST)
 
 # Cells: the slow corner in every threshold, then the partition and the SRAMs, for synthesis.
@@ -48,7 +49,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(TOP_DONT_USE)' LMR_COMMON_DIR=$(TOP_COMMON_DIR) TOP_DIR=$(TOP_ROOT) \
   TOP_TOOL_HOOKS=$(TOOLS_DIR)/top \
   TOP_NETLIST=$(TOP_SYNTH_NETLIST) MOD_LEF=$(TOP_MOD_LEF) \
-  MOD_LIB_SLOW=$(TOP_MOD_LIB_SLOW) MOD_LIB_FAST=$(TOP_MOD_LIB_FAST) \
+  MOD_LIB_SLOW=$(TOP_MOD_LIB_SLOW) MOD_LIB_FAST=$(TOP_MOD_LIB_FAST) MOD_GDS=$(TOP_MOD_GDS) \
   $(ORFS_TOOL_VARS)
 
 # Write a stage's database and DEF into the build folder
@@ -167,7 +168,7 @@ top-route: $(TOP_DONE)/route
 
 # Final database, report and GDS
 $(eval $(call stamp_rule,$(TOP_STAMPS)/final,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
-  $(TOP_CONFIG),$(TOP_DONT_USE) $(ORFS_TOOL_VARS),$(TOP_DONE)/route))
+  $(TOP_CONFIG) $(TOP_MOD_GDS),$(TOP_DONT_USE) $(ORFS_TOOL_VARS),$(TOP_DONE)/route))
 
 $(TOP_DONE)/final: $(TOP_STAMPS)/final
 	@mkdir -p $(@D)

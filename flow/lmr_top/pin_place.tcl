@@ -60,12 +60,21 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Place the flit bus on the north edge in bus order, each module's 256 bits over its partition
+# Place the flit bus on the north edge in bus order, each module's 256 bits over its partition,
+# and beside them, over the partition's north-east corner, the ports of the partition's own
+# scan chains, which would otherwise cross the whole block to the west edge
+set scan_span 12.0
 foreach inst [::top::partitions] {
   set k [::top::module_of $inst]
   set box [$inst getBBox]
-  spread [bus flit_data 256 [expr {256 * $k}]] north M5 \
-    [::top::microns [$box xMin]] [::top::microns [$box xMax]]
+  set x0 [::top::microns [$box xMin]]
+  set x1 [::top::microns [$box xMax]]
+  spread [bus flit_data 256 [expr {256 * $k}]] north M5 $x0 [expr {$x1 - $scan_span}]
+  set chains {}
+  foreach in [bus scan_in 8 [expr {8 * $k}]] out [bus scan_out 8 [expr {8 * $k}]] {
+    lappend chains $in $out
+  }
+  spread $chains north M5 [expr {$x1 - $scan_span}] $x1
 }
 
 # Place the core clock and reset at the centre of the north edge, with the flit framing
@@ -77,13 +86,13 @@ put_pin flit_valid M5 [expr {$centre + 2.0}] $die_h
 put_pin flit_start M5 [expr {$centre + 2.5}] $die_h
 
 # Place the sideband, ring and test ports on the west edge, sideband at the north end, ring
-# in the middle and scan at the south end
+# in the middle, and the scan controls and the top's own chains at the south end
 set y0 [::top::microns [$core yMin]]
 set y1 [::top::microns [$core yMax]]
 set third [expr {($y1 - $y0) / 3.0}]
 set sideband [concat sb_tx_ready [bus sb_tx_data 64] sb_tx_valid sb_rx_ready [bus sb_rx_data 64] sb_rx_valid]
 set ring [concat [bus ring_out_data 64] ring_out_valid ring_rst_n ring_clk ring_in_valid [bus ring_in_data 64]]
-set test [concat [bus scan_out 40] scan_en test_mode scan_clk [bus scan_in 40]]
+set test [concat [bus scan_out 8 32] scan_en test_mode scan_clk [bus scan_in 8 32]]
 spread $sideband west M4 [expr {$y0 + 2 * $third}] $y1
 spread $ring west M4 [expr {$y0 + $third}] [expr {$y0 + 2 * $third}]
 spread $test west M4 $y0 [expr {$y0 + $third}]

@@ -42,16 +42,21 @@ foreach entry $::env(LMR_SCAN_CHAINS) {
 for {set chain $first} {$chain < $first + $count} {incr chain} {
   foreach {name direction} [list "$::env(LMR_SCAN_IN)\[$chain\]" in "$::env(LMR_SCAN_OUT)\[$chain\]" out] {
     set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
+    set port_net [$bterm getNet]
     set buffer [odb::dbInst_create $block $buffer_master "scan_port_$direction$chain"]
-    set port_net [odb::dbNet_create $block "scan_port_$direction$chain"]
-    $bterm disconnect
-    $bterm connect $port_net
+    set inner_net [odb::dbNet_create $block "scan_port_$direction$chain"]
+
+    # Keep the port's own net on the port and move the chain's end to the inner net, since a
+    # netlist names the port's net after the port
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
     if {$direction eq "in"} {
       [$buffer findITerm A] connect $port_net
-      [$buffer findITerm Y] connect $net
+      [$buffer findITerm Y] connect $inner_net
     } else {
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect $inner_net
       [$buffer findITerm Y] connect $port_net
     }
     set box [$bterm getBBox]

@@ -118,6 +118,135 @@ foreach tap $taps {
           $name [$net getName] $distance]
 }
 
+# Location in database units of a net's driver
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  error "net [$net getName] has no driver"
+}
+
+# Output net of the one repeater that net drives
+proc repeater_output {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_clock_repeater $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          return [$output getNet]
+        }
+      }
+    }
+  }
+  error "no repeater on net [$net getName]"
+}
+
+# New buffer between net from and a new net of the same name, at x y
+proc add_buffer {name from x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] $name]
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Move pins from their net to another
+proc move_pins {pins net} {
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+# Daisy-chain pins from a source net, one buffer beside each pin in the order given
+proc buffer_chain {source pins stem} {
+  set previous $source
+  set i 0
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set net [add_buffer ${stem}_$i $previous [$box xMin] [$box yMin]]
+    move_pins [list $pin] $net
+    set previous $net
+    incr i
+  }
+}
+
+# Drive pins from a source net through repeaters about 140 um apart on the line from the
+# source's driver to the pins
+proc repeat_to {source pins stem} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [driver_location $source] x0 y0
+  set x1 0.0
+  set y1 0.0
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set x1 [expr {$x1 + [$box xMin] / double([llength $pins])}]
+    set y1 [expr {$y1 + [$box yMin] / double([llength $pins])}]
+  }
+  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / (140.0 * $dbu))}]
+  set previous $source
+  for {set i 1} {$i <= $count} {incr i} {
+    set f [expr {$i / double($count + 1)}]
+    set previous [add_buffer ${stem}_$i $previous [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+  }
+  move_pins $pins $previous
+  return $count
+}
+
+# Hang the partitions' root clock gates on the net that the tree's root buffer drives, ahead
+# of every branch, so that each partition's own insertion brings its registers level with the
+# top's. The gates stand beside their partitions, so a chain of buffers runs from the root
+# westward and another eastward, one buffer at each gate.
+set root_net ""
+set west {}
+set east {}
+foreach entry $::top_partition_gates {
+  lassign $entry name net_name
+  if {$root_net eq ""} {
+    set root_net [repeater_output [$block findNet $net_name]]
+    lassign [driver_location $root_net] root_x root_y
+  }
+  set gate [$block findInst $name]
+  set x [lindex [$gate getLocation] 0]
+  lappend [expr {$x < $root_x ? "west" : "east"}] [list [expr {abs($x - $root_x)}] [$gate findITerm CLK]]
+}
+buffer_chain $root_net [lmap entry [lsort -real -index 0 $west] { lindex $entry 1 }] partition_clock_west
+buffer_chain $root_net [lmap entry [lsort -real -index 0 $east] { lindex $entry 1 }] partition_clock_east
+puts "Clock tree: [llength $west] partition clock gates west and [llength $east] east of the root on buffer chains from [$root_net getName]"
+
+# Drive the scan clock from its port buffer through repeaters to the two clock muxes at the
+# clock root, which stay on one net so that the core and ring trees start together in mode
+# shift, and through a chain along the partitions' north edges, west to east, to their scan
+# clock pins. The port buffer alone left up to a nanosecond of slew at the far pins.
+set scan_net [repeater_output [[$block findBTerm scan_clk] getNet]]
+$scan_net setDoNotTouch 0
+set mux_pins {}
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm isInputSignal] && [string match AO22* [[[$iterm getInst] getMaster] getName]]} {
+    lappend mux_pins $iterm
+  }
+}
+set count [repeat_to $scan_net $mux_pins scan_clock_root]
+buffer_chain $scan_net [lmap inst [::top::partitions] { $inst findITerm scan_clk }] scan_clock_partition
+$scan_net setDoNotTouch 1
+global_connect
+puts "Clock tree: scan clock to [llength $mux_pins] clock muxes through $count repeaters, and to the partitions through a chain"
+
+# Repair slew on the scan enable and test mode nets, which the modes' case analysis hides from
+# the repairs that follow
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+
 # Read the constraints again now that the tree stands, so that the port budgets count from the
 # registers' mean clock arrival, in both modes
 estimate_parasitics -placement
