@@ -501,7 +501,7 @@ address      name              kind  fields
 0x000005     ``MIN_RUN``       RW    [4:0] narrowest good run, reset 8
 0x000006     ``FLIT_LEAD``     RW    [15:0] proposal lead in flits, reset 64
 0x000007     ``HOME_CODE``     RW    [4:0] offset code after a sweep, reset 15
-0x000008     ``ERRORS``        W1C   [3:0] overflow of module K, [7:4] underflow, [11:8] snapshot timeout, [15:12] word reset seen, [19:16] too many bad lanes, [23:20] alignment failures (saturating count, cleared by any write)
+0x000008     ``ERRORS``        W1C   [3:0] overflow of module K, [7:4] underflow, [11:8] snapshot or offset acknowledge timeout, [15:12] word reset seen, [19:16] too many bad lanes, [23:20] alignment failures (saturating count, cleared by any write)
 0x000009     ``DSK_OFFSETS``   R     offset of module K at [8K+5:8K]
 0x00000A     ``MAPS_LO``       R     maps of modules 0 and 1 as in ``ALIGN_DONE`` [23:0]
 0x00000B     ``MAPS_HI``       R     maps of modules 2 and 3 [23:0]

@@ -12,6 +12,10 @@ module lmr_tb;
   localparam real RING_PERIOD = 5.0;
   localparam real WATCHDOG_NS = 300000.0;
 
+  // Word clock edges after a word reset at which the stop after a restart is tried
+  localparam int STOP_FIRST = 5;
+  localparam int STOP_LAST = 14;
+
   // Partner purposes of alignment frames
   localparam int FRAMES_ALIGN = 0;
   localparam int FRAMES_HOLD = 1;
@@ -185,6 +189,7 @@ module lmr_tb;
   logic [11:0] p_done_maps [4];
   bit p_in_align;
   bit p_align_start_pending;
+  bit p_align_start_hold;
   longint p_align_start_at;
   bit p_prbs_req;
   bit p_idle_pending;
@@ -578,7 +583,7 @@ module lmr_tb;
       p_in_align = 1'b1;
       p_align_done = 1'b0;
     end
-    if (p_align_start_pending && tx_word + 1 >= p_align_start_at) begin
+    if (p_align_start_pending && tx_word + 1 >= p_align_start_at && !p_align_start_hold) begin
       p_align_start_pending = 1'b0;
       sb_rx_q.push_back(message(OP_ALIGN_START, '0));
     end
@@ -1788,6 +1793,7 @@ module lmr_tb;
     ring_assert_time = 0.0;
     ring_release_time = 0.0;
     tx_word = -1;
+    p_align_start_hold = 1'b0;
     train_lock_words = 0;
     tx_state = TX_FILLER;
     tx_epoch = 0;
@@ -2403,6 +2409,7 @@ module lmr_tb;
     logic [3:0] changing;
     logic [3:0] too_many;
     int align_requests;
+    int waited;
 
     bring_up_random();
 
@@ -2426,8 +2433,8 @@ module lmr_tb;
         train_errors[k][l] = 0;
       end
     end
-    train_kind[0][9] = TRAIN_NEVER_LOCK;
-    train_kind[0][30] = TRAIN_NEVER_LOCK;
+    train_kind[0][2] = TRAIN_DEAD;
+    train_kind[0][26] = TRAIN_DEAD;
     train_kind[3][0] = TRAIN_NEVER_LOCK;
     train_kind[3][16] = TRAIN_NEVER_LOCK;
     train_kind[1][7] = TRAIN_NEVER_LOCK;
@@ -2442,6 +2449,18 @@ module lmr_tb;
     mark_link();
     align_requests = msg_count[OP_ALIGN_REQ];
     sweep_start({34{1'b1}}, 4'hF, 1'b1, 7, 1, 1'b1, 1'b1);
+
+    // Kill lanes 2 and 26 of module 0 once flits have stopped. A dead lane sends zeros, on which
+    // its checker must never lock, and lane 2 is the lane two above the search lane of the new map.
+    waited = 0;
+    while (flit_valid === 1'b1 && waited < 500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (flit_valid === 1'b1)
+      fail("flit_valid still high 500 cycles after the training sweep request");
+    dead_mask[0][8*2 +: 8] = 8'hFF;
+    dead_mask[0][8*26 +: 8] = 8'hFF;
 
     // Words without phy_valid in two modules: the checkers and windows skip them. Each gap
     // delays the module's stream by a word, so the PHY takes up real time again afterwards.
@@ -3610,6 +3629,7 @@ module lmr_tb;
   task automatic run_ebuf();
     int epoch;
     int prior;
+    logic [31:0] status;
 
     bring_up_random();
 
@@ -3713,6 +3733,52 @@ module lmr_tb;
     wait_flits(100, 500);
     check_errors(32'h0, 32'h0000_00FF, "after the overflow recovery");
     case_end();
+
+    // A word clock that stops just after its buffer has restarted leaves the reader running over
+    // entries from before the word reset. Each must read as stale or overwritten, never as a valid
+    // word, which module 1's history trigger would catch as a flag: its lanes flag every word up to
+    // the reset and none after it. The stop is stepped over the first writes after the restart.
+    // The partner holds back ALIGN_START, so that the link stays down and no realignment resets the
+    // core side between the word reset and the stop.
+    case_begin("ebuf_word_clock_stop_after_restart", "DR-3");
+    ring_write(REG_HIST_MASK + 22'd2, 32'hFFFF_FFFF);
+    ring_write(REG_HIST_MASK + 22'd3, 32'h3);
+    mark_link();
+    flit_tolerate = 1'b1;
+    p_align_start_hold = 1'b1;
+    word_reset_pulse(1, 6.0);
+    wait_cycles(200);
+    for (int delay = STOP_FIRST; delay <= STOP_LAST; delay++) begin
+      /*verilator unroll_disable*/
+      word_reset_pulse(1, 6.0);
+      for (int l = 0; l < 34; l++) begin
+        /*verilator unroll_disable*/
+        set_flat(1, l, 0);
+      end
+      repeat (delay) @(posedge wclk[1]);
+      wclk_stop(1);
+      wait_cycles(40);
+      ring_write(REG_HIST_CONTROL, 32'h0001_0200);
+      wait_cycles(300);
+      ring_read(REG_HIST_STATUS, status);
+      if (status[0])
+        fail($sformatf("word clock stopped %0d cycles after a word reset: a stale entry read as a valid word, HIST_STATUS %08h",
+                       delay, status));
+      ring_write(REG_HIST_CONTROL, 32'h0);
+      for (int l = 0; l < 34; l++) begin
+        /*verilator unroll_disable*/
+        set_eye(1, l, 8, 21);
+      end
+      wclk_start(1, 0.3);
+      wait_cycles(40);
+    end
+    ring_write(REG_HIST_MASK + 22'd2, 32'h0);
+    ring_write(REG_HIST_MASK + 22'd3, 32'h0);
+    p_align_start_hold = 1'b0;
+    word_reset_pulse(1, 6.0);
+    wait_link(8, 6000, "restart after the stopped word clock");
+    flit_tolerate = 1'b0;
+    case_end();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3810,6 +3876,8 @@ module lmr_tb;
     real step;
     real moved;
     bit seen;
+    longint asked;
+    logic [31:0] errors;
 
     bring_up(0.05, 0.3, 0.55, 0.8);
     ring_write(REG_SETTLE, 32'd0);
@@ -3865,6 +3933,40 @@ module lmr_tb;
     wclk_start(3, 0.4);
     word_reset_pulse(3, 8.0);
     wait_link(8, 8000, "restart of the stopped word clock");
+    flit_tolerate = 1'b0;
+    case_end();
+
+    // An offset command to a stopped word clock is never acknowledged. The module must time out
+    // 1,024 cycles after the load, long before a window of 2^12 words could have timed out, and
+    // 200 cycles are allowed for the request and the ring read. The partner holds back ALIGN_START,
+    // so the top stays in reset or waits for it and takes the request.
+    case_begin("phase_stopped_word_clock_ack_timeout", "DR-1");
+    p_align_start_hold = 1'b1;
+    wclk_stop(2);
+    flit_tolerate = 1'b1;
+    clear_errors();
+    wait_cycles(300);
+    lanes = '0;
+    lanes[3] = 1'b1;
+    sweep_start(lanes, 4'b0100, 1'b0, 12, 1, 1'b1, 1'b0);
+    asked = core_cycle;
+    errors = '0;
+    while (!errors[10] && core_cycle - asked < 4 * ACK_LIMIT)
+      ring_read(REG_ERRORS, errors);
+    $display("  timeout of module 2 seen %0d cycles after the sweep request", core_cycle - asked);
+    if (!errors[10])
+      fail($sformatf("no timeout of module 2 within %0d cycles of the sweep request", 4 * ACK_LIMIT));
+    else if (core_cycle - asked > ACK_LIMIT + 200)
+      fail($sformatf("timeout of module 2 seen %0d cycles after the sweep request, the acknowledge limit is %0d",
+                     core_cycle - asked, ACK_LIMIT));
+    sweep_timeout_offset[2] = 0;
+    sweep_finish(20000, 4'b0100, payload);
+    check_lane_counts(2, 3, 1, "module without an acknowledge");
+    p_align_start_hold = 1'b0;
+    mark_link();
+    wclk_start(2, 0.7);
+    word_reset_pulse(2, 8.0);
+    wait_link(8, 8000, "restart after the acknowledge timeout");
     flit_tolerate = 1'b0;
     case_end();
   endtask

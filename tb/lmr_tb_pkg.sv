@@ -64,6 +64,9 @@ package lmr_tb_pkg;
   localparam int FLIT_LEAD_RESET = 64;
   localparam int HOME_CODE_RESET = 15;
 
+  // Sweep limits in core cycles
+  localparam int ACK_LIMIT = 1024;
+
   // Link states
   localparam int LINK_RESET = 0;
   localparam int LINK_ALIGNING = 1;
