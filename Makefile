@@ -48,13 +48,16 @@ ci-early:
 	signoff run signoff/lmr_mod.toml --early $(MOD_PLACED_DEF) --out $(BUILD)/signoff/early_lmr_mod
 	signoff run signoff/lmr_top.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/signoff/early_lmr_top
 
-# Every level to GDS, then sign-off and the project's own checks
+# Every level to GDS, then sign-off and the project's own checks, each to its
+# end, with one verdict
 signoff:
-	$(MAKE) mod-final mod-views
-	$(MAKE) top-final
-	signoff run signoff/lmr_mod.toml -j 8
-	signoff run signoff/lmr_top.toml -j 8
-	$(MAKE) checks
+	$(MAKE) mod-final mod-views mod-image
+	$(MAKE) top-final top-image TOP_IMAGE_STAGE=final
+	@status=0; \
+	signoff run signoff/lmr_mod.toml -j 8 || status=1; \
+	signoff run signoff/lmr_top.toml -j 8 || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 bench:
 	$(MAKE) -f tb/bench.mk bench

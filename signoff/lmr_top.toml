@@ -34,6 +34,55 @@ lef = "build/lmr_mod/views/lmr_mod.lef"
 gds = "build/lmr_mod/final/lmr_mod.gds"
 lib = { slow = "build/lmr_mod/views/lmr_mod_slow.lib", typical = "build/lmr_mod/views/lmr_mod_typical.lib", fast = "build/lmr_mod/views/lmr_mod_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["sb_rx_data[50]", "sb_rx_data[51]", "sb_rx_data[52]", "sb_rx_data[53]", "sb_rx_data[54]", "sb_rx_data[55]"]
+reason = "payload bits [55:50] of a received sideband message: no message uses them, and unused payload bits are not checked"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "core and ring resets, asserted asynchronously and released through their synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_q"]
+reason = "ring access request toggle into the core side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.state_q", "u_core_rst_sync.rst_n"]
+reason = "acknowledge, activity and core reset state back to the ring side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.write_q", "u_ring.address_q", "u_ring.data_q"]
+reason = "access fields held by the ring side from its take until the acknowledge, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.result_q", "u_regs.reply_q"]
+reason = "reply held by the core side until the ring side has taken it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["wrst0_n", "wrst1_n", "wrst2_n", "wrst3_n"]
+reason = "word resets go straight to the reset synchronizer inside their partition, which the partition's own crossing check judges"
+
+[[crossing]]
+scheme = "other"
+from = ["u_cfg_slice*.cfg_window", "u_cfg_slice*.cfg_mode", "u_cfg_slice*.cfg_cnt_toggle", "u_cfg_slice*.cfg_ofs_toggle", "u_cfg_slice*.cfg_cnt_epoch", "u_cfg_slice*.cfg_ofs_code", "u_cfg_slice*.cfg_ofs_mask"]
+reason = "configuration from the core-clock slices into the partitions, synchronized or taken on a synchronized toggle inside the partition, which the partition's own crossing check judges"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+reason = "scan chain inputs carry data only in mode shift"
+
 # Mutants
 [[mutants.keep]]
 module = "lmr_clock_mux"
