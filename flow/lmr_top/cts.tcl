@@ -28,7 +28,7 @@ foreach inst [::top::partitions] {
     set gate [$iterm getInst]
     if {![$iterm isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} continue
     set clock [$gate findITerm CLK]
-    lappend ::top_partition_gates [list [$gate getName] [[$clock getNet] getName]]
+    lappend ::top_partition_gates [list [$gate getName] [[$clock getNet] getName] [$inst getName]]
     $clock disconnect
   }
 }

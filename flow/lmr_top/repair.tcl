@@ -113,7 +113,7 @@ foreach tap $taps {
   [$inst findITerm clk] connect $net
   set stem [string map {. _} $name]
   insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [list "$name/clk"] \
-    -location [list $x $y] -buffer_name ${stem}_clk -net_name ${stem}_clk
+    -location [list $x $y] -buffer_name ${stem}_clk -net_name ${stem}_clk_net
   puts [format "Clock tree: %s clock from %s through a buffer at the pin (nearest leaf %.1f um)" \
           $name [$net getName] $distance]
 }
@@ -151,7 +151,7 @@ proc repeater_output {net} {
 proc add_buffer {name from x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect $from
   [$buffer findITerm Y] connect $net
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
@@ -202,26 +202,37 @@ proc repeat_to {source pins stem} {
   return $count
 }
 
+# Drive a pin from a source net through repeaters at the given fractions of the line from the
+# source's driver to the pin
+proc branch_to {source pin stem fractions} {
+  lassign [driver_location $source] x0 y0
+  set box [$pin getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set previous $source
+  set i 0
+  foreach f $fractions {
+    set previous [add_buffer ${stem}_$i $previous [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+    incr i
+  }
+  move_pins [list $pin] $previous
+}
+
 # Hang the partitions' root clock gates on the net that the tree's root buffer drives, ahead
 # of every branch, so that each partition's own insertion brings its registers level with the
-# top's. The gates stand beside their partitions, so a chain of buffers runs from the root
-# westward and another eastward, one buffer at each gate.
-set root_net ""
-set west {}
-set east {}
+# top's. Each gate moves onto its partition's clock pin, since a gate cell drives no long wire,
+# and gets a branch of its own with two repeaters, one beside the root buffer and one half way,
+# which keeps the root net short and the four branches alike.
 foreach entry $::top_partition_gates {
-  lassign $entry name net_name
-  if {$root_net eq ""} {
-    set root_net [repeater_output [$block findNet $net_name]]
-    lassign [driver_location $root_net] root_x root_y
-  }
+  lassign $entry name net_name partition_name
+  set root_net [repeater_output [$block findNet $net_name]]
   set gate [$block findInst $name]
-  set x [lindex [$gate getLocation] 0]
-  lappend [expr {$x < $root_x ? "west" : "east"}] [list [expr {abs($x - $root_x)}] [$gate findITerm CLK]]
+  set partition [$block findInst $partition_name]
+  set pin [[$partition findITerm core_clk] getBBox]
+  $gate setLocation [$pin xMin] [expr {[[$partition getBBox] yMax] + [$block getDbUnitsPerMicron]}]
+  branch_to $root_net [$gate findITerm CLK] [string map {. _} $name]_clock {0.02 0.5}
+  puts "Clock tree: $name clocked from the root net [$root_net getName] through two repeaters"
 }
-buffer_chain $root_net [lmap entry [lsort -real -index 0 $west] { lindex $entry 1 }] partition_clock_west
-buffer_chain $root_net [lmap entry [lsort -real -index 0 $east] { lindex $entry 1 }] partition_clock_east
-puts "Clock tree: [llength $west] partition clock gates west and [llength $east] east of the root on buffer chains from [$root_net getName]"
 
 # Drive the scan clock from its port buffer through repeaters to the two clock muxes at the
 # clock root, which stay on one net so that the core and ring trees start together in mode
@@ -257,6 +268,19 @@ report_clock_skew
 # Repair setup and hold at both corners
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper -max_buffer_percent 40 -warn_on_max_buffer_count
+
+# Repair slew on the scan enable and test mode nets once more, since the timing repair buffers
+# them blind to their limits under the modes' case analysis
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+repair_design
+foreach {mode value} {func 0 shift 1} {
+  set_mode $mode
+  set_case_analysis $value [get_ports {scan_en test_mode}]
+}
+set_mode func
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
