@@ -3,6 +3,9 @@
 # Extract the wires, then read the constraints again for the built tree, so
 # that the port budgets count from the mean arrival with wires
 extract_parasitics -ext_model_file $::env(LMR_RCX_RULES)
+set extracted $::env(RESULTS_DIR)/route_extracted.spef
+write_spef $extracted
+read_spef $extracted
 set ::clock_tree_built 1
 source $::env(LMR_SDC_FILE)
 set_propagated_clock [all_clocks]

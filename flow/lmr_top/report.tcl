@@ -4,6 +4,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(LMR_STAGE).odb $::env(LMR_STAGE).sdc
 if {[string match 5_* $::env(LMR_STAGE)] || [string match 6_* $::env(LMR_STAGE)]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set extracted $::env(LMR_REPORT).spef
+  write_spef $extracted
+  read_spef $extracted
 } else {
   estimate_parasitics -placement
 }
@@ -13,6 +16,9 @@ set scenes {slow fast}
 if {![string match 3_* $::env(LMR_STAGE)]} {
   source $::env(TOP_FLOW_DIR)/modes.tcl
   set scenes {slow fast shift_slow shift_fast}
+  if {[info exists extracted]} {
+    read_spef $extracted
+  }
 }
 
 set block [ord::get_db_block]
