@@ -44,7 +44,7 @@ for {set chain $first} {$chain < $first + $count} {incr chain} {
     set bterm [$block findBTerm $name]
     set port_net [$bterm getNet]
     set buffer [odb::dbInst_create $block $buffer_master "scan_port_$direction$chain"]
-    set inner_net [odb::dbNet_create $block "scan_port_$direction$chain"]
+    set inner_net [odb::dbNet_create $block "scan_port_$direction${chain}_net"]
 
     # Keep the port's own net on the port and move the chain's end to the inner net, since a
     # netlist names the port's net after the port
