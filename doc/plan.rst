@@ -272,11 +272,21 @@ phase. They are asynchronous to ``core_clk`` and to each other, and
 ``ring_clk`` is asynchronous to all. The PHY ports are timed on ``wclkK`` as it
 arrives at the pin, which is the divided clock itself.
 
-``core_clk`` is planned with 300 ps of insertion at the top to the partition
-pins and 250 ps inside a partition, 550 ps in all against the limit of 600 ps.
-Its skew across the four partitions and the top must stay within 100 ps. A
-word clock has at most 350 ps of insertion from the partition pin and 80 ps
-of skew.
+``core_clk`` may reach any register through the hierarchy in at most 600 ps,
+with at most 100 ps of skew across the four partitions and the top. A word
+clock has at most 350 ps of insertion from the partition pin and 80 ps of
+skew.
+
+A partition's own tree puts about 175 ps at SS between its ``core_clk`` pin
+and its registers, and the partition's views record that figure beside the
+Liberty files. The top's tree therefore does not take a partition pin as one
+of its sinks, which would clock it as late as the top's registers. Each
+partition's root clock gate stands at the partition's pin and is fed from
+the root net through a branch of its own with two repeaters, one beside the
+root buffer and one half way, so that the pin sees the clock about 175 ps
+before the top's registers do. The partition's scan clock pins are fed the
+same way from the scan clock's port buffer, through a buffer chain along the
+partitions' north edges.
 
 Each crossing uses ``lmr_sync`` (two stages) or a handshake whose data is
 held stable, and all crossing paths, data included, are bounded by a maximum
@@ -357,7 +367,23 @@ chain ports    level                          clock tree                   regis
 39             top                            ``ring_clk``
 =============  =============================  ===========================  ===================================
 
-The estimates come from the register count under "Floorplan" below.
+The estimates come from the register count under "Floorplan" below. The
+ports of each partition's chains stand on the top's north edge above that
+partition, and those of the top's own chains on its west edge.
+
+In mode ``shift`` every register runs on ``scan_clk``, so the hold cuts of the
+crossings lie inside one clock. They remove no check that shift data needs,
+because no scan input, scan enable or scan output lies under a cut. A pin
+under a cut is either the data input of a scan flop, whose scan enable comes
+from ``scan_en`` through buffers and is 1 in this mode, or the data input of a
+synchronizer's first stage, a plain flop outside the chains whose output
+reaches only data inputs of scan flops and of its own later stages. The reset
+inputs of the reset synchronizers are cut as well, and they are reached only
+from reset ports that the tester holds during shift. At the top the cuts also
+cover functional output ports, which feed no chain. You can confirm this on
+each level's final netlist with ``make checks-shift-hold``, which finds the
+pins from each cut's own objects, checks that the timer removes hold paths at
+those pins only, and fails on any other kind of pin.
 
 Resets
 ------
