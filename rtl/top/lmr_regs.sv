@@ -91,6 +91,8 @@ module lmr_regs (
   } target_t;
 
   state_t      state_q;
+  logic        acknowledge_q;
+  logic        active_q;
   target_t     target_q;
   logic        request_sync;
   logic        write_q;
@@ -424,8 +426,20 @@ module lmr_regs (
     end
   end
 
-  assign acknowledge = state_q == R_ACK;
-  assign active = state_q != R_IDLE;
+  // Register the handshake outputs, which cross to the ring clock, so that
+  // no decode of the state can glitch into their synchronizer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge_q <= 1'b0;
+      active_q <= 1'b0;
+    end else begin
+      acknowledge_q <= state_q == R_ACK;
+      active_q <= state_q != R_IDLE;
+    end
+  end
+
+  assign acknowledge = acknowledge_q;
+  assign active = active_q;
   assign reply_result = result_q;
   assign reply_data = reply_q;
 
