@@ -2,5 +2,9 @@
 
 # Repair setup and hold on the extracted layout, then route and extract
 # again, until the rounds stop gaining
-repair_routed_timing -hold_margin $::env(LMR_HOLD_MARGIN) \
+set margins [list -hold_margin $::env(LMR_HOLD_MARGIN)]
+if {[info exists ::env(LMR_SETUP_MARGIN)]} {
+  lappend margins -setup_margin $::env(LMR_SETUP_MARGIN)
+}
+repair_routed_timing {*}$margins \
   -extract_args [list -ext_model_file $::env(LMR_RCX_RULES)]
