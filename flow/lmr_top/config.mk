@@ -93,6 +93,8 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_post.tcl
 # The repair on extracted wires keeps a wider hold margin: a fresh extraction of its result
 # read hold about 20 ps worse than the repair's own last round
 export LMR_HOLD_MARGIN = 30
+# and a setup margin: sign-off's own extraction read one path 0.5 ps short of the repair's +11 ps
+export LMR_SETUP_MARGIN = 15
 export LMR_RCX_RULES = $(RCX_RULES)
 
 # Reports

@@ -335,7 +335,9 @@ proc register_loads {register} {
 }
 
 # Place each module's edge registers at its partition's north edge, over the span of the pins
-# they serve: the repair-select slice (the registers of rmp_sel), the command and status slices
+# they serve: the repair-select slice (the registers of rmp_sel), the count engine's lane
+# select (acc_lane, which the partition needs 325 ps ahead of its clock at SS; left free, one
+# such register was placed 300 um west of its partition), the command and status slices
 # (u_cfg_sliceK, u_status_sliceK) and any other register that feeds that partition alone, such
 # as its registered core reset
 set slice_width 30.0
@@ -347,7 +349,7 @@ foreach mod [::top::partitions] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set register [register_driving [$iterm getNet]]
     if {$register eq "" || [lsearch -exact $registers $register] >= 0} continue
-    set own [string match rmp_sel* [[$iterm getMTerm] getName]]
+    set own [regexp {^(rmp_sel|acc_lane)} [[$iterm getMTerm] getName]]
     if {!$own} {
       set own 1
       foreach load [register_loads $register] {

@@ -270,12 +270,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper -max_buffer_percent 40 -warn_on_max_buffer_count
 
 # Repair slew on the scan enable and test mode nets once more, since the timing repair buffers
-# them blind to their limits under the modes' case analysis
+# them blind to their limits under the modes' case analysis. Keep 30% of each slew limit in
+# hand: these nets are not repaired again after routing, which added up to 45%.
 foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
-repair_design
+repair_design -slew_margin 30
 foreach {mode value} {func 0 shift 1} {
   set_mode $mode
   set_case_analysis $value [get_ports {scan_en test_mode}]
