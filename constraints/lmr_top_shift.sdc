@@ -40,7 +40,7 @@ set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
 # Functional ports have no budget in this mode, where the tester holds them, so their paths are
 # only bounded, like an asynchronous input's, and have no hold check
 set functional_in [get_ports {phy*_data[*] phy*_shadow[*] phy*_valid sb_rx_valid sb_rx_data[*] sb_tx_ready ring_in_valid ring_in_data[*]}]
-set functional_out [get_ports {phy*_offset[*] flit_data[*] flit_valid flit_start sb_rx_ready sb_tx_valid sb_tx_data[*] ring_out_valid ring_out_data[*]}]
+set functional_out [get_ports {flit_data[*] flit_valid flit_start sb_rx_ready sb_tx_valid sb_tx_data[*] ring_out_valid ring_out_data[*]}]
 set_max_delay -ignore_clock_latency 700 -from $functional_in
 set_false_path -hold -from $functional_in
 # Functional outputs: bounded the same way
@@ -48,7 +48,7 @@ set_max_delay -ignore_clock_latency 700 -to $functional_out
 set_false_path -hold -to $functional_out
 # The partitions' offset registers move to scan_clk inside each partition,
 # which its function-mode view does not show, so their outputs take the
-# scan chains' budget against scan_clk
+# scan chains' budget against scan_clk and no bound
 set_output_delay {*}$scan -max 3000 [get_ports {phy*_offset[*]}]
 set_output_delay {*}$scan -min 0 [get_ports {phy*_offset[*]}]
 

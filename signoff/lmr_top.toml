@@ -53,7 +53,7 @@ reason = "ring access request toggle into the core side"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.state_q", "u_core_rst_sync.rst_n"]
+from = ["u_regs.acknowledge_q", "u_regs.active_q", "u_core_rst_sync.rst_n"]
 reason = "acknowledge, activity and core reset state back to the ring side"
 
 [[crossing]]
