@@ -20,6 +20,8 @@ CHECKS_MOD_SPEF ?= $(CHECKS_SIGNOFF)/lmr_mod/parasitics/%.spef
 CHECKS_TOP_SPEF ?= $(CHECKS_SIGNOFF)/lmr_top/parasitics/%.spef
 CHECKS_TOP_DEF ?= $(CHECKS_ROOT)/build/lmr_top/final/lmr_top.def
 CHECKS_MOD_LEF ?= $(CHECKS_ROOT)/build/lmr_mod/views/lmr_mod.lef
+CHECKS_MOD_LIB_SS ?= $(CHECKS_ROOT)/build/lmr_mod/views/lmr_mod_slow.lib
+CHECKS_MOD_LIB_FF ?= $(CHECKS_ROOT)/build/lmr_mod/views/lmr_mod_fast.lib
 CHECKS_COPIES ?= u_mod0 u_mod1 u_mod2 u_mod3
 
 # Constraints of each mode, and the partition's exceptions read into each copy
@@ -66,7 +68,7 @@ CHECKS_CLOCK_ENV = CHECK_CORE_CLOCK=core_clk CHECK_CORE_INSERTION=$(CHECKS_CORE_
 CHECKS_GRAY_ENV = CHECK_GRAY_FROM='*write_gray*' CHECK_GRAY_TO='*u_sync_write_pointer.meta*' \
   CHECK_GRAY_DELAY=$(CHECKS_GRAY_DELAY) CHECK_GRAY_SPREAD=$(CHECKS_GRAY_SPREAD)
 
-CHECKS_ALL := xcheck scan flat-timing clock-tree gray-bus idle-power slvt block-floorplan clock-slew
+CHECKS_ALL := xcheck scan flat-timing clock-tree gray-bus idle-power slvt block-floorplan clock-slew shift-hold
 
 .PHONY: checks checks-selftest $(addprefix checks-,$(CHECKS_ALL))
 
@@ -102,13 +104,28 @@ checks-scan:
 	@CHECK_THREADS=$(CHECKS_THREADS) CHECK_SRAM_MODELS='$(CHECKS_SRAM_MODELS)' $(CHECKS_DIR)/scan_shift.sh lmr_top 40 $(CHECKS_BUILD)/scan_top \
 	  $(CHECKS_MOD_NETLIST) $(CHECKS_TOP_NETLIST)
 
-# Setup and hold across the hierarchy, in each mode at the slow and the fast corner
+# Setup and hold across the hierarchy, in each mode at the slow and the fast corner. The
+# top's constraints are first resolved on its own netlist, with the partitions as their
+# views, so that its port budgets count from the clock as the top's sign-off reads it.
 checks-flat-timing:
 	@failed=0; \
 	for mode in func shift; do \
 	  sdc=$$([ $$mode = func ] && echo $(CHECKS_TOP_SDC_FUNC) || echo $(CHECKS_TOP_SDC_SHIFT)); \
 	  for corner in SS FF; do \
-	    $(CHECKS_FLAT_ENV) CHECK_REPORT=$(CHECKS_BUILD)/flat/paths_$${mode}_$$corner.rpt \
+	    budgets=$(CHECKS_BUILD)/flat/budgets_$${mode}_$$corner.sdc; \
+	    lib=$$([ $$corner = SS ] && echo $(CHECKS_MOD_LIB_SS) || echo $(CHECKS_MOD_LIB_FF)); \
+	    echo "top_budgets: lmr_top in mode $$mode at $$corner, log $(CHECKS_BUILD)/flat/budgets_$${mode}_$$corner.log"; \
+	    mkdir -p $(CHECKS_BUILD)/flat; \
+	    if ! CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_TOP=lmr_top CHECK_SDC=$$sdc CHECK_BUDGET_SDC=$$budgets \
+	      CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_TOP_SPEF=$(subst %,$$corner,$(CHECKS_TOP_SPEF)) \
+	      CHECK_BLOCK_LIB=$$lib CHECK_MACRO_LIBS='$(CHECKS_MACRO_LIBS)' CHECK_LEFS='$(CHECKS_LEFS) $(CHECKS_MOD_LEF)' \
+	      FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(CHECKS_DIR)/top_budgets.tcl \
+	      > $(CHECKS_BUILD)/flat/budgets_$${mode}_$$corner.log 2>&1 \
+	      || ! grep -q '^top budgets: PASS' $(CHECKS_BUILD)/flat/budgets_$${mode}_$$corner.log; then \
+	      grep '^top budgets:' $(CHECKS_BUILD)/flat/budgets_$${mode}_$$corner.log || tail -5 $(CHECKS_BUILD)/flat/budgets_$${mode}_$$corner.log; \
+	      echo "top_budgets: FAIL in mode $$mode at $$corner"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    $(CHECKS_FLAT_ENV) CHECK_REPORT=$(CHECKS_BUILD)/flat/paths_$${mode}_$$corner.rpt CHECK_PORT_DELAYS=$$budgets \
 	      $(CHECKS_DIR)/timing_run.sh $(CHECKS_DIR)/flat_timing.tcl $(CHECKS_BUILD)/flat/timing_$${mode}_$$corner.log \
 	      $$corner $$mode $$sdc || failed=$$((failed + 1)); \
 	  done; \
@@ -162,6 +179,18 @@ checks-clock-slew:
 	@$(CHECKS_FLAT_ENV) $(CHECKS_DIR)/clock_slew.sh $(CHECKS_BUILD)/flat \
 	  func=$(CHECKS_TOP_SDC_FUNC) shift=$(CHECKS_TOP_SDC_SHIFT)
 
+# Hold cuts of mode shift against the scan chains, in the partition alone and
+# flat; the corner only picks the cells, since the proof reads no delay
+checks-shift-hold:
+	@failed=0; \
+	$(CHECKS_MOD_ENV) $(CHECKS_DIR)/timing_run.sh $(CHECKS_DIR)/shift_hold_proof.tcl \
+	  $(CHECKS_BUILD)/mod/shift_hold.log FF shift $(CHECKS_MOD_SDC_SHIFT) || failed=$$((failed + 1)); \
+	grep '^shift hold:' $(CHECKS_BUILD)/mod/shift_hold.log || true; \
+	$(CHECKS_FLAT_ENV) $(CHECKS_DIR)/timing_run.sh $(CHECKS_DIR)/shift_hold_proof.tcl \
+	  $(CHECKS_BUILD)/flat/shift_hold.log FF shift $(CHECKS_TOP_SDC_SHIFT) || failed=$$((failed + 1)); \
+	grep '^shift hold:' $(CHECKS_BUILD)/flat/shift_hold.log || true; \
+	[ $$failed -eq 0 ]
+
 # Each check on its bad input under tests/cases/checks, where it must fail
 CHECKS_CASES := $(CHECKS_ROOT)/tests/cases/checks
 CHECKS_SELFTEST := $(CHECKS_BUILD)/selftest
@@ -202,6 +231,21 @@ checks-selftest:
 	       $(CHECKS_CASE_SDC)" \
 	  "slvt, three of four partition cells in SLVT" "slvt: FAIL" \
 	    "$(CHECKS_DIR)/slvt_share.py --partition $(CHECKS_CASES)/slvt_over/lmr_mod.v --top $(CHECKS_CASES)/slvt_over/lmr_top.v" \
+	  "shift hold, a cut by cell over a scan input" "pin SI of scan flop u_sync.q" \
+	    "python3 $(CHECKS_CASES)/shift_hold_scan_input/shift_hold_case.py $(CHECKS_SELFTEST)/shift_hold && \
+	     CHECK_THREADS=$(CHECKS_THREADS) FLOW_HOME=$(FLOW_HOME) CHECK_NETLISTS=$(CHECKS_SELFTEST)/shift_hold/lmr_mod.v \
+	       CHECK_TOP=lmr_mod CHECK_TOP_SPEF_PATTERN=$(CHECKS_SELFTEST)/shift_hold/lmr_mod.spef CHECK_COPIES= \
+	       CHECK_COPY_SPEF_PATTERN= CHECK_COPY_SDC= CHECK_MACRO_LIBS= $(CHECKS_DIR)/timing_run.sh \
+	       $(CHECKS_DIR)/shift_hold_proof.tcl $(CHECKS_SELFTEST)/shift_hold/shift_hold.log FF shift \
+	       $(CHECKS_CASES)/shift_hold_scan_input/lmr_mod_shift.sdc; \
+	     status=\$$?; grep '^shift hold:' $(CHECKS_SELFTEST)/shift_hold/shift_hold.log; exit \$$status" \
+	  "shift timing, a clock gate whose SE an OR holds at 1" "timing session: FAIL, 1 of 2 scan inputs have no hold check" \
+	    "python3 $(CHECKS_CASES)/shift_gate_held/shift_gate_case.py $(CHECKS_SELFTEST)/shift_gate && \
+	     CHECK_THREADS=$(CHECKS_THREADS) FLOW_HOME=$(FLOW_HOME) CHECK_NETLISTS=$(CHECKS_SELFTEST)/shift_gate/lmr_mod.v \
+	       CHECK_TOP=lmr_mod CHECK_TOP_SPEF_PATTERN=$(CHECKS_SELFTEST)/shift_gate/lmr_mod.spef CHECK_COPIES= \
+	       CHECK_COPY_SPEF_PATTERN= CHECK_COPY_SDC= CHECK_MACRO_LIBS= CHECK_REPORT=$(CHECKS_SELFTEST)/shift_gate/paths.rpt \
+	       $(CHECKS_DIR)/timing_run.sh $(CHECKS_DIR)/flat_timing.tcl $(CHECKS_SELFTEST)/shift_gate/flat_timing.log SS shift \
+	       $(CHECKS_CASES)/shift_gate_held/lmr_mod_shift.sdc" \
 	  "block floorplan, a 2:1 die with 20 um channels" "MISSES channel u_mod0 to u_mod1 20.00" \
 	    "CHECK_LEFS='$(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECKS_CASES)/floorplan_wide/lmr_mod.lef' \
 	       CHECK_DEF=$(CHECKS_CASES)/floorplan_wide/lmr_top.def CHECK_PARTITION=lmr_mod CHECK_COPIES=4 \

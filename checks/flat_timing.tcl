@@ -5,6 +5,22 @@ source [file join [file dirname [info script]] timing_session.tcl]
 set mode $::env(CHECK_MODE)
 set report $::env(CHECK_REPORT)
 
+# Leave out the checks of the input that a scan flop does not take: its data
+# input in mode shift, which carries no shift data and which the partitions'
+# scan clock reaches through other branches than the top's tree, and its scan
+# input in mode func, which carries nothing
+set unused [expr {$mode eq "shift" ? "D" : "SI"}]
+set held [expr {$mode eq "shift" ? 1 : 0}]
+set excluded 0
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"] {
+  set enable [get_pins -quiet [get_full_name $cell]/SE]
+  if {$enable ne "" && [sta::pin_sim_logic_value $enable] eq $held} {
+    set_disable_timing -from CLK -to $unused $cell
+    incr excluded
+  }
+}
+puts "flat timing: checks at $unused of $excluded scan flops left out in mode $mode"
+
 # Read a figure that a report prints after its label
 proc figure {label command} {
   set text [printed_by $command]

@@ -30,6 +30,7 @@ proc env_or_empty {name} {
 }
 
 set corner $::env(CHECK_CORNER)
+set mode [env_or_empty CHECK_MODE]
 set copies [env_or_empty CHECK_COPIES]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 
@@ -163,6 +164,70 @@ proc read_drivers_and_loads {path} {
   }
 }
 
+# Move the scan enable's case from its port to its loads, the clock gates'
+# test enables excepted. This timer passes no rising edge through an ICG cell
+# whose ENA or SE is held at 1, so every register behind a gate would go
+# untimed in mode shift. A free SE lets the gate pass both edges, which is
+# what SE = 1 does in silicon.
+set scan_enable [expr {[env_or_empty CHECK_SCAN_ENABLE] ne "" ? $::env(CHECK_SCAN_ENABLE) : "scan_en"}]
+proc free_clock_gates {} {
+  set port [get_ports -quiet $::scan_enable]
+  if {$port eq ""} {
+    session_fail "no port $::scan_enable to hold in mode shift"
+  }
+
+  # Walk the enable's tree through buffers and inverters to its loads
+  set gate_enables {}
+  set held {}
+  set nets [list [get_nets -quiet $::scan_enable]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net in {"" NULL} || [dict exists $seen [get_full_name $net]]} continue
+    dict set seen [get_full_name $net] 1
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin is_hierarchical]} {
+        lappend nets [get_nets -quiet [get_full_name $pin]]
+        continue
+      }
+      if {[get_property $pin direction] ne "input"} continue
+      set cell [get_cells -of_objects $pin]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        lappend nets [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      } elseif {[string match ICG* [get_property $cell ref_name]] && [get_property $pin lib_pin_name] eq "SE"} {
+        lappend gate_enables $pin
+      } else {
+        dict lappend held [sta::pin_sim_logic_value $pin] $pin
+      }
+    }
+  }
+  if {![dict size $held] || [lsort [dict keys $held]] ni {0 1 {0 1}}} {
+    session_fail "$::scan_enable is not held by case analysis in mode shift"
+  }
+
+  unset_case_analysis $port
+  set count 0
+  dict for {value pins} $held {
+    set_case_analysis $value $pins
+    incr count [llength $pins]
+  }
+
+  # Name the gates that still pass no rising edge
+  set blocked 0
+  foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+      if {[get_property $pin lib_pin_name] in {ENA SE} && [sta::pin_sim_logic_value $pin] eq "1"} {
+        incr blocked
+        puts "timing session: clock gate [get_full_name $cell] has [get_property $pin lib_pin_name] held at 1"
+        break
+      }
+    }
+  }
+  progress "$::scan_enable held on $count pins, SE of [llength $gate_enables] clock gates freed, $blocked gates left with ENA or SE at 1"
+}
+
 read_parasitics $copies
 if {[env_or_empty CHECK_POWER] ne ""} {
   progress "reading drivers and loads"
@@ -173,6 +238,9 @@ if {[env_or_empty CHECK_POWER] ne ""} {
   set ::clock_tree_built 1
   progress "reading constraints"
   set sdc_messages [printed_by [list source [need $::env(CHECK_SDC)]]]
+  if {[env_or_empty CHECK_PORT_DELAYS] ne ""} {
+    append sdc_messages [printed_by [list source [need $::env(CHECK_PORT_DELAYS)]]]
+  }
   foreach copy $copies {
     append sdc_messages [printed_by [list source_in_copy $copy [need $::env(CHECK_COPY_SDC)]]]
   }
@@ -189,6 +257,9 @@ if {[env_or_empty CHECK_POWER] ne ""} {
   }
   if {$unmatched} {
     session_fail "$unmatched constraints match nothing"
+  }
+  if {$mode eq "shift"} {
+    free_clock_gates
   }
   set_propagated_clock [all_clocks]
   read_parasitics $copies
@@ -227,3 +298,23 @@ if {$unannotated > 0} {
 # Run the late and the early arrival search
 progress "timing"
 printed_by {report_tns -max; report_tns -min}
+
+# Count the scan inputs with a hold check in mode shift
+if {$mode eq "shift"} {
+  set scan_inputs 0
+  set unheld {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "SI"} continue
+    incr scan_inputs
+    if {[get_property $pin slack_min] eq "INF"} {
+      lappend unheld [get_full_name $pin]
+    }
+  }
+  progress "[expr {$scan_inputs - [llength $unheld]}] of $scan_inputs scan inputs (SI) with a hold check, [llength $unheld] without"
+  foreach name [lrange $unheld 0 9] {
+    puts "timing session: no hold check on $name"
+  }
+  if {[llength $unheld]} {
+    session_fail "[llength $unheld] of $scan_inputs scan inputs have no hold check in mode shift"
+  }
+}
