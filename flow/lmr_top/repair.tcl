@@ -282,6 +282,39 @@ foreach {mode value} {func 0 shift 1} {
   set_case_analysis $value [get_ports {scan_en test_mode}]
 }
 set_mode func
+
+# Give every repeater on those nets at least the drive of an x4 cell. A weak
+# inverter that the timing repair left there drove 164 um and broke the slew
+# limit by 0.2 ns after routing, where these nets are not repaired again.
+set upsized 0
+foreach port {scan_en test_mode} {
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_clock_repeater $inst]} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(INV|BUF)x(1|2|3)(f?)_(ASAP7_75t_\w+)$} $master -> kind size fast flavour]} {
+        set stronger [[ord::get_db] findMaster ${kind}x4${fast}_$flavour]
+        if {$stronger eq "NULL"} {
+          set stronger [[ord::get_db] findMaster ${kind}x4_$flavour]
+        }
+        if {$stronger ne "NULL" && ![$inst isDoNotTouch]} {
+          $inst swapMaster $stronger
+          incr upsized
+        }
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+puts "Repair: $upsized repeaters on the scan enable and test mode nets raised to x4"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
