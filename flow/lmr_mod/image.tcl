@@ -7,5 +7,7 @@ foreach vt {R L SL} {
 }
 read_def $::env(LMR_DEF)
 
+set width [expr {[info exists ::env(LMR_IMAGE_WIDTH)] ? $::env(LMR_IMAGE_WIDTH) : 1600}]
+
 # Show cells and pins, with the power grid hidden
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LMR_IMAGE)
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LMR_IMAGE)

@@ -12,5 +12,7 @@ foreach lef $::env(LMR_LEFS) {
 }
 read_def $::env(LMR_DEF)
 
+set width [expr {[info exists ::env(LMR_IMAGE_WIDTH)] ? $::env(LMR_IMAGE_WIDTH) : 2400}]
+
 # Show cells, macros and pins, with the power grid hidden
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {{Misc/Detailed view} true} $::env(LMR_IMAGE)
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {{Misc/Detailed view} true} $::env(LMR_IMAGE)
