@@ -776,6 +776,15 @@ drop with the SRAM powers rest on typical-only models and are estimates. The
 measured figures are in the README's results table, and the run records in
 runs/ give the reports behind them.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen as of commit ``0539b3f``, the last RTL change,
+which registered the ring handshake outputs after the crossing check found a
+decode ahead of their synchronizer. From then on, an RTL change needs a
+reason from a report, a review or a failing test, named in its commit
+message.
+
 Repair protocol
 ---------------
 
