@@ -101,3 +101,26 @@ the pin, so the partition pads their hold next to its capture registers. The
 view's pin hold at the fast corner went from +113 ps to about -25 ps, and the
 routed partition grew from 33,543 to 40,013 cells. Its sign-off configuration
 holds these ports to pin timing in mode func.
+
+Run 17: hold margin and wires in the routed repair
+--------------------------------------------------
+
+Flat timing reads a block's hold a few picoseconds worse than the block alone,
+and the partition's whole sign-off (M1) had met hold by 5 ps. The flow's hold
+margin rose from 5 to 12 ps. The repair session after detailed routing had
+read the constraints on an extraction that the timer never received (the
+extraction reaches the timer only through a SPEF file), so its port budgets
+counted from clock arrivals without wires. It now writes the extraction and
+reads it back first.
+
+======================  ===========  ===========
+figure                  run 16 (M1)  run 17 (M3)
+======================  ===========  ===========
+setup, SS               +44 ps       +41 ps
+hold, worst mode        +5 ps        +6.8 ps
+cells placed            37,532       39,564
+utilization (sign-off)  66.5%        68.4%
+======================  ===========  ===========
+
+The flow's own shift-mode hold repair still ends at +6.8 ps against its 12 ps
+margin: its repair step gains nothing there, which was not looked into.

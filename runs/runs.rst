@@ -31,6 +31,7 @@ S1-S4  synthesis               see sizing record   n/a        n/a       n/a     
 14     GDS                     +72.9               -7.8 shift 0         0        62.2%           shift hold not repaired by the flow
 15     GDS, clean              +31.3 / 0           +10.2      0         0        33,543 / 61.3%  hold repair in mode shift after routing
 16     GDS, clean              see record          see record 0         0        40,013 cells    PHY inputs timed at the pin, hold closed inside
+17     GDS, clean              +36.8 / 0           +13.0      0         0        39,564 / 68.4%  hold margin 12 ps; wires read back in routed repair
 =====  ======================  ==================  =========  ========  =======  ==============  =====================================================
 
 The records *Partition runs* and *Sizing of DESKEW_WORDS* in this folder give
@@ -42,6 +43,7 @@ run    sign-off                       result
 =====  =============================  ===================================================================
 M1     whole run, partition           23 groups pass; mutants 80%, crossings unlisted, 5 ports unbuffered, no record
 M2     electrical, crossings, slack   electrical, slack, placement, routing and structure pass (+69 ps setup, +4 ps hold)
+M3     whole run, partition (run 17)  SIGNOFF PASS: setup +41 ps, hold +6.8 ps, mutants 93.3% and 95%; recorded
 =====  =============================  ===================================================================
 
 Top level ``lmr_top``
@@ -55,9 +57,28 @@ T3     clock tree              -176.4 / -19,687    +15.1        n/a       n/a   
 T4     clock tree              -259.1 / -18,747    +15.0        n/a       n/a      33,389          lane_start and command crossing paths across the block
 T5     placement               +11.2 / 0           -13.0 ideal  n/a       n/a      25,902          register slices beside each partition (RTL)
 T6     routing                 +91.3 / 0           -19.0        0         0        33,537          halo off, doubled M6-M7 vias removed, crosstalk cures off
+T7     GDS                     +6.6 (S1)           +27.1 (S1)   0         n/a      n/a             final partition views, chains stitched, scan ports north
+T8     GDS                     see record          see record   0         clean S2 n/a             partition gates on daisy chains from the root
+T9     GDS                     -0.5 (S3)           see S3       0         n/a      n/a             each partition gate on its own branch, at its pin; wires read back
+T10    GDS                     +17.5 (flow)        +30.0 (flow) 0         n/a      n/a             handshake registers, lane selects at the edge, margins
+T11    GDS                     +19.6 (flow)        +30.1 (flow) 0         see S6   see S6          enable and test mode repeaters at x4
 =====  ======================  ==================  ===========  ========  =======  ==============  =====================================================
 
-Run T6 still misses hold by up to 23 ps after routing, and the top's registers
-are clocked about 150 ps before the partitions' registers, because the
-partition views carry no clock insertion. Both are open.
+Runs S1 to S6 are the top's sign-off runs. The flow's own figures of T7 to
+T9 came from sessions that timed without wires (see the record), so the
+table gives sign-off's figures for them.
+
+=====  ===============================  ===================================================================
+run    sign-off                         result
+=====  ===============================  ===================================================================
+S1     timing groups, T7                slack passes; parasitics (scan port nets), electrical (scan clock slew) and exceptions fail
+S2     all but the bench groups, T8     19 groups pass, DRC clean; structure, crossings, electrical and levels fail
+S3     whole run, T9, stopped           setup -0.5 ps on one path, 83 scan enable pins over the slew limit, a decode ahead of a synchronizer
+S4     whole run, T10, stopped          the crossing list still named the handshake's old source
+S5     whole run, T10, stopped          slack, crossings, bench, coverage and mutants pass; 86 scan enable pins over the slew limit
+S6     whole run, T11                   see the README's table
+=====  ===============================  ===================================================================
+
+The record *Top-level runs* in this folder gives cause and fix of runs T7
+to T10.
 

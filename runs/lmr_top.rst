@@ -1,0 +1,96 @@
+Top-level runs
+==============
+
+Run T7: first GDS with the final partition views
+------------------------------------------------
+
+The top went through its tree, routing and GDS on the views written from the
+partition's final layout. Sign-off's timing groups (run S1) found three faults
+that the flow's own report had not shown:
+
+::
+
+   fail SS: 15 of 42945 loaded nets have no or partial parasitics: scan_port_in32, ...
+   fail slew/func/SS: 21 pins over; worst u_core_clk_mux.u_mux/B1 0.4249 ns (at most 0.32)
+   fail paths: 2 of 39 exceptions match no path in any mode: constraints/lmr_top_shift.sdc:82
+
+The scan port buffers had moved each port onto a new net and left the old net,
+named after the port, inside the block, so the netlist joined a buffer output
+to ``scan_in[32]``. The port now keeps its net and the chain's end moves to
+the new one. The scan clock reached both clock muxes and all four partitions
+from one port buffer, with up to 1.1 ns of slew at the far partition; it now
+goes through repeaters to the muxes and through a buffer chain to the
+partitions. The shift-mode bound on the word resets matched no path, because
+the partition's views time ``wrst_n`` against ``wclk`` only, and was removed.
+The scan ports of each partition's chains moved from the west edge to the
+north edge above the partition: from the west edge the functional-mode bound
+of 700 ps on ``scan_out`` failed by 189 ps after the tree, and the repair of
+those paths took the buffers that the scheduler's timer path needed.
+
+Runs T8 and T9: partition clock insertion
+-----------------------------------------
+
+The tree builder took each partition's clock pin for a register and clocked it
+as late as the top's registers, so the partition's registers, 174 ps behind
+the pin at SS, came last. In T8 the partitions' root clock gates were taken
+off the tree and hung on the root net through two daisy chains. On extracted
+wires at SS the partition pins then saw core_clk at 244 to 348 ps, the
+outer partitions late behind two chain stages and a gate cell driving 50 to
+65 um to the pin, with 117 ps between the earliest register of the top and
+the latest of a partition. In T9 each gate moved onto its partition's pin and
+got a branch of its own with two repeaters, one beside the root buffer and one
+half way.
+
+=============================  ==================  ==================
+SS, extracted wires            T8 (chains)         T9 (own branches)
+=============================  ==================  ==================
+partition pins                 244-348 ps          213-278 ps
+partition registers            418-522 ps          387-452 ps
+top registers                  405-473 ps          402-471 ps
+spread of all registers        117 ps              84 ps
+=============================  ==================  ==================
+
+These figures come from a session that reads the extraction back through a
+SPEF file. The flow's routed-stage sessions did not, and timed without wires:
+their clock arrivals were about 130 ps early, and their hold figures up to
+40 ps off the sign-off's. Every routed-stage session now writes the
+extraction and reads it back.
+
+The scan enable's slew at 12 ring registers (0.364 ns against 0.32 ns) came
+from an INVx1 that the timing repair after the tree put on the enable net,
+which the modes' case analysis hides from the limits. The enable and test
+mode nets are repaired for slew once more after the timing repair.
+
+Runs T10 and T11: the last faults of the whole sign-off
+-------------------------------------------------------
+
+Sign-off run S3 on T9 found three faults:
+
+::
+
+   fail setup/func/SS: -0.000453 ns, u_link.offset_q[3][5]$_SDFFE_PP0P_/QN to u_mod3/dsk_offset[5]
+   fail slew/func/SS: 83 pins over; worst rebuffer4516/A 0.4671 ns (at most 0.32)
+   fail synchroniser/u_regs.state_q: logic ahead of u_ring.u_sync_core.meta[1] joins u_regs.state_q[0], ...
+
+The acknowledge and activity levels of the ring handshake were decodes of the
+access state, straight into the ring side's synchronizer; they are now
+registers (the RTL's last change). The repair after routing aims at 15 ps of
+setup slack instead of none. The new synthesis then placed a count engine's
+lane-select register 300 um west of the partition whose drain it steers, and
+that path missed by 175 ps after routing; these registers now join each
+partition's edge registers, which gave +17.5 ps of setup in T10.
+
+In T10 the scan enable and test mode nets still had 86 pins over the slew
+limit after routing (S5), worst 0.53 ns behind an INVx1 driving 164 um. The
+modes hold these nets constant, so no repair after the tree looks at their
+limits, and a repair with 30% slew margin before routing was not enough. In
+T11 every repeater on them is raised to x4 (289 cells), after which no pin is
+over the limit on extracted wires.
+
+=========================  ========  ========
+SS, extracted wires        T10       T11
+=========================  ========  ========
+setup (flow)               +17.5 ps  +19.6 ps
+hold at FF (flow)          +30.0 ps  +30.1 ps
+enable pins over slew      86        0
+=========================  ========  ========
