@@ -44,6 +44,7 @@ run    sign-off                       result
 M1     whole run, partition           23 groups pass; mutants 80%, crossings unlisted, 5 ports unbuffered, no record
 M2     electrical, crossings, slack   electrical, slack, placement, routing and structure pass (+69 ps setup, +4 ps hold)
 M3     whole run, partition (run 17)  SIGNOFF PASS: setup +41 ps, hold +6.8 ps, mutants 93.3% and 95%; recorded
+M4     whole run, partition, again   SIGNOFF PASS on the frozen RTL (the top's handshake registers); recorded
 =====  =============================  ===================================================================
 
 Top level ``lmr_top``
@@ -61,10 +62,10 @@ T7     GDS                     +6.6 (S1)           +27.1 (S1)   0         n/a   
 T8     GDS                     see record          see record   0         clean S2 n/a             partition gates on daisy chains from the root
 T9     GDS                     -0.5 (S3)           see S3       0         n/a      n/a             each partition gate on its own branch, at its pin; wires read back
 T10    GDS                     +17.5 (flow)        +30.0 (flow) 0         n/a      n/a             handshake registers, lane selects at the edge, margins
-T11    GDS                     +19.6 (flow)        +30.1 (flow) 0         see S6   see S6          enable and test mode repeaters at x4
+T11    GDS                     +19.6 (flow)        +30.1 (flow) 0         clean S7 see S7          enable and test mode repeaters at x4
 =====  ======================  ==================  ===========  ========  =======  ==============  =====================================================
 
-Runs S1 to S6 are the top's sign-off runs. The flow's own figures of T7 to
+Runs S1 to S7 are the top's sign-off runs. The flow's own figures of T7 to
 T9 came from sessions that timed without wires (see the record), so the
 table gives sign-off's figures for them.
 
@@ -76,7 +77,8 @@ S2     all but the bench groups, T8     19 groups pass, DRC clean; structure, cr
 S3     whole run, T9, stopped           setup -0.5 ps on one path, 83 scan enable pins over the slew limit, a decode ahead of a synchronizer
 S4     whole run, T10, stopped          the crossing list still named the handshake's old source
 S5     whole run, T10, stopped          slack, crossings, bench, coverage and mutants pass; 86 scan enable pins over the slew limit
-S6     whole run, T11                   see the README's table
+S6     whole run, T11                   28 groups pass; levels fails, the partition's run predating the last RTL change
+S7     whole run, T11, after M4         SIGNOFF PASS: setup +8.1 ps, hold +26.7 ps, DRC and LVS clean; recorded
 =====  ===============================  ===================================================================
 
 The record *Top-level runs* in this folder gives cause and fix of runs T7
