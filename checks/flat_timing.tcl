@@ -12,7 +12,7 @@ set report $::env(CHECK_REPORT)
 set unused [expr {$mode eq "shift" ? "D" : "SI"}]
 set held [expr {$mode eq "shift" ? 1 : 0}]
 set excluded 0
-foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"] {
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"] {
   set enable [get_pins -quiet [get_full_name $cell]/SE]
   if {$enable ne "" && [sta::pin_sim_logic_value $enable] eq $held} {
     set_disable_timing -from CLK -to $unused $cell

@@ -4,7 +4,8 @@ Design review
 Before design work the plan was reviewed by reviewers who had no part in it.
 They worked concrete cases through it and reported each fault with its
 failing case. The rows DR and L are faults and lesser points found in the
-plan, and the rows R2 come from a second review of it. Testbench runs
+plan, and the rows R2 come from a second review of it. The rows C are faults
+found in the design after both levels first passed sign-off. Testbench runs
 are named by their plusarg (``+test=NAME``), and timing items by the report
 that covers them.
 
@@ -218,3 +219,27 @@ that covers them.
      - A node with an open access answers a further request busy and does not
        execute it.
      - ring
+   * - C-1
+     - medium
+     - The partition captures its 545 PHY inputs on the rising edge of
+       ``wclk``, about 265 ps after the edge at its pin, against inputs that
+       may change at that edge. Hold repair put about 7,960 delay buffers
+       (780 um2) on the inputs, and the routed partition reached 68.4%
+       utilization against the planned 58%.
+     - The capture registers take the falling edge; the budget is in
+       *Poitiers-D2D specification*, section "Partition word side". Negative-edge scan
+       flops lead their chains.
+     - partition sign-off (hold, utilization), scan shift simulation
+   * - C-2
+     - high
+     - An offset acknowledge times out while the module's word clock is
+       stopped, and the next sweep changes the toggle again before the
+       module has seen the first change. When the clock runs, the module
+       sees no change, the acknowledge already equals the toggle, and the
+       next window's counts are credited to an offset that the module never
+       loaded (the class of R2-4).
+     - The scheduler leaves a module's toggle, code and mask unchanged while
+       its acknowledge is outstanding, and a module still outstanding at a
+       later sweep's first load counts a timeout at once and stays out of
+       that sweep.
+     - phase

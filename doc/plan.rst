@@ -45,12 +45,29 @@ phase that the lane's offset code selects.
 =====================  ==============================================================  ===========
 stage                  registers                                                       word cycles
 =====================  ==============================================================  ===========
-capture                ``phy_data``, ``phy_shadow`` and ``phy_valid`` at the ports     1
+capture                ``phy_data``, ``phy_shadow`` and ``phy_valid`` at the ports,   1/2
+                       on the falling edge of ``wclk``
 compare, buffer write  reference select, XOR and OR per lane, elastic buffer entry     1
                        (272 data bits, 34 flags, valid, 2-bit lap tag), population
                        count of each lane's mask
 accumulate             24-bit saturating add of the population count                   1
 =====================  ==============================================================  ===========
+
+The PHY launches each word on the rising edge of its word clock at the
+block's ``wclkK`` port (see "PHY interface timing" in *Poitiers-D2D
+integration notes*). The capture registers take it on the falling edge, half
+a period plus the partition tree's insertion later, so that the inputs need
+no hold delay, and the compare stage has the other half period. The budget at
+the slow corner, from the partition pin: the input arrives at most 450 ps
+after the rising edge (400 ps at the block port and 50 ps for the top's port
+buffer and wire); the falling edge reaches the capture registers 500 ps plus
+the insertion (about 265 ps) after it, less 30 ps of uncertainty and the scan
+flop's setup of about 25 ps, which leaves about 260 ps for the partition's
+input buffer and wire. Hold is checked against the falling edge half a period
+earlier, and holds by about 235 ps with no delay cells. Into the next stage,
+a falling-edge launch meets the next rising edge half a period later, and its
+hold check is half a period away. Negative-edge scan flops lead each chain
+that holds them, so that shift moves one register a cycle.
 
 In live mode the reference is the lane's shadow word. In training mode it is
 the prediction of the lane's PRBS-23 checker, and a lane whose checker has not
@@ -497,7 +514,7 @@ Partition
 ==========================================  ======================
 register group at D = 3                     registers
 ==========================================  ======================
-capture                                     545
+capture (falling edge of ``wclk``)          545
 PRBS checkers and lock state                about 920
 mismatch counts                             136
 accumulators and snapshot                   about 1,640

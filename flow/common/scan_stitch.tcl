@@ -3,7 +3,10 @@
 # LMR_SCAN_CHAINS gives CLOCK_PORT:COUNT for each clock tree; the chains are
 # numbered in that order on the ports LMR_SCAN_IN and LMR_SCAN_OUT, from
 # LMR_SCAN_FIRST (0 if unset), so that a top level can leave the partitions'
-# chain ports alone
+# chain ports alone. Scan masters that match LMR_SCAN_LEAD (negative-edge
+# flops) lead their chain, in the same serpentine order, so that shift moves
+# one register a cycle: a falling-edge flop after a rising-edge one would take
+# the value that its neighbour has just taken.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -144,6 +147,26 @@ foreach entry $::env(LMR_SCAN_CHAINS) {
     set first [expr {($total * $i) / $count}]
     set last [expr {($total * ($i + 1)) / $count - 1}]
     set order [serpentine [lrange $members $first $last] $band]
+    if {[info exists ::env(LMR_SCAN_LEAD)]} {
+      set lead {}
+      set rest {}
+      foreach member $order {
+        set master [[[lindex $member 0] getMaster] getName]
+        set leads 0
+        foreach pattern $::env(LMR_SCAN_LEAD) {
+          if {[string match $pattern $master]} {
+            set leads 1
+          }
+        }
+        if {$leads} {
+          lappend lead $member
+        } else {
+          lappend rest $member
+        }
+      }
+      set order [concat $lead $rest]
+      puts "scan stitch: chain $chain leads with [llength $lead] negative-edge flops"
+    }
 
     set previous [port_net $block "$::env(LMR_SCAN_IN)\[$chain\]"]
     foreach member $order {

@@ -33,7 +33,12 @@ export LMR_SCAN_CHAINS = wclk:6 core_clk:2
 export LMR_SCAN_ENABLE = scan_en
 export LMR_SCAN_IN = scan_in
 export LMR_SCAN_OUT = scan_out
-export LMR_SCAN_MASTERS = DFFHQNx1_ASAP7_75t_R:SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R:SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R:SDFHx3_ASAP7_75t_R
+# Every threshold-voltage flavour of each flop, since synthesis and the
+# floorplan's repair give flops of any flavour, and each must join a chain
+export LMR_SCAN_MASTERS = $(foreach vt,R L SL,$(foreach size,1 2 3,DFFHQNx$(size)_ASAP7_75t_$(vt):SDFHx$(size)_ASAP7_75t_$(vt) \
+  DFFLQNx$(size)_ASAP7_75t_$(vt):SDFLx$(size)_ASAP7_75t_$(vt)))
+# The PHY capture registers take the falling edge and lead their chains
+export LMR_SCAN_LEAD = SDFL*
 export LMR_SCAN_EXCLUDE = *.meta*
 export LMR_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 
@@ -58,7 +63,9 @@ export CTS_CLUSTER_DIAMETER = 40
 export LMR_CTS_MAX_SKEW = 50
 export HOLD_SLACK_MARGIN = 12
 export LMR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-export SETUP_SLACK_MARGIN = 0
+# Setup margin for the half-period paths from the falling-edge capture
+export SETUP_SLACK_MARGIN = 15
+export LMR_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # Routing, with a repair on extracted wires after it
 export PRE_GLOBAL_ROUTE_TCL = $(LMR_MOD_DIR)/global_route.tcl

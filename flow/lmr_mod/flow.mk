@@ -44,8 +44,8 @@ MOD_FAST_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE S
   $(firstword $(wildcard $(MOD_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))
 MOD_TYPICAL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(firstword $(wildcard $(MOD_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))
-MOD_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
-MOD_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+MOD_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+MOD_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # One call of the stock flow: its steps' scripts with this design's settings
 MOD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

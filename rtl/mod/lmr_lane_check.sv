@@ -19,8 +19,11 @@ module lmr_lane_check (
   logic [7:0] mask;
   logic [3:0] ones;
 
-  // Capture at the port
-  always_ff @(posedge clk) begin
+  // Capture at the port on the falling edge. The PHY launches each word on
+  // the rising edge at the pin, so the falling edge, half a period plus the
+  // tree's insertion later, needs no hold delay on the inputs, and the
+  // compare that follows has the other half period.
+  always_ff @(negedge clk) begin
     data <= phy_data;
     shadow <= phy_shadow;
   end

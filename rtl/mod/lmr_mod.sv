@@ -109,13 +109,19 @@ module lmr_mod #(
 
   assign restart = training != mode_reference;
 
-  // Capture the valid bit
-  always_ff @(posedge word_clk) begin
+  // Capture the valid bit on the falling edge, with the lanes' data
+  always_ff @(negedge word_clk) begin
     if (!w_rst_n) begin
       valid_captured <= 1'b0;
-      valid_counted <= 1'b0;
     end else begin
       valid_captured <= phy_valid;
+    end
+  end
+
+  always_ff @(posedge word_clk) begin
+    if (!w_rst_n) begin
+      valid_counted <= 1'b0;
+    end else begin
       valid_counted <= valid_captured;
     end
   end
