@@ -41,6 +41,9 @@ export LMR_SCAN_MASTERS = $(foreach vt,R L SL,$(foreach size,1 2 3,DFFHQNx$(size
 export LMR_SCAN_LEAD = SDFL*
 export LMR_SCAN_EXCLUDE = *.meta*
 export LMR_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+# Input ports that reach logic directly after the stitch get a buffer
+export LMR_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export LMR_PORT_BUFFER_SKIP = wclk core_clk scan_clk
 
 # Placement
 export PLACE_DENSITY = 0.66

@@ -7,6 +7,9 @@ source $::env(LMR_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A buffer at each input port that the chains or the repairs left on logic
+source $::env(LMR_COMMON_DIR)/port_buffers.tcl
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement
