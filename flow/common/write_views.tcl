@@ -24,8 +24,17 @@ if {$::env(LMR_CLOCK_TREE_BUILT)} {
 # Leave the source latency out of the model, since the top level times it
 set_clock_latency -source 0 [all_clocks]
 
+# Name the library by its corner, and by its mode where that is not func
 set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_$::env(LMR_VIEW_CORNER) -cell_name $design $::env(LMR_VIEW_LIB)
+set mode func
+if {[info exists ::env(LMR_VIEW_MODE)]} {
+  set mode $::env(LMR_VIEW_MODE)
+}
+set library ${design}_$::env(LMR_VIEW_CORNER)
+if {$mode ne "func"} {
+  set library ${design}_${mode}_$::env(LMR_VIEW_CORNER)
+}
+write_timing_model -library_name $library -cell_name $design $::env(LMR_VIEW_LIB)
 puts "views: $::env(LMR_VIEW_LIB)"
 if {[info exists ::env(LMR_VIEW_LEF)] && $::env(LMR_VIEW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(LMR_VIEW_LEF)
@@ -55,7 +64,7 @@ proc register_arrival {pin clock} {
 
 if {$::env(LMR_CLOCK_TREE_BUILT) && [info exists ::env(LMR_VIEW_INSERTION)]} {
   set out [open $::env(LMR_VIEW_INSERTION) w]
-  puts $out "# clock registers earliest_ps mean_ps latest_ps, $::env(LMR_VIEW_CORNER) corner"
+  puts $out "# clock registers earliest_ps mean_ps latest_ps, $::env(LMR_VIEW_CORNER) corner, mode $mode"
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set times {}

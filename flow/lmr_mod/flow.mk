@@ -26,6 +26,9 @@ MOD_VIEW_LEF := $(MOD_VIEWS)/lmr_mod.lef
 MOD_VIEW_LIB_SLOW := $(MOD_VIEWS)/lmr_mod_slow.lib
 MOD_VIEW_LIB_FAST := $(MOD_VIEWS)/lmr_mod_fast.lib
 MOD_VIEW_LIB_TYPICAL := $(MOD_VIEWS)/lmr_mod_typical.lib
+MOD_VIEW_LIB_SHIFT_SLOW := $(MOD_VIEWS)/lmr_mod_shift_slow.lib
+MOD_VIEW_LIB_SHIFT_FAST := $(MOD_VIEWS)/lmr_mod_shift_fast.lib
+MOD_VIEW_LIB_SHIFT_TYPICAL := $(MOD_VIEWS)/lmr_mod_shift_typical.lib
 
 # Sources
 MOD_RTL_LISTS := $(MOD_ROOT)/rtl/common/files.f $(MOD_ROOT)/rtl/mod/files.f
@@ -186,13 +189,16 @@ $(MOD_DONE)/final: $(MOD_STAMPS)/final
 
 mod-final: $(MOD_DONE)/final
 
-# Abstract views for the top level: LEF, and Liberty at the slow and the fast
-# corner, each from a session with that corner alone and from the functional
-# constraints without their driving cells, which a model would count in
+# Abstract views for the top level: LEF, and Liberty at the slow, the fast and
+# the typical corner in modes func and shift, each from a session with that
+# corner alone and from the mode's constraints without their driving cells,
+# which a model would count in
 MOD_VIEW_STAGE ?= final/lmr_mod
 MOD_VIEW_AFTER ?= final
 MOD_VIEW_SPEF = $(if $(filter final/lmr_mod,$(MOD_VIEW_STAGE)),$(MOD_FINAL)/lmr_mod.spef)
-MOD_VIEW_RUN = LMR_ODB=$(MOD_BUILD)/$(MOD_VIEW_STAGE).odb LMR_VIEW_SDC=$(MOD_VIEWS)/lmr_mod_views.sdc \
+MOD_VIEW_SDC_FUNC := $(MOD_VIEWS)/lmr_mod_views.sdc
+MOD_VIEW_SDC_SHIFT := $(MOD_VIEWS)/lmr_mod_shift_views.sdc
+MOD_VIEW_RUN = LMR_ODB=$(MOD_BUILD)/$(MOD_VIEW_STAGE).odb \
   LMR_SPEF=$(MOD_VIEW_SPEF) \
   LMR_RC_TCL=$(MOD_PLATFORM)/setRC.tcl LMR_SCAN_EN_FREE=1 \
   LMR_CLOCK_TREE_BUILT=$(if $(filter placed floorplan global,$(MOD_VIEW_STAGE)),0,1) \
@@ -203,14 +209,24 @@ $(eval $(call stamp_rule,$(MOD_STAMPS)/views,$(MOD_BUILD)/$(MOD_VIEW_STAGE).odb 
 
 $(MOD_DONE)/views: $(MOD_STAMPS)/views
 	@mkdir -p $(MOD_VIEWS)
-	sed '/set_driving_cell/d' $(MOD_SDC_FUNC) > $(MOD_VIEWS)/lmr_mod_views.sdc
+	sed '/set_driving_cell/d' $(MOD_SDC_FUNC) > $(MOD_VIEW_SDC_FUNC)
+	sed '/set_driving_cell/d' $(MOD_SDC_SHIFT) > $(MOD_VIEW_SDC_SHIFT)
 	cp $(MOD_ROOT)/constraints/lmr_mod_crossings.sdc $(MOD_VIEWS)/
-	$(call mod_stage,slow view,LMR_VIEW_CORNER=slow LMR_VIEW_LIBS="$(MOD_SLOW_LIBS)" \
+	$(call mod_stage,slow view,LMR_VIEW_CORNER=slow LMR_VIEW_LIBS="$(MOD_SLOW_LIBS)" LMR_VIEW_SDC=$(MOD_VIEW_SDC_FUNC) \
 	  LMR_VIEW_LIB=$(MOD_VIEW_LIB_SLOW) LMR_VIEW_INSERTION=$(MOD_VIEWS)/lmr_mod_slow.insertion LMR_VIEW_LEF=$(MOD_VIEW_LEF) $(MOD_VIEW_RUN),views_slow)
-	$(call mod_stage,fast view,LMR_VIEW_CORNER=fast LMR_VIEW_LIBS="$(MOD_FAST_LIBS)" \
+	$(call mod_stage,fast view,LMR_VIEW_CORNER=fast LMR_VIEW_LIBS="$(MOD_FAST_LIBS)" LMR_VIEW_SDC=$(MOD_VIEW_SDC_FUNC) \
 	  LMR_VIEW_LIB=$(MOD_VIEW_LIB_FAST) LMR_VIEW_INSERTION=$(MOD_VIEWS)/lmr_mod_fast.insertion $(MOD_VIEW_RUN),views_fast)
-	$(call mod_stage,typical view,LMR_VIEW_CORNER=typical LMR_VIEW_LIBS="$(MOD_TYPICAL_LIBS)" \
+	$(call mod_stage,typical view,LMR_VIEW_CORNER=typical LMR_VIEW_LIBS="$(MOD_TYPICAL_LIBS)" LMR_VIEW_SDC=$(MOD_VIEW_SDC_FUNC) \
 	  LMR_VIEW_LIB=$(MOD_VIEW_LIB_TYPICAL) LMR_VIEW_INSERTION=$(MOD_VIEWS)/lmr_mod_typical.insertion $(MOD_VIEW_RUN),views_typical)
+	$(call mod_stage,slow view in mode shift,LMR_VIEW_MODE=shift LMR_VIEW_CORNER=slow LMR_VIEW_LIBS="$(MOD_SLOW_LIBS)" \
+	  LMR_VIEW_SDC=$(MOD_VIEW_SDC_SHIFT) LMR_VIEW_LIB=$(MOD_VIEW_LIB_SHIFT_SLOW) \
+	  LMR_VIEW_INSERTION=$(MOD_VIEWS)/lmr_mod_shift_slow.insertion $(MOD_VIEW_RUN),views_shift_slow)
+	$(call mod_stage,fast view in mode shift,LMR_VIEW_MODE=shift LMR_VIEW_CORNER=fast LMR_VIEW_LIBS="$(MOD_FAST_LIBS)" \
+	  LMR_VIEW_SDC=$(MOD_VIEW_SDC_SHIFT) LMR_VIEW_LIB=$(MOD_VIEW_LIB_SHIFT_FAST) \
+	  LMR_VIEW_INSERTION=$(MOD_VIEWS)/lmr_mod_shift_fast.insertion $(MOD_VIEW_RUN),views_shift_fast)
+	$(call mod_stage,typical view in mode shift,LMR_VIEW_MODE=shift LMR_VIEW_CORNER=typical LMR_VIEW_LIBS="$(MOD_TYPICAL_LIBS)" \
+	  LMR_VIEW_SDC=$(MOD_VIEW_SDC_SHIFT) LMR_VIEW_LIB=$(MOD_VIEW_LIB_SHIFT_TYPICAL) \
+	  LMR_VIEW_INSERTION=$(MOD_VIEWS)/lmr_mod_shift_typical.insertion $(MOD_VIEW_RUN),views_shift_typical)
 	@echo "$(MOD_VIEW_STAGE)" > $(MOD_VIEWS)/source_stage
 	@touch $@
 
