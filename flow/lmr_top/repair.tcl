@@ -167,19 +167,6 @@ proc move_pins {pins net} {
   }
 }
 
-# Daisy-chain pins from a source net, one buffer beside each pin in the order given
-proc buffer_chain {source pins stem} {
-  set previous $source
-  set i 0
-  foreach pin $pins {
-    set box [$pin getBBox]
-    set net [add_buffer ${stem}_$i $previous [$box xMin] [$box yMin]]
-    move_pins [list $pin] $net
-    set previous $net
-    incr i
-  }
-}
-
 # Drive pins from a source net through repeaters about 140 um apart on the line from the
 # source's driver to the pins
 proc repeat_to {source pins stem} {
@@ -218,11 +205,28 @@ proc branch_to {source pin stem fractions} {
   move_pins [list $pin] $previous
 }
 
+# Fractions of the line from a net's driver to a pin at which repeaters stand: one beside the
+# driver, then one at least every spacing microns, so that the wire between two of them keeps
+# within the clock-path transition limit at the slow corner
+proc spaced_fractions {source pin spacing} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [driver_location $source] x0 y0
+  set box [$pin getBBox]
+  set length [expr {(abs([$box xMin] - $x0) + abs([$box yMin] - $y0)) / double($dbu)}]
+  set count [expr {int(ceil($length / $spacing))}]
+  set fractions [list 0.02]
+  for {set i 1} {$i < $count} {incr i} {
+    lappend fractions [expr {double($i) / $count}]
+  }
+  return $fractions
+}
+
 # Hang the partitions' root clock gates on the net that the tree's root buffer drives, ahead
 # of every branch, so that each partition's own insertion brings its registers level with the
 # top's. Each gate moves onto its partition's clock pin, since a gate cell drives no long wire,
-# and gets a branch of its own with two repeaters, one beside the root buffer and one half way,
-# which keeps the root net short and the four branches alike.
+# and gets a branch of its own: a repeater beside the root buffer, which keeps the root net
+# short, and strong repeaters about 60 um apart, which hold the branch within the 80 ps
+# clock-path transition limit without slower buffers added by the repair.
 foreach entry $::top_partition_gates {
   lassign $entry name net_name partition_name
   set root_net [repeater_output [$block findNet $net_name]]
@@ -230,14 +234,25 @@ foreach entry $::top_partition_gates {
   set partition [$block findInst $partition_name]
   set pin [[$partition findITerm core_clk] getBBox]
   $gate setLocation [$pin xMin] [expr {[[$partition getBBox] yMax] + [$block getDbUnitsPerMicron]}]
-  branch_to $root_net [$gate findITerm CLK] [string map {. _} $name]_clock {0.02 0.5}
-  puts "Clock tree: $name clocked from the root net [$root_net getName] through two repeaters"
+  set fractions [spaced_fractions $root_net [$gate findITerm CLK] 60.0]
+  branch_to $root_net [$gate findITerm CLK] [string map {. _} $name]_clock $fractions
+  puts "Clock tree: $name clocked from the root net [$root_net getName] through [llength $fractions] repeaters"
+  # The partition's scan clock pin, 0.6 um from its core clock pin, joins the gate's output.
+  # In mode shift the root carries scan_clk and the gate is held open, and inside the
+  # partition both trees take this pin, whose mean insertion equals that of the core clock
+  # pin; so the partition's registers shift level with the top's, as core_clk runs in mode
+  # func. In mode func the partition's clock multiplexers leave this pin unread.
+  set scan_pin [$partition findITerm scan_clk]
+  [$scan_pin getNet] setDoNotTouch 0
+  $scan_pin disconnect
+  $scan_pin connect [[$gate findITerm GCLK] getNet]
+  puts "Clock tree: [$partition getName] scan clock taken from the output of $name"
 }
 
 # Drive the scan clock from its port buffer through repeaters to the two clock muxes at the
 # clock root, which stay on one net so that the core and ring trees start together in mode
-# shift, and through a chain along the partitions' north edges, west to east, to their scan
-# clock pins. The port buffer alone left up to a nanosecond of slew at the far pins.
+# shift. The partitions take it below the root, through their clock gates (above). The port
+# buffer alone left up to a nanosecond of slew at the far pins.
 set scan_net [repeater_output [[$block findBTerm scan_clk] getNet]]
 $scan_net setDoNotTouch 0
 set mux_pins {}
@@ -247,10 +262,9 @@ foreach iterm [$scan_net getITerms] {
   }
 }
 set count [repeat_to $scan_net $mux_pins scan_clock_root]
-buffer_chain $scan_net [lmap inst [::top::partitions] { $inst findITerm scan_clk }] scan_clock_partition
 $scan_net setDoNotTouch 1
 global_connect
-puts "Clock tree: scan clock to [llength $mux_pins] clock muxes through $count repeaters, and to the partitions through a chain"
+puts "Clock tree: scan clock to [llength $mux_pins] clock muxes through $count repeaters"
 
 # Repair slew on the scan enable and test mode nets, which the modes' case analysis hides from
 # the repairs that follow
