@@ -7,7 +7,7 @@ SYNTH_EXE ?= gatesyn
 PNR_EXE ?= $(shell command -v laypnr)
 EQUIV_EXE ?= eqcheck
 SIM_EXE ?= poppy
-TOOL_THREADS ?= 4
+TOOL_THREADS ?= 8
 
 # Synthesis: the shared script, run with SYNTH_* variables in its environment
 SYNTHESIZE = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
