@@ -28,6 +28,20 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Transition limits
+# Clock trees: 80 ps, a point of the cells' tables, is the sign-off's 60 ps
+# clock-pin bar at the typical corner carried to the slow corner, where the
+# cells' transitions are about 1.4 times as long. A tree buffer driven at
+# 80 ps takes about 53 ps at the slow corner, which the 250 ps and 350 ps
+# insertion budgets of the core and word clocks allow.
+# The timer does not apply this limit on a propagated tree, where its slew
+# report gives clock pins the data limit, so the project's clock-slew check
+# judges it.
+set_max_transition -clock_path 80 [all_clocks]
+# Data: 320 ps, where the cells' characterized input transitions end, so that
+# no delay is extrapolated beyond the tables
+set_max_transition 320 [current_design]
+
 # PHY inputs, on the word clock's edge at the pin
 # The top passes these ports through one buffer to the partition pins and
 # has no register of its own on the word clock, so the partition closes their

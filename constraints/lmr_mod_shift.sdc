@@ -23,6 +23,15 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Transition limits
+# Clock trees: the scan clock runs through the same trees to the same clock
+# pins as the functional clocks, and the sign-off's clock-pin bar holds in
+# every mode, so the limit is the 80 ps of mode func
+set_max_transition -clock_path 80 [all_clocks]
+# Data: 320 ps, where the cells' characterized input transitions end, so that
+# no delay is extrapolated beyond the tables
+set_max_transition 320 [current_design]
+
 # Scan chain ends, from and to the tester through the top level
 set scan [at_mean_arrival scan_clk]
 # The minimum is the port buffer and wire that the top level puts between

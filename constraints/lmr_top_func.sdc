@@ -22,6 +22,21 @@ set_case_analysis 0 [get_ports scan_en]
 set_load 4 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
+# Transition limits
+# Clock trees: 80 ps, a point of the cells' tables, is the sign-off's 60 ps
+# clock-pin bar at the typical corner carried to the slow corner, where the
+# cells' transitions are about 1.4 times as long. A trunk buffer driven at
+# 80 ps takes about 53 ps at the slow corner, which the 300 ps share of the
+# core clock's insertion up to the partitions' pins allows. The partitions
+# keep the same limit.
+# The timer does not apply this limit on a propagated tree, where its slew
+# report gives clock pins the data limit, so the project's clock-slew check
+# judges it.
+set_max_transition -clock_path 80 [all_clocks]
+# Data: 320 ps, where the cells' characterized input transitions end, so that
+# no delay is extrapolated beyond the tables
+set_max_transition 320 [current_design]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -21,6 +21,16 @@ set_case_analysis 0 [get_ports {wclk0 wclk1 wclk2 wclk3}]
 set_load 4 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
+# Transition limits
+# Clock trees: the scan clock runs through the same trees to the same clock
+# pins as the functional clocks, and through its own branches to the clock
+# multiplexers, and the sign-off's clock-pin bar holds in every mode, so the
+# limit is the 80 ps of mode func
+set_max_transition -clock_path 80 [all_clocks]
+# Data: 320 ps, where the cells' characterized input transitions end, so that
+# no delay is extrapolated beyond the tables
+set_max_transition 320 [current_design]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
