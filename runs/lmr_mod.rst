@@ -124,3 +124,75 @@ utilization (sign-off)  66.5%        68.4%
 
 The flow's own shift-mode hold repair still ends at +6.8 ps against its 12 ps
 margin: its repair step gains nothing there, which was not looked into.
+
+Run 18: where the partition's area went
+---------------------------------------
+
+The routed partition of run 17 (signed off as M4) held 12,549 hold buffers,
+1,119 um2 of its 6,152 um2 of cells. Each buffer was traced back through the
+buffers before it to the first pin that is not a buffer
+(``scripts/area_report.py`` on the final DEF and netlist):
+
+====================================  ========  ========
+hold buffers starting at              buffers   um2
+====================================  ========  ========
+``phy_data`` ports                    3,995     391.4
+``phy_shadow`` ports                  3,969     386.0
+``phy_valid``                         8         0.8
+scan flop outputs (scan inputs)       4,194     309.8
+other cells, ``scan_en``, ``scan_in`` 383       30.9
+====================================  ========  ========
+
+Two buffers in three padded the PHY inputs, 14.6 per input on average: the
+capture registers took the rising edge about 265 ps after the edge at the
+pin, and the inputs may change at that edge. Without them the partition
+would have been at 59.8% after routing instead of 68.4%.
+
+Run 19: capture on the falling edge
+-----------------------------------
+
+The capture registers of ``phy_data``, ``phy_shadow`` and ``phy_valid`` now
+take the falling edge of ``wclk`` (review row C-1, the specification's word
+side section has the budget). Trial layout, to GDS:
+
+* No hold buffer starts at a PHY input any more. At the tree 4,253 hold
+  buffers went in, at scan inputs (3,074 endpoints) and scan enables (1,300).
+* Synthesis and the floorplan's repair gave flops in every threshold-voltage
+  flavour, and the scan swap had mapped only the RVT flops: 41 LVT and SLVT
+  flops of run 17 were in no chain. The swap now maps every flavour, and the
+  545 negative-edge scan flops lead chains 0 to 5 (105, 93, 81, 81, 89 and 96).
+* The compare stage after the capture has half a period. At the router's
+  extraction the worst such path (capture register to a PRBS checker's state)
+  met setup by 1.1 ps, with 145 endpoints within 20 ps, because the capture
+  registers sit about 55 ps late in the tree. The repairs' setup margin rose
+  from 0 to 15 ps for the next run.
+
+Runs 20 and 21: transition limits and port buffers
+--------------------------------------------------
+
+Run 20 added the 80 ps clock-path and 320 ps data transition limits and the
+15 ps setup margin: setup +21.5 ps and hold +13.7 ps at the router's
+extraction, 61.2% utilization. Its whole sign-off failed one item,
+port_buffers, on ``scan_in[2]``, ``scan_in[3]`` and ``wrst_n``: the stitch
+joins a chain's first flop to the port net after the flow's port buffering,
+and run 17 had passed only because hold and slew repairs had put buffers
+there. Run 21 gives each input port that reaches logic directly a buffer of
+its own after the tree (8 ports), ahead of the repairs.
+
+======================  ==========  ==========  ==========
+figure                  run 17      run 19      run 21
+======================  ==========  ==========  ==========
+hold buffers            12,549      4,671       5,988
+setup, router's RC      +36.8 ps    +1.2 ps     +23.1 ps
+hold, router's RC       +13.0 ps    +14.0 ps    +13.9 ps
+utilization, routed     68.4%       61.4%       61.2%
+======================  ==========  ==========  ==========
+
+Utilization here is the area of cells and tap cells over the core, with
+filler and decap cells left out, from the final DEF (``scripts/area_report.py``).
+The core of run 17 was 133.97 x 67.50 um; from run 19 on the outline, derived
+from the synthesized area, is 134.46 x 66.96 um (9,003 um2, die 9,443 um2).
+The hold buffers of run 21 start at scan flop outputs (4,483, at scan inputs),
+at other cells (1,473, mostly the scan enable tree) and at 32 ports; none
+starts at a PHY input.
+
