@@ -360,7 +360,18 @@ within 1,024 cycles counts as a timeout of that module. A window code outside
 7 to 20 is taken as the nearest of the two. A drain updates only the masked
 lanes but always takes 68 cycles. A module that times out, or whose window is
 discarded a fourth time at one offset, leaves the sweep and the repair, and
-``HOME_CODE`` goes only to the modules still in the sweep. A window is
+``HOME_CODE`` goes only to the modules still in the sweep.
+
+An offset acknowledge that timed out stays outstanding until the module's word
+clock runs again. While a module's ``sts_ofs_ack`` differs from its
+``cfg_ofs_toggle``, the scheduler changes neither that toggle nor the module's
+``cfg_ofs_code`` and ``cfg_ofs_mask``: the module, once its clock runs, loads
+the code of the command that timed out and acknowledges it. A module whose
+acknowledge is still outstanding when a later sweep loads its first code
+takes no code: it counts a timeout at once (``ERRORS``
+[11:8]), is reported in ``SWEEP_DONE`` as timed out, and stays out of that
+sweep and its repair. Counts are never credited to a module for an offset
+that it has not acknowledged. A window is
 discarded when ``sts_wrst`` rises after the code load and before the window's
 drain has ended; windows already drained at that offset are kept. A drain that
 meets a word reset stops after the slot in progress and keeps the lanes already

@@ -258,6 +258,15 @@ module lmr_tb;
   int home_code;
   real wrst_time [4];
 
+  // An offset command that timed out while the module's word clock was stopped, which the
+  // module must load once its clock runs, and the sweep that must give that module no code
+  bit ofs_pending [4];
+  int ofs_pending_code [4];
+  logic [33:0] ofs_pending_mask [4];
+  longint ofs_loaded_cycle [4];
+  bit sweep_skipped [4];
+  longint code_change_cycle [4];
+
   // Sideband queues, counts and expectations
   logic [63:0] sb_rx_q [$];
   int sb_rx_accepted;
@@ -786,7 +795,7 @@ module lmr_tb;
     recent_reset = ($realtime - wrst_time[k]) < 400.0;
     if (new_code > 29)
       return 1'b0;
-    if (sweep_active && sweep_modules[k] && sweep_lanes[l])
+    if (sweep_active && sweep_modules[k] && !sweep_skipped[k] && sweep_lanes[l])
       legal = (new_code == 0) || (new_code == old_code + 1) || (new_code == home_code) || recent_reset;
     else
       legal = recent_reset;
@@ -870,7 +879,28 @@ module lmr_tb;
     phy_bit[k] = phy_bit[k] + 8;
     phy_word[k]++;
 
-    // Offset code changes
+    // Offset code changes; an outstanding command loads its own code into its own lanes, at once
+    if (monitors_on && wrst_n[k] && !$isunknown(codes) && codes != last_codes[k]) begin
+      code_change_cycle[k] = core_cycle;
+      if (ofs_pending[k]) begin
+        illegal = 0;
+        for (int l = 0; l < 34; l++) begin
+          /*verilator unroll_disable*/
+          if (ofs_pending_mask[k][l] ? (int'(codes[5*l +: 5]) != ofs_pending_code[k])
+                                     : (codes[5*l +: 5] != last_codes[k][5*l +: 5])) begin
+            illegal++;
+            first_illegal = l;
+          end
+        end
+        if (illegal > 0)
+          fail($sformatf("module %0d: the first load after its acknowledge timed out is not that command (code %0d): %0d lanes differ, lane %0d from %0d to %0d",
+                         k, ofs_pending_code[k], illegal, first_illegal, last_codes[k][5*first_illegal +: 5],
+                         codes[5*first_illegal +: 5]));
+        ofs_pending[k] = 1'b0;
+        ofs_loaded_cycle[k] = core_cycle;
+        last_codes[k] = codes;
+      end
+    end
     if (monitors_on && wrst_n[k] && !$isunknown(codes)) begin
       if (codes != last_codes[k]) begin
         illegal = 0;
@@ -1605,6 +1635,7 @@ module lmr_tb;
       /*verilator unroll_disable*/
       sweep_reset_seen[k] = 1'b0;
       sweep_timeout_offset[k] = -1;
+      sweep_skipped[k] = 1'b0;
       for (int l = 0; l < 34; l++) begin
         /*verilator unroll_disable*/
         for (int c = 0; c < 30; c++) begin
@@ -1688,7 +1719,7 @@ module lmr_tb;
     payload = msg_last[OP_SWEEP_DONE][55:0];
     for (int k = 0; k < 4; k++) begin
       /*verilator unroll_disable*/
-      if (!sweep_modules[k])
+      if (!sweep_modules[k] || sweep_skipped[k])
         continue;
       for (int l = 0; l < 34; l++) begin
         /*verilator unroll_disable*/
@@ -1827,6 +1858,10 @@ module lmr_tb;
       dead_mask[k] = '0;
       last_codes[k] = '0;
       wrst_time[k] = -1000.0;
+      ofs_pending[k] = 1'b0;
+      ofs_loaded_cycle[k] = -1;
+      sweep_skipped[k] = 1'b0;
+      code_change_cycle[k] = -1;
       wclk_on[k] = 1'b0;
       wclk_drift[k] = 0.0;
       wclk_drift_cycles[k] = 0;
@@ -3868,6 +3903,139 @@ module lmr_tb;
   // Run: phase
   // ---------------------------------------------------------------------------------------------
 
+  // Sweep of module k alone with its word clock stopped: the first offset acknowledge times out, and
+  // the command (code 0 in one lane) stays outstanding
+  task automatic ack_timeout_sweep(input int k, input int lane);
+    logic [55:0] payload;
+    logic [33:0] lanes;
+    lanes = '0;
+    lanes[lane] = 1'b1;
+    if (lane_code(k, lane) == 0)
+      fail($sformatf("bench: module %0d lane %0d is at code 0, so the outstanding load would not show", k, lane));
+    sweep_start(lanes, 4'(1 << k), 1'b0, 7, 1, 1'b1, 1'b0);
+    sweep_timeout_offset[k] = 0;
+    sweep_finish(20000, 4'(1 << k), payload);
+    ofs_pending[k] = 1'b1;
+    ofs_pending_code[k] = 0;
+    ofs_pending_mask[k] = lanes;
+  endtask
+
+  // A later sweep of module k and the modules in others, requested while k's acknowledge is
+  // outstanding. Module k's word clock starts restart_delay cycles after the request is taken. Module k
+  // must take no code, count its timeout at once and keep its counts, and its first load once its clock
+  // runs must be the command that timed out. The first code change of module j, one of the others, times
+  // the sweep's first load. With stop_other set, j's word clock stops in its first window, which ends
+  // the sweep early.
+  task automatic outstanding_ack_sweep(input int k, input logic [3:0] others, input int j, input logic [33:0] lanes,
+                                       input int restart_delay, input bit stop_other, input string what,
+                                       output int first_load_delay);
+    logic [55:0] payload;
+    logic [31:0] errors;
+    logic [3:0] timeouts;
+    logic [169:0] k_codes;
+    longint taken;
+    int waited;
+    bit visible;
+    first_load_delay = -1;
+
+    // Codes that module k must show after the sweep: the outstanding command's, else its own
+    visible = 1'b0;
+    for (int l = 0; l < 34; l++) begin
+      /*verilator unroll_disable*/
+      k_codes[5*l +: 5] = (ofs_pending[k] && ofs_pending_mask[k][l]) ? 5'(ofs_pending_code[k]) : 5'(lane_code(k, l));
+      if (lanes[l] && lane_code(j, l) != 0)
+        visible = 1'b1;
+    end
+    if (!visible)
+      fail($sformatf("bench: module %0d is at code 0 in every lane of the sweep, so its first load would not show", j));
+
+    // Counts of module k that the sweep must leave as they are
+    for (int l = 0; l < 34; l++) begin
+      /*verilator unroll_disable*/
+      if (!lanes[l])
+        continue;
+      for (int c = 0; c < 30; c += 14) begin
+        /*verilator unroll_disable*/
+        write_count(k, l, c, 32'h0010_0000 + 32'(30 * l + c));
+      end
+    end
+    clear_errors();
+
+    sweep_start(lanes, 4'(1 << k) | others, 1'b0, 7, 1, 1'b1, 1'b0);
+    taken = core_cycle;
+    sweep_skipped[k] = 1'b1;
+    code_change_cycle[j] = -1;
+    fork
+      begin
+        wait_cycles(restart_delay);
+        wclk_start(k, 0.35);
+      end
+    join_none
+
+    // The timeout is counted at the first load, with no wait for the acknowledge limit
+    errors = '0;
+    while (!errors[8 + k] && core_cycle - taken < 2 * ACK_LIMIT)
+      ring_read(REG_ERRORS, errors);
+    if (!errors[8 + k])
+      fail($sformatf("%s: no timeout of module %0d within %0d cycles of the sweep request", what, k, 2 * ACK_LIMIT));
+    else if (core_cycle - taken > 300)
+      fail($sformatf("%s: timeout of module %0d seen %0d cycles after the sweep request, not at its first load",
+                     what, k, core_cycle - taken));
+
+    // Module k loads the command that timed out once its clock runs, and module j takes the first code
+    waited = 0;
+    while ((ofs_pending[k] || code_change_cycle[j] < 0) && waited < restart_delay + 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (ofs_pending[k])
+      fail($sformatf("%s: module %0d did not load the command that timed out once its word clock ran", what, k));
+    if (code_change_cycle[j] < 0)
+      fail($sformatf("%s: module %0d did not load the sweep's first code", what, j));
+    first_load_delay = int'(code_change_cycle[j] - taken);
+    $display("  %s: module %0d started %0d cycles after the request and loaded the old command after %0d, module %0d loaded code 0 after %0d",
+             what, k, restart_delay, ofs_loaded_cycle[k] - taken, j, first_load_delay);
+
+    if (stop_other) begin
+      wait_cycles(60);
+      wclk_stop(j);
+      for (int l = 0; l < 34; l++) begin
+        /*verilator unroll_disable*/
+        if (lanes[l])
+          sweep_timeout_offset[j] = lane_code(j, l);
+      end
+    end
+    timeouts = 4'(1 << k);
+    if (stop_other)
+      timeouts[j] = 1'b1;
+    sweep_finish(40000, timeouts, payload);
+
+    // Module k kept its codes and counts, and the others took the sweep
+    for (int l = 0; l < 34; l++) begin
+      /*verilator unroll_disable*/
+      if (lane_code(k, l) != int'(k_codes[5*l +: 5]))
+        fail($sformatf("%s: module %0d lane %0d at code %0d after the sweep that gave it none, expected %0d", what, k, l,
+                       lane_code(k, l), k_codes[5*l +: 5]));
+      if (!lanes[l])
+        continue;
+      for (int c = 0; c < 30; c += 14) begin
+        /*verilator unroll_disable*/
+        check_count(k, l, c, {what, ", module without a code"});
+      end
+      for (int m = 0; m < 4; m++) begin
+        /*verilator unroll_disable*/
+        if (!others[m] || (stop_other && m == j))
+          continue;
+        check_lane_counts(m, l, 7, {what, ", module in the sweep"});
+        if (lane_code(m, l) != home_code)
+          fail($sformatf("%s: module %0d lane %0d at code %0d after the sweep, not HOME_CODE", what, m, l, lane_code(m, l)));
+      end
+    end
+    check_errors({20'h0, timeouts, 8'h0}, 32'h0000_0F00, what);
+    if (stop_other)
+      wclk_start(j, 0.85);
+  endtask
+
   task automatic run_phase();
     logic [55:0] payload;
     logic [33:0] lanes;
@@ -3878,6 +4046,7 @@ module lmr_tb;
     bit seen;
     longint asked;
     logic [31:0] errors;
+    int first_load;
 
     bring_up(0.05, 0.3, 0.55, 0.8);
     ring_write(REG_SETTLE, 32'd0);
@@ -3967,6 +4136,49 @@ module lmr_tb;
     wclk_start(2, 0.7);
     word_reset_pulse(2, 8.0);
     wait_link(8, 8000, "restart after the acknowledge timeout");
+    flit_tolerate = 1'b0;
+    case_end();
+
+    // An acknowledge that timed out stays outstanding while the word clock is stopped. A later sweep
+    // gives that module no code, and the module loads the old command once its clock runs. The clock
+    // starts after, during and before the later sweep's first load, with no word reset, and the sweep
+    // that follows takes the module again. The partner holds back ALIGN_START throughout, so that the
+    // top takes the requests.
+    case_begin("phase_outstanding_ack_restart_after_first_load");
+    p_align_start_hold = 1'b1;
+    flit_tolerate = 1'b1;
+    wclk_stop(1);
+    wait_cycles(300);
+    ack_timeout_sweep(1, 3);
+    lanes = '0;
+    lanes[30] = 1'b1;
+    outstanding_ack_sweep(1, 4'b0001, 0, lanes, 200, 1'b1, "clock started after the first load", first_load);
+    case_end();
+
+    case_begin("phase_outstanding_ack_restart_during_first_load_next_sweep_normal");
+    wclk_stop(0);
+    wait_cycles(300);
+    ack_timeout_sweep(0, 3);
+    lanes[3] = 1'b1;
+    outstanding_ack_sweep(0, 4'b0110, 1, lanes, (first_load > 2) ? first_load - 2 : 0, 1'b0,
+                          "clock started during the first load", first_load);
+    case_end();
+
+    case_begin("phase_outstanding_ack_restart_before_first_load");
+    wclk_stop(1);
+    wait_cycles(300);
+    ack_timeout_sweep(1, 3);
+    lanes[3] = 1'b0;
+    outstanding_ack_sweep(1, 4'b0100, 2, lanes, 0, 1'b1, "clock started before the first load", first_load);
+
+    // Each buffer whose word clock stopped restarts with a word reset, and the link realigns
+    p_align_start_hold = 1'b0;
+    mark_link();
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      word_reset_pulse(k, 6.0);
+    end
+    wait_link(8, 8000, "word clocks running again");
     flit_tolerate = 1'b0;
     case_end();
   endtask
