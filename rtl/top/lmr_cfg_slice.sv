@@ -10,6 +10,7 @@ module lmr_cfg_slice (
   input  logic        ofs_toggle,
   input  logic [4:0]  ofs_code,
   input  logic [33:0] ofs_mask,
+  input  logic        ofs_hold,
 
   output logic        cfg_mode,
   output logic [4:0]  cfg_window,
@@ -22,7 +23,8 @@ module lmr_cfg_slice (
 
   // Delay every datum and its toggle by the same cycle, so that the data
   // still settle one cycle ahead of the toggle at the partition pins. The
-  // reset values are the scheduler's.
+  // offset code and mask stay as they are while the module's acknowledge is
+  // outstanding. The reset values are the scheduler's.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_mode <= 1'b0;
@@ -38,8 +40,10 @@ module lmr_cfg_slice (
       cfg_cnt_toggle <= cnt_toggle;
       cfg_cnt_epoch <= cnt_epoch;
       cfg_ofs_toggle <= ofs_toggle;
-      cfg_ofs_code <= ofs_code;
-      cfg_ofs_mask <= ofs_mask;
+      if (!ofs_hold) begin
+        cfg_ofs_code <= ofs_code;
+        cfg_ofs_mask <= ofs_mask;
+      end
     end
   end
 

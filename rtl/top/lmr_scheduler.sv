@@ -18,6 +18,7 @@ module lmr_scheduler (
   output logic [3:0]   cfg_ofs_toggle,
   output logic [4:0]   cfg_ofs_code,
   output logic [33:0]  cfg_ofs_mask,
+  output logic [3:0]   cfg_ofs_hold,
   input  logic [3:0]   sts_ofs_ack,
   input  logic [3:0]   sts_wrst,
   input  logic         partitions_ready,
@@ -127,6 +128,7 @@ module lmr_scheduler (
   logic [3:0]  needing;
   logic [3:0]  restarted;
   logic [3:0]  ack_pending;
+  logic [3:0]  ack_outstanding;
   logic [3:0]  unresolved;
   logic        tx_busy;
 
@@ -150,6 +152,12 @@ module lmr_scheduler (
   end
 
   assign ack_pending = load_mask_q & active_q & (sts_ofs_ack ^ ofs_toggle_q);
+
+  // An acknowledge still outstanding from an earlier load, which timed out
+  // while the module's word clock was stopped. The toggle, code and mask of
+  // that module then stay as they are, so that the module loads the code of
+  // the command that timed out once its clock runs again.
+  assign ack_outstanding = sts_ofs_ack ^ ofs_toggle_q;
   assign tx_busy = tx_toggle_q != tx_sent_toggle;
 
   // Sticky word reset per module, cleared by its next offset load. A reset
@@ -273,8 +281,13 @@ module lmr_scheduler (
           end
         end
 
+        // A module whose earlier acknowledge is still outstanding takes no
+        // code, counts a timeout at once and leaves the sweep
         S_TOGGLE: begin
-          ofs_toggle_q <= ofs_toggle_q ^ (load_mask_q & active_q);
+          ofs_toggle_q <= ofs_toggle_q ^ (load_mask_q & active_q & ~ack_outstanding);
+          timed_out_q <= timed_out_q | (load_mask_q & active_q & ack_outstanding);
+          active_q <= active_q & ~(load_mask_q & ack_outstanding);
+          timeout_event_q <= load_mask_q & active_q & ack_outstanding;
           timer_q <= '0;
           state_q <= S_ACK;
         end
@@ -443,6 +456,7 @@ module lmr_scheduler (
   assign cfg_ofs_toggle = ofs_toggle_q;
   assign cfg_ofs_code = ofs_code_q;
   assign cfg_ofs_mask = ofs_mask_q;
+  assign cfg_ofs_hold = ack_outstanding;
   assign drain_arm = drain_arm_q;
   assign drain_cancel = drain_cancel_q;
   assign drain_epoch = epoch_q;

@@ -117,6 +117,7 @@ module lmr_top (
   logic [3:0]    sched_ofs_toggle;
   logic [4:0]    sched_ofs_code;
   logic [33:0]   sched_ofs_mask;
+  logic [3:0]    sched_ofs_hold;
   logic [3:0]    cfg_mode;
   logic [19:0]   cfg_window;
   logic [3:0]    cfg_cnt_toggle;
@@ -553,6 +554,7 @@ module lmr_top (
     .ofs_toggle    (sched_ofs_toggle[0]),
     .ofs_code      (sched_ofs_code),
     .ofs_mask      (sched_ofs_mask),
+    .ofs_hold      (sched_ofs_hold[0]),
     .cfg_mode      (cfg_mode[0]),
     .cfg_window    (cfg_window[4:0]),
     .cfg_cnt_toggle(cfg_cnt_toggle[0]),
@@ -572,6 +574,7 @@ module lmr_top (
     .ofs_toggle    (sched_ofs_toggle[1]),
     .ofs_code      (sched_ofs_code),
     .ofs_mask      (sched_ofs_mask),
+    .ofs_hold      (sched_ofs_hold[1]),
     .cfg_mode      (cfg_mode[1]),
     .cfg_window    (cfg_window[9:5]),
     .cfg_cnt_toggle(cfg_cnt_toggle[1]),
@@ -591,6 +594,7 @@ module lmr_top (
     .ofs_toggle    (sched_ofs_toggle[2]),
     .ofs_code      (sched_ofs_code),
     .ofs_mask      (sched_ofs_mask),
+    .ofs_hold      (sched_ofs_hold[2]),
     .cfg_mode      (cfg_mode[2]),
     .cfg_window    (cfg_window[14:10]),
     .cfg_cnt_toggle(cfg_cnt_toggle[2]),
@@ -610,6 +614,7 @@ module lmr_top (
     .ofs_toggle    (sched_ofs_toggle[3]),
     .ofs_code      (sched_ofs_code),
     .ofs_mask      (sched_ofs_mask),
+    .ofs_hold      (sched_ofs_hold[3]),
     .cfg_mode      (cfg_mode[3]),
     .cfg_window    (cfg_window[19:15]),
     .cfg_cnt_toggle(cfg_cnt_toggle[3]),
@@ -1115,6 +1120,7 @@ module lmr_top (
     .cfg_ofs_toggle  (sched_ofs_toggle),
     .cfg_ofs_code    (sched_ofs_code),
     .cfg_ofs_mask    (sched_ofs_mask),
+    .cfg_ofs_hold    (sched_ofs_hold),
     .sts_ofs_ack     (sts_ofs_ack_q),
     .sts_wrst        (sts_wrst_q),
     .partitions_ready(partitions_ready),
