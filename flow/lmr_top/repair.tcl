@@ -83,41 +83,6 @@ proc parent_net {net} {
   return ""
 }
 
-# Hang each SRAM clock pin on the register tree of its own branch, through a buffer of its own
-# at the pin, since the pin's 25 fF would slow the tree net that it joined. The buffer is fed two
-# levels above the nearest leaf of the branch, so the SRAM is clocked about one buffer ahead of
-# the registers around it: that meets most of its 50 ps input hold without hold buffers and
-# costs nothing on its own read-to-write loop.
-set taps {}
-foreach entry $::top_sram_clocks {
-  lassign $entry name net_name
-  set inst [$block findInst $name]
-  set pin [[$inst findITerm clk] getBBox]
-  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set nets [tree_nets [$block findNet $net_name]]
-  lassign [nearest_net [leaf_nets $nets] $px $py] net distance
-  if {$net eq ""} {
-    lassign [nearest_net $nets $px $py] net distance
-  }
-  foreach level {1 2} {
-    set parent [parent_net $net]
-    if {$parent eq "" || [lsearch -exact $nets $parent] < 0} break
-    set net $parent
-  }
-  lappend taps [list $inst $net $distance [::top::microns $px] [::top::microns $py]]
-}
-foreach tap $taps {
-  lassign $tap inst net distance x y
-  set name [$inst getName]
-  [$inst findITerm clk] connect $net
-  set stem [string map {. _} $name]
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [list "$name/clk"] \
-    -location [list $x $y] -buffer_name ${stem}_clk -net_name ${stem}_clk_net
-  puts [format "Clock tree: %s clock from %s through a buffer at the pin (nearest leaf %.1f um)" \
-          $name [$net getName] $distance]
-}
-
 # Location in database units of a net's driver
 proc driver_location {net} {
   foreach iterm [$net getITerms] {
@@ -167,8 +132,9 @@ proc move_pins {pins net} {
   }
 }
 
-# Drive pins from a source net through repeaters about 140 um apart on the line from the
-# source's driver to the pins
+# Drive pins from a source net through repeaters about 60 um apart on the line from the
+# source's driver to the pins, which keeps each wire within the 80 ps clock-path transition
+# limit
 proc repeat_to {source pins stem} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [driver_location $source] x0 y0
@@ -179,7 +145,7 @@ proc repeat_to {source pins stem} {
     set x1 [expr {$x1 + [$box xMin] / double([llength $pins])}]
     set y1 [expr {$y1 + [$box yMin] / double([llength $pins])}]
   }
-  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / (140.0 * $dbu))}]
+  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / (60.0 * $dbu))}]
   set previous $source
   for {set i 1} {$i <= $count} {incr i} {
     set f [expr {$i / double($count + 1)}]
@@ -203,6 +169,50 @@ proc branch_to {source pin stem fractions} {
     incr i
   }
   move_pins [list $pin] $previous
+}
+
+# Hang each SRAM clock pin on the register tree of its own branch, through a buffer of its own
+# at the pin, since the pin's 25 fF would slow the tree net that it joined. The buffer is fed two
+# levels above the nearest leaf of the branch, so the SRAM is clocked about one buffer ahead of
+# the registers around it: that meets most of its 50 ps input hold without hold buffers and
+# costs nothing on its own read-to-write loop.
+set taps {}
+foreach entry $::top_sram_clocks {
+  lassign $entry name net_name
+  set inst [$block findInst $name]
+  set pin [[$inst findITerm clk] getBBox]
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nets [tree_nets [$block findNet $net_name]]
+  lassign [nearest_net [leaf_nets $nets] $px $py] net distance
+  if {$net eq ""} {
+    lassign [nearest_net $nets $px $py] net distance
+  }
+  foreach level {1 2} {
+    set parent [parent_net $net]
+    if {$parent eq "" || [lsearch -exact $nets $parent] < 0} break
+    set net $parent
+  }
+  lappend taps [list $inst $net $distance [::top::microns $px] [::top::microns $py]]
+}
+foreach tap $taps {
+  lassign $tap inst net distance x y
+  set name [$inst getName]
+  set stem [string map {. _} $name]
+  # A feed longer than 40 um gets a repeater half way, which keeps the wire to the pin's
+  # buffer within the 80 ps clock-path transition limit
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [driver_location $net] x0 y0
+  set feed_length [expr {(abs($x * $dbu - $x0) + abs($y * $dbu - $y0)) / double($dbu)}]
+  set feed $net
+  if {$feed_length > 40.0} {
+    set feed [add_buffer ${stem}_clk_feed $net [expr {($x0 + $x * $dbu) / 2.0}] [expr {($y0 + $y * $dbu) / 2.0}]]
+  }
+  [$inst findITerm clk] connect $feed
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [list "$name/clk"] \
+    -location [list $x $y] -buffer_name ${stem}_clk -net_name ${stem}_clk_net
+  puts [format "Clock tree: %s clock from %s through a buffer at the pin (nearest leaf %.1f um, feed %.1f um%s)" \
+          $name [$net getName] $distance $feed_length [expr {$feed eq $net ? "" : ", with a repeater half way"}]]
 }
 
 # Fractions of the line from a net's driver to a pin at which repeaters stand: one beside the
@@ -237,29 +247,42 @@ foreach entry $::top_partition_gates {
   set fractions [spaced_fractions $root_net [$gate findITerm CLK] 60.0]
   branch_to $root_net [$gate findITerm CLK] [string map {. _} $name]_clock $fractions
   puts "Clock tree: $name clocked from the root net [$root_net getName] through [llength $fractions] repeaters"
-  # The partition's scan clock pin, 0.6 um from its core clock pin, joins the gate's output.
-  # In mode shift the root carries scan_clk and the gate is held open, and inside the
-  # partition both trees take this pin, whose mean insertion equals that of the core clock
-  # pin; so the partition's registers shift level with the top's, as core_clk runs in mode
-  # func. In mode func the partition's clock multiplexers leave this pin unread.
-  set scan_pin [$partition findITerm scan_clk]
-  [$scan_pin getNet] setDoNotTouch 0
-  $scan_pin disconnect
-  $scan_pin connect [[$gate findITerm GCLK] getNet]
-  puts "Clock tree: [$partition getName] scan clock taken from the output of $name"
+  # The partition's scan clock pin, 0.6 um from its core clock pin, is on the gate's output
+  # too (the RTL joins them): in mode shift the root carries scan_clk and the gate is held
+  # open, and inside the partition both trees take this pin, whose mean insertion equals
+  # that of the core clock pin, so the partition's registers shift level with the top's.
+  set gated [[$gate findITerm GCLK] getNet]
+  if {[[$partition findITerm scan_clk] getNet] ne $gated} {
+    error "[$partition getName]/scan_clk is not on the output of $name"
+  }
 }
 
 # Drive the scan clock from its port buffer through repeaters to the two clock muxes at the
 # clock root, which stay on one net so that the core and ring trees start together in mode
 # shift. The partitions take it below the root, through their clock gates (above). The port
 # buffer alone left up to a nanosecond of slew at the far pins.
-set scan_net [repeater_output [[$block findBTerm scan_clk] getNet]]
-$scan_net setDoNotTouch 0
-set mux_pins {}
-foreach iterm [$scan_net getITerms] {
-  if {[$iterm isInputSignal] && [string match AO22* [[[$iterm getInst] getMaster] getName]]} {
-    lappend mux_pins $iterm
+proc mux_inputs {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match AO22* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins $iterm
+    }
   }
+  return $pins
+}
+# Follow the port's buffers (the port buffer, and any that an earlier repair put ahead of it)
+# to the net that reaches the multiplexers
+set scan_net [[$block findBTerm scan_clk] getNet]
+for {set depth 0} {[llength [mux_inputs $scan_net]] == 0} {incr depth} {
+  if {$depth == 4} {
+    error "no clock multiplexer within four buffers of the scan clock port"
+  }
+  set scan_net [repeater_output $scan_net]
+}
+$scan_net setDoNotTouch 0
+set mux_pins [mux_inputs $scan_net]
+if {[llength $mux_pins] != 2} {
+  error "the scan clock reaches [llength $mux_pins] clock multiplexers, not the two clock roots"
 }
 set count [repeat_to $scan_net $mux_pins scan_clock_root]
 $scan_net setDoNotTouch 1
