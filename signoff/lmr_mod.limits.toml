@@ -35,3 +35,9 @@ uncertainty_ns = [0.010, 0.300]
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Partition outline from 58% utilization at 2:1 aspect: about 138 x 69 um,
+# with 2% for row and site snapping
+[[goal]]
+figure = "die_area_um2"
+max = 9700

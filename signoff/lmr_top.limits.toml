@@ -95,3 +95,10 @@ min = 1024
 [[goal]]
 figure = "bench_compared_bits_per_cycle"
 min = 1088
+
+# Block outline from the partition utilization of 58%, the 4:1 block aspect,
+# 12 um channels and the SRAMs above the partitions: about 676 x 169 um,
+# with 1.5% for row and site snapping
+[[goal]]
+figure = "die_area_um2"
+max = 116000
