@@ -41,9 +41,12 @@ export LMR_SCAN_MASTERS = $(foreach vt,R L SL,$(foreach size,1 2 3,DFFHQNx$(size
 export LMR_SCAN_LEAD = SDFL*
 export LMR_SCAN_EXCLUDE = *.meta*
 export LMR_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
-# Input ports that reach logic directly after the stitch get a buffer
+# Input ports that reach logic directly after the stitch get a buffer. The
+# clock ports keep the tree's own buffers; scan_clk, which meets the two
+# clock multiplexers at the roots, gets one too, which keeps their inputs
+# within the clock-path transition limit
 export LMR_PORT_BUFFER = BUFx2_ASAP7_75t_R
-export LMR_PORT_BUFFER_SKIP = wclk core_clk scan_clk
+export LMR_PORT_BUFFER_SKIP = wclk core_clk
 
 # Placement
 export PLACE_DENSITY = 0.66
