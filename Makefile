@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/lmr_mod/flow.mk
 -include flow/lmr_top/flow.mk
 -include checks/checks.mk
+include checks/mutants/mutants.mk
 
 .PHONY: help ci ci-signoff-mod ci-signoff-top ci-flow ci-early signoff bench model clean
 
@@ -21,6 +22,7 @@ help:
 	@echo "make model     protocol models"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
 	@echo "make views     hand-off views of both levels"
+	@echo "make mutants-equivalence   proof that the surviving partition mutant is equivalent"
 
 # Checks on every landing
 # The two sign-off runs go side by side with the partition's flow

@@ -269,6 +269,13 @@ scheme = "other"
 from = ["g_lane[*].u_accumulator.snapshot", "u_window.snapshot_epoch"]
 reason = "the drain register loads every cycle and the top takes it only after the synchronized toggle, which no enable shows; snapshot held from the end of one window to the end of the next, read after its toggle is synchronized"
 
+# Partition bench: the marker search of every lane and the count windows around mode changes and
+# word resets, which the top's bench cannot reach
+[[extra_bench]]
+top = "lmr_mod_tb"
+files = ["tb/lmr_mod_tb.sv"]
+plusargs = ["+test=search", "+test=count"]
+
 # Mutants
 [[mutants.keep]]
 module = "lmr_clock_mux"
