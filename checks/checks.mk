@@ -172,12 +172,14 @@ checks-block-floorplan:
 	@grep '^block floorplan:' $(CHECKS_BUILD)/block_floorplan.log || true
 	@grep -q '^block floorplan: PASS' $(CHECKS_BUILD)/block_floorplan.log
 
-# Clock-path slew where the constraints limit it, at each level in each mode and corner
+# Clock-path slew against the constraints' limits, at each level in each mode and corner
 checks-clock-slew:
-	@$(CHECKS_MOD_ENV) $(CHECKS_DIR)/clock_slew.sh $(CHECKS_BUILD)/mod \
-	  func=$(CHECKS_MOD_SDC_FUNC) shift=$(CHECKS_MOD_SDC_SHIFT)
-	@$(CHECKS_FLAT_ENV) $(CHECKS_DIR)/clock_slew.sh $(CHECKS_BUILD)/flat \
-	  func=$(CHECKS_TOP_SDC_FUNC) shift=$(CHECKS_TOP_SDC_SHIFT)
+	@failed=0; \
+	$(CHECKS_MOD_ENV) $(CHECKS_DIR)/clock_slew.sh $(CHECKS_BUILD)/mod \
+	  func=$(CHECKS_MOD_SDC_FUNC) shift=$(CHECKS_MOD_SDC_SHIFT) || failed=$$((failed + 1)); \
+	$(CHECKS_FLAT_ENV) $(CHECKS_DIR)/clock_slew.sh $(CHECKS_BUILD)/flat \
+	  func=$(CHECKS_TOP_SDC_FUNC) shift=$(CHECKS_TOP_SDC_SHIFT) || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
 
 # Hold cuts of mode shift against the scan chains, in the partition alone and
 # flat; the corner only picks the cells, since the proof reads no delay
@@ -222,8 +224,14 @@ checks-selftest:
 	  "gray bus, one bit behind a buffer chain" "gray bus: u_mod0 at SS.* MISSES" \
 	    "$(CHECKS_CASE_ENV) $(CHECKS_GRAY_ENV) $(CHECKS_DIR)/timing_run.sh \
 	       $(CHECKS_DIR)/gray_bus.tcl $(CHECKS_SELFTEST)/timing/gray_bus.log SS func $(CHECKS_CASE_SDC)" \
-	  "clock slew, a 5 ps clock-path limit" "over the limit of 5 ps" \
-	    "$(CHECKS_CASE_ENV) CHECK_SLEW_CORNERS=FF $(CHECKS_DIR)/clock_slew.sh $(CHECKS_SELFTEST)/timing func=$(CHECKS_CASE_SDC)" \
+	  "clock slew, the case's constraints with a 20 ps clock-path limit" "over the limit of 20 ps" \
+	    "$(CHECKS_CASE_ENV) CHECK_SLEW_CORNERS=SS $(CHECKS_DIR)/clock_slew.sh $(CHECKS_SELFTEST)/clock_slew_tight \
+	       func=$(CHECKS_CASES)/clock_slew_tight/lmr_top.sdc" \
+	  "clock slew, the case's constraints without a clock-path limit" "has no clock-path slew limit" \
+	    "mkdir -p $(CHECKS_SELFTEST)/clock_slew_unlimited && \
+	     sed '/-clock_path/d' $(CHECKS_CASE_SDC) > $(CHECKS_SELFTEST)/clock_slew_unlimited/lmr_top.sdc && \
+	     $(CHECKS_CASE_ENV) CHECK_SLEW_CORNERS=SS $(CHECKS_DIR)/clock_slew.sh $(CHECKS_SELFTEST)/clock_slew_unlimited \
+	       func=$(CHECKS_SELFTEST)/clock_slew_unlimited/lmr_top.sdc" \
 	  "idle power, every pin as busy in idle as at full load" "ratio 100.0% \\(limit" \
 	    "$(CHECKS_CASE_ENV) CHECK_POWER=1 CHECK_SCOPE=tb/dut CHECK_IDLE_LIMIT=$(CHECKS_IDLE_LIMIT) CHECK_ANNOTATED=95 \
 	       CHECK_BUSY_VCD=$(CHECKS_SELFTEST)/timing/busy.vcd CHECK_IDLE_VCD=$(CHECKS_SELFTEST)/timing/idle.vcd \

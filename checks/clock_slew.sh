@@ -12,32 +12,21 @@ shift
 checks=$(cd "$(dirname "$0")" && pwd)
 corners=${CHECK_SLEW_CORNERS:-SS TT FF}
 
-# Look for a clock-path limit in every constraint file beside the modes' own,
-# since those may source the others
-files=()
-for entry in "$@"; do
-  sdc=${entry#*=}
-  [ -s "$sdc" ] || { echo "clock slew: FAIL, no file $sdc"; exit 1; }
-  files+=("$(dirname "$sdc")"/*.sdc)
-done
-[ -n "${CHECK_COPY_SDC:-}" ] && files+=("$CHECK_COPY_SDC")
-files=($(printf '%s\n' "${files[@]}" | sort -u))
-if ! grep -hE '^[^#]*set_max_transition.*-clock_path' "${files[@]}" > /dev/null; then
-  echo "clock slew: no constraint file sets a clock-path slew limit (set_max_transition -clock_path) in ${files[*]}"
-  echo "clock slew: PASS with this note: there is no limit to measure, so no session was run"
-  exit 0
-fi
-
-# Measure each mode at each corner
+# Measure each mode at each corner against the limits its constraints set
 failed=0
+summary=()
 for entry in "$@"; do
   mode=${entry%%=*}
   sdc=${entry#*=}
+  [ -s "$sdc" ] || { echo "clock slew: FAIL, no file $sdc"; exit 1; }
   for corner in $corners; do
-    "$checks/timing_run.sh" "$checks/clock_slew.tcl" "$work/clock_slew_${mode}_$corner.log" "$corner" "$mode" "$sdc" \
-      || failed=$((failed + 1))
+    log=$work/clock_slew_${mode}_$corner.log
+    "$checks/timing_run.sh" "$checks/clock_slew.tcl" "$log" "$corner" "$mode" "$sdc" || failed=$((failed + 1))
+    summary+=("$(grep -E '^clock slew: [0-9]+ tree pins' "$log" || echo "clock slew: no result in mode $mode at $corner, log $log")")
   done
 done
+
+printf '%s\n' "${summary[@]}"
 if [ $failed -ne 0 ]; then
   echo "clock slew: FAIL in $failed sessions"
   exit 1

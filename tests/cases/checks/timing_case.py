@@ -4,7 +4,7 @@
 # Each partition has a long word clock chain (word insertion), a Gray bit
 # behind a long buffer chain (Gray delay and spread), a long core clock chain
 # (core insertion and skew against the top's flop) and a long data path
-# (setup). Its constraints set a clock-path slew limit that no pin meets.
+# (setup). Its constraints set the project's transition limits.
 # Its two activity dumps toggle every pin alike, so idle power equals full load.
 
 import sys
@@ -104,7 +104,8 @@ set_input_delay 0 -clock wclk0 [get_ports d]
 set_output_delay 0 -clock core_clk [get_ports q]
 set_load 4 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_max_transition -clock_path 5 [all_clocks]
+set_max_transition -clock_path 80 [all_clocks]
+set_max_transition 320 [current_design]
 """
 
 COPY_SDC = """\
