@@ -94,3 +94,43 @@ setup (flow)               +17.5 ps  +19.6 ps
 hold at FF (flow)          +30.0 ps  +30.1 ps
 enable pins over slew      86        0
 =========================  ========  ========
+
+Runs T12 to T14: the scan clock across the levels
+-------------------------------------------------
+
+The project's flat timing in mode shift on T11 missed hold at the PHY
+offset outputs by 34.3 ps (SS) and 37.3 ps (FF), and at ``scan_out[6]``
+and ``[7]`` by up to 21.3 ps. The worst path ran from
+``u_mod0/u_offset_codes.phy_offset[144]``, clocked at 401.6 ps: the
+partitions took ``scan_clk`` from a chain that started at the port buffer
+(151, 246, 338 and 406 ps at the four partition pins), while the top's
+registers, whose mean arrival (578 ps) sets the ports' reference, took it
+through the core clock multiplexer and the core tree. In mode func the
+partitions' registers run level with the top's because each partition's
+core clock comes from the root through a branch of its own.
+
+T12 joined each partition's ``scan_clk`` pin to the output of its root gate,
+0.6 um from its ``core_clk`` pin; in mode shift the gate is held open and
+the root carries ``scan_clk``, and the partition's mean insertion from its
+``scan_clk`` pin (218.0 ps at SS) equals that from ``core_clk`` (218.6 ps).
+With the new 80 ps clock-path limit, the repair put five weaker buffers on
+the far gate branch, whose two repeaters stood about 125 um apart: the
+partitions' core clock came about 200 ps late, and setup missed by 4.3 ps
+from ``u_mod3/flag_lanes[13]``. T13 spaces the branch repeaters about
+60 um apart (2 to 7 a branch) and met setup by 25.0 ps. Sign-off run S8 on
+T13 then failed the equivalence and RTL checks at ``u_mod0-3/scan_clk``,
+since the RTL still took the pins from the scan clock port: in T14 the RTL
+makes that connection, and the post-tree script only checks it. T14 also
+follows the scan clock port through the buffers that a slew repair had put
+ahead of the port buffer (T14's first pass had found no multiplexer there),
+spaces the scan root repeaters 60 um apart instead of 140, and puts a
+repeater half way on every SRAM clock feed longer than 40 um (all eight
+were 68 to 269 um).
+
+=========================  ========  ========  ========  ========
+SS, router's extraction    T11       T12       T13       T14
+=========================  ========  ========  ========  ========
+setup, mode func (flow)    +19.6 ps  -4.3 ps   +25.0 ps  +20.3 ps
+hold at FF (flow)          +30.1 ps  +30.0 ps  +30.1 ps  +30.1 ps
+setup, mode shift (flow)   n/a       +49.1 ps  +53.9 ps  +26.1 ps
+=========================  ========  ========  ========  ========

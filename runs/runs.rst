@@ -32,6 +32,10 @@ S1-S4  synthesis               see sizing record   n/a        n/a       n/a     
 15     GDS, clean              +31.3 / 0           +10.2      0         0        33,543 / 61.3%  hold repair in mode shift after routing
 16     GDS, clean              see record          see record 0         0        40,013 cells    PHY inputs timed at the pin, hold closed inside
 17     GDS, clean              +36.8 / 0           +13.0      0         0        39,564 / 68.4%  hold margin 12 ps; wires read back in routed repair
+18     count, run 17           n/a                 n/a        n/a       n/a      12,549 hold     hold buffers by their start: 7,972 on PHY inputs
+19     GDS, clean              +1.2 / 0            +14.0      0         0        61.4%           PHY capture on the falling edge; every Vt in the chains
+20     GDS, clean              +21.5 / 0           +13.7      0         0        61.2%           transition limits, setup margin 15 ps
+21     GDS, clean              +23.1 / 0           +13.9      0         0        61.2%           a buffer at every input port after the stitch
 =====  ======================  ==================  =========  ========  =======  ==============  =====================================================
 
 The records *Partition runs* and *Sizing of DESKEW_WORDS* in this folder give
@@ -63,6 +67,9 @@ T8     GDS                     see record          see record   0         clean 
 T9     GDS                     -0.5 (S3)           see S3       0         n/a      n/a             each partition gate on its own branch, at its pin; wires read back
 T10    GDS                     +17.5 (flow)        +30.0 (flow) 0         n/a      n/a             handshake registers, lane selects at the edge, margins
 T11    GDS                     +19.6 (flow)        +30.1 (flow) 0         clean S7 see S7          enable and test mode repeaters at x4
+T12    GDS                     -4.3 (flow)         +30.0 (flow) 0         n/a      39,250          partitions' scan clock from their gates; 80 ps clock limit
+T13    GDS                     +25.0 (flow)        +30.1 (flow) 0         n/a      n/a             repeaters every 60 um on the partition gate branches
+T14    GDS                     +20.3 (flow)        +30.1 (flow) 0         see S8   40,616          handshake fix and scan clock in the RTL, SRAM clock feeds
 =====  ======================  ==================  ===========  ========  =======  ==============  =====================================================
 
 Runs S1 to S7 are the top's sign-off runs. The flow's own figures of T7 to
