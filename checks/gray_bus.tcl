@@ -93,6 +93,13 @@ foreach sink $sinks {
   dict lappend buses [bus_of $sink_name] [list $launcher $sink_name [expr {$late - $launch}] $early $late]
 }
 
+# Write each bit and bus to the report fragment, when one is asked for
+set report ""
+if {[env_or_empty CHECK_GRAY_REPORT] ne ""} {
+  set report [open $::env(CHECK_GRAY_REPORT) w]
+  puts $report "session $::env(CHECK_TOP) $corner"
+}
+
 set failures 0
 foreach bus [lsort [dict keys $buses]] {
   set bits [dict get $buses $bus]
@@ -102,6 +109,9 @@ foreach bus [lsort [dict keys $buses]] {
   foreach bit $bits {
     lassign $bit launcher sink delay early late
     puts [format "gray bus: %s bit %-60s %6.1f ps" $bus $sink $delay]
+    if {$report ne ""} {
+      puts $report [format "bit %s %s %s %.1f %.1f %.1f" $bus $launcher $sink $delay $early $late]
+    }
     set longest [expr {max($longest, $delay)}]
     set earliest [expr {min($earliest, $early)}]
     set latest [expr {max($latest, $late)}]
@@ -110,9 +120,16 @@ foreach bus [lsort [dict keys $buses]] {
   set verdict [expr {$longest <= $delay_limit && $spread <= $spread_limit ? "meets" : "MISSES"}]
   puts [format "gray bus: %s at %s, %d bits, delay %.1f ps (limit %g), spread %.1f ps (limit %g), %s" \
     $bus $corner [llength $bits] $longest $delay_limit $spread $spread_limit $verdict]
+  if {$report ne ""} {
+    puts $report [format "bus %s %d %.1f %.1f %s" $bus [llength $bits] $longest $spread $verdict]
+  }
   if {$verdict ne "meets"} {
     incr failures
   }
+}
+if {$report ne ""} {
+  puts $report "limits $delay_limit $spread_limit"
+  close $report
 }
 
 if {$failures} {

@@ -58,6 +58,10 @@ done
 busy_stop=$(awk -v start="$busy_start" -v end="$busy_end" -v span="$busy_ns" \
   'BEGIN { stop = start + span; print (stop < end ? stop : end) }')
 echo "idle power: full load from $busy_start to $busy_stop ns (window ends at $busy_end), idle from $idle_start to $idle_end ns"
+if [ -n "${CHECK_POWER_REPORT:-}" ]; then
+  printf 'workload %s\nwindow full-load %s %s\nwindow idle %s %s\n' "$workload" \
+    "$busy_start" "$busy_stop" "$idle_start" "$idle_end" > "$CHECK_POWER_REPORT.windows"
+fi
 for window in busy idle; do
   if [ $window = busy ]; then start=$busy_start; stop=$busy_stop; else start=$idle_start; stop=$idle_end; fi
   status=0

@@ -58,11 +58,16 @@ proc progress {message} {
   puts "timing session: $message ([expr {[clock seconds] - $::session_start}] s)"
 }
 
-proc read_parasitics {copies} {
+# The copies' parasitics are read once, at the last reading: this timer adds
+# a second read with -path to the first, which doubled the wire capacitance
+# inside the copies (4.69 fF against 2.35 fF on one net)
+proc read_parasitics {copies with_copies} {
   progress "reading parasitics"
   read_spef [need $::env(CHECK_TOP_SPEF)]
-  foreach copy $copies {
-    read_spef -path $copy [need $::env(CHECK_COPY_SPEF)]
+  if {$with_copies} {
+    foreach copy $copies {
+      read_spef -path $copy [need $::env(CHECK_COPY_SPEF)]
+    }
   }
 }
 
@@ -228,12 +233,12 @@ proc free_clock_gates {} {
   progress "$::scan_enable held on $count pins, SE of [llength $gate_enables] clock gates freed, $blocked gates left with ENA or SE at 1"
 }
 
-read_parasitics $copies
+read_parasitics $copies 0
 if {[env_or_empty CHECK_POWER] ne ""} {
   progress "reading drivers and loads"
   read_drivers_and_loads [need $::env(CHECK_SDC)]
   create_clock -name virtual -period 1000
-  read_parasitics $copies
+  read_parasitics $copies 1
 } else {
   set ::clock_tree_built 1
   progress "reading constraints"
@@ -262,7 +267,7 @@ if {[env_or_empty CHECK_POWER] ne ""} {
     free_clock_gates
   }
   set_propagated_clock [all_clocks]
-  read_parasitics $copies
+  read_parasitics $copies 1
 }
 
 # Require parasitics on every net that has a driver and a load
