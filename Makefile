@@ -13,6 +13,7 @@ include flow/lmr_mod/flow.mk
 -include flow/lmr_top/flow.mk
 -include checks/checks.mk
 include checks/mutants/mutants.mk
+include flow/views.mk
 
 .PHONY: help ci ci-signoff-mod ci-signoff-top ci-flow ci-early signoff bench model clean
 

@@ -2,37 +2,97 @@ Poitiers-D2D integration notes
 ==============================
 
 Poitiers-D2D is the receive side of one die-to-die adapter, a hard block of
-about 640 x 160 um in ASAP7. It sits between the four PHY modules on its
-south edge and the link layer on its north edge, with the sideband, the
-register ring and test on its west edge. Port and register behaviour is
-specified in *Poitiers-D2D interface*, and the design in *Poitiers-D2D
-specification*.
+about 674 x 168 um in ASAP7. It sits between the four PHY modules on its south
+edge and the link layer on its north edge, with the sideband, the register
+ring and test on its west edge. Port and register behaviour is specified in
+*Poitiers-D2D interface*, and the design in *Poitiers-D2D specification*.
 
 Hand-off views
 --------------
 
-==========  ==========================================================  ============================
-view        content                                                     corners and modes
-==========  ==========================================================  ============================
-GDS         merged layout of the top with its four partitions and
-            eight SRAMs
-LEF         abstract with pins, obstructions on M1 to M7 and the power
-            pins
-Liberty     timing model of the block                                   SS (0.63 V, 100 C) and FF
-netlist     routed Verilog netlist with the scan chains stitched
-SPEF        extracted parasitics of the top and of each partition       SS and FF
-SDC         clocks, port budgets and crossing bounds                    modes ``func`` and ``shift``
-reports     Gray-bus report and idle-power report
-==========  ==========================================================  ============================
+``make views`` writes every view from the final layouts of both levels into
+``build/views`` (``$(BUILD)/views``). ``doc/views/MANIFEST`` gives the size and
+sha256 of each file, with the commit that it was built from, and
+``doc/views`` holds a copy of each small text view.
 
-The Makefile builds these views from the routed databases. The SRAM models
-are typical only and carry a 10% derate, so timing through the SRAM pins in
-the Liberty views is an estimate.
+=========================  =====================================================  ==========================================
+file                       content                                                made by
+=========================  =====================================================  ==========================================
+``lmr_top.gds``            layout of the top with its four partitions and the     the flow's KLayout merge, checked and
+                           cells; the eight SRAM cells are empty (see below)      written again by ``flow/views/gds.py``
+``lmr_top.lef``            abstract: pins as drawn, obstructions over the whole   ``write_abstract_lef`` on the final
+                           outline on every used layer (M1 to M7), power pins     database (``flow/views/layout.tcl``)
+``lmr_top_ss.lib``,        timing model in mode ``func`` at SS (0.63 V, 100 C)    ``write_timing_model``, one session each
+``lmr_top_ff.lib``         and FF (0.77 V, 0 C)                                   (``flow/views/timing_model.tcl``)
+``lmr_top_shift_ss.lib``,  timing model in mode ``shift`` at SS and FF            as above
+``lmr_top_shift_ff.lib``
+``lmr_top.v``,             routed netlists with the scan chains; ``lmr_top``      ``write_verilog`` on each final database,
+``lmr_mod.v``              instantiates ``lmr_mod`` four times                    without fill, decap and tap cells
+``lmr_top_ss.spef``,       extracted parasitics of the top and of the partition   extraction of each final database with
+``lmr_top_ff.spef``,       (read the partition's file once for each of            the kit's rules
+``lmr_mod_ss.spef``,       ``u_mod0`` to ``u_mod3``)
+``lmr_mod_ff.spef``
+``lmr_top_func.sdc``,      constraints of the top, modes ``func`` and ``shift``   ``flow/views/sdc.tcl`` and
+``lmr_top_shift.sdc``                                                             ``flow/views/sdc_compact.py``
+``lmr_mod_func.sdc``,      constraints of the partition, modes ``func`` and       as above
+``lmr_mod_shift.sdc``      ``shift``
+=========================  =====================================================  ==========================================
+
+The views are made as follows.
+
+* The flow's final GDS is already merged. Its partition cell holds the same
+  layout as the partition's own GDS, and ``flow/views/gds.py`` checks that,
+  merges a partition whose cell is empty, and fails on any other empty cell.
+  The kit has no layout for its SRAMs (``fakeram_256x128``,
+  ``fakeram7_256x34``), so their cells stay empty, under those names, for you
+  to fill with the memories that replace them.
+* Each Liberty is written in a session with one corner loaded, flat through
+  the hierarchy: the routed netlists of both levels, the top's SPEF and, for
+  each partition instance, the partition's SPEF read with ``-path``. The flat
+  session was chosen over the partitions' own Liberty views because a model
+  built from another model would carry the partition view's errors into
+  every PHY arc, and because the check below compares the model with flat
+  timing of the same netlists. The constraints are the written SDC of the
+  mode without ``set_driving_cell``, since the model would count the clock
+  port's driving cell into every arc.
+* Mode ``shift`` gets a Liberty of its own at each corner, because its clock
+  (``scan_clk`` at every register) and its port budgets (the scan ports)
+  differ from mode ``func``. Load the model of the mode that you time.
+* The SPEF files are this project's own extraction of the final databases.
+  The kit's extraction rules hold one corner, so the SS and FF files of a
+  level are identical, as the manifest's sums show.
+* The timing models carry the block's 5% OCV in their input checks (setup
+  and hold), and leave it out of their output arcs (clock to output). Time
+  the block with the written SDC's derates (``set_timing_derate -early 0.95``
+  and ``-late 1.05``), which scale the output arcs and leave the checks as
+  they are. The integrator check below times the model so.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files under ``constraints/`` call the sign-off command's procedures
+for the port budgets (``at_mean_arrival``), which need that command's Tcl
+file. The written SDC files need nothing: each is read in a session on its
+level's final netlist at SS and FF together (the top with its partitions by
+their Liberty views, as the top's sign-off times it), written out with
+``write_sdc``, and each bus whose bits share a constraint is written once
+with ``[*]``. Times are in ps and capacitances in fF, the units of the kit's
+Liberty. ``make views`` reads each file back in a fresh session, fails on a
+name that matches nothing, and compares what it reads with what was written.
+
+A budget that counts from the mean clock arrival appears as a port delay
+with ``-reference_pin``: the register named there is the one whose clock
+arrival lies nearest the mean at both corners. The partition's SDC is
+needed only if you time the block flat with its netlists. The driving cell
+of the inputs (``BUFx2_ASAP7_75t_R``) and the 4 fF load of the outputs are
+the constraints' assumptions. Replace them with your own.
 
 Clocks
 ------
 
-All registers use the rising edge of their clock.
+All registers use the rising edge of their clock, except the PHY capture
+registers of each partition, which take the PHY inputs on the falling edge of
+``wclkK`` (see *Poitiers-D2D specification*, section "Partition word side").
 
 .. list-table::
    :header-rows: 1
@@ -67,10 +127,12 @@ All registers use the rising edge of their clock.
 The word clocks may differ from each other in phase by any amount and may
 wander. The PHY ports are timed on ``wclkK`` as it arrives at its pin. The
 sideband block across the adapter must run on ``core_clk`` from the same PLL,
-because the sideband ports are synchronous to it.
+because the sideband ports are synchronous to it. The Liberty arcs include
+the insertion delay of the block's clock trees from each clock pin to the
+registers.
 
-Port budgets
-------------
+Port timing
+-----------
 
 ===========  ===========================================================  ======  ===========================================
 interface    ports                                                        edge    budget
@@ -80,15 +142,68 @@ PHY offsets  ``phyK_offset``                                              south 
 flit         ``flit_data``, ``flit_valid``, ``flit_start``                north   450 ps output delay on ``core_clk``
 sideband     ``sb_rx_*``, ``sb_tx_*``                                     west    550 ps input and output delay on ``core_clk``
 ring         ``ring_in_*``, ``ring_out_*``                                west    2.25 ns input and output delay on ``ring_clk``
-test         ``scan_in``, ``scan_out``, ``scan_en``                       west    3.0 ns in mode ``shift``
-resets       ``core_rst_n``, ``wrstK_n``, ``ring_rst_n``                  (1)     asynchronous
+test         ``scan_in``, ``scan_out``                                    (2)     3.0 ns on ``scan_clk`` in mode ``shift``
+resets       ``core_rst_n``, ``wrstK_n``, ``ring_rst_n``                  (1)     asynchronous, bounded to 700 ps inside
 ===========  ===========================================================  ======  ===========================================
 
 (1) ``core_rst_n`` is on the north edge beside ``core_clk``, ``wrstK_n`` on the
 south edge under partition K and ``ring_rst_n`` on the west edge.
+(2) The chains of partition K enter and leave on the north edge above it,
+those of the top on the west edge.
 
-Partition K must sit under PHY module K. The 400 ps of the PHY budgets
-include the chip's wires to the block's pins.
+Every budget but the PHY's counts from the mean arrival of its clock at the
+block's registers, so the outside register is taken to be clocked as late as
+the block's own. ``-reference_pin`` in the written SDC carries this. In mode
+``func`` the scan ports, and in mode ``shift`` the functional ports, have no
+budget and are only bounded. The offset outputs are the exception: their
+registers run on ``scan_clk`` in mode ``shift``, so they take the scan budget.
+
+PHY interface timing
+~~~~~~~~~~~~~~~~~~~~
+
+The PHY data, shadow and valid inputs of module K are edge-aligned at the
+block's ``wclkK`` port. Their data changes no earlier than the rising edge of
+``wclkK`` at that port, and settles at most 400 ps after it. The offset
+outputs are timed against the same edge at the same port, with 400 ps of
+output delay (the PHY captures them at the next rising edge and needs them
+400 ps before it). The 400 ps include the chip's wires to the block's pins.
+The written ``lmr_top_func.sdc`` keeps this as ``-min 0`` and ``-max 400`` on
+``wclkK`` with no reference pin, since the top has no register on the word
+clocks. Partition K must sit under PHY module K. The partition takes the
+inputs on the falling edge of ``wclkK``, half a period after the edge that
+launched them, so they need no hold delay.
+
+The two levels state this in different ways. The partition times its PHY
+inputs against the edge at its own ``wclk`` pin (450 ps), which leaves 50 ps
+for the top's buffer between the block's pins and the partition's. Its
+offset outputs are budgeted at 450 ps from the mean arrival of its word
+clock at its registers, about 250 ps at SS after the edge at its pin, where
+the top counts its 400 ps from the edge at the block's port. The
+partition's setup budget for the offsets is therefore about 200 ps looser
+than the top's, and its hold budget about 250 ps stricter. The top's
+sign-off times the offset outputs against its own 400 ps through the
+partition's view, so the block meets the assumption only with that check.
+The partition's budget alone does not guarantee it.
+
+Measured port timing
+~~~~~~~~~~~~~~~~~~~~
+
+The integrator check (below) times every port with a budget flat on the
+final layouts listed in ``doc/views/MANIFEST``, with the 5% OCV and the
+budgets above, and with ideal input transitions in place of the driving
+cell. The worst slack of each interface, in ps:
+
+=====================================================  ========  =======  ========  =======
+interface                                              SS setup  SS hold  FF setup  FF hold
+=====================================================  ========  =======  ========  =======
+PHY data (``phyK_data``, ``phyK_shadow``, valid)       139.1     190.3    114.2     335.8
+PHY offsets (``phyK_offset``)                          37.0      404.3    300.6     204.6
+flit (``flit_data``, ``flit_valid``, start)            175.2     112.7    365.0     44.7
+sideband in (``sb_rx_data``, valid, ``sb_tx_ready``)   62.6      123.4    232.3     49.4
+sideband out (``sb_tx_data``, valid, ``sb_rx_ready``)  48.0      84.4     220.6     43.2
+ring in (``ring_in_data``, ``ring_in_valid``)          1944.0    74.8     2265.4    33.2
+ring out (``ring_out_data``, ``ring_out_valid``)       2135.7    123.2    2377.5    50.2
+=====================================================  ========  =======  ========  =======
 
 Resets
 ------
@@ -96,7 +211,8 @@ Resets
 The resets are active low and may be asserted and released asynchronously.
 Hold each one for at least 4 cycles of its clock, with that clock running. To
 reset a word domain in link idle, start its clock first. The order is free,
-and the resets may come alone or together.
+and the resets may come alone or together. Each is released inside the block
+by its own reset synchronizer in two edges of its clock.
 
 After any reset ``flit_valid`` stays low until an alignment has completed,
 and after a core reset the lane maps are agreed again by that alignment. No
@@ -128,6 +244,9 @@ In link idle the PHY stops the word clocks and the block gates its
    alignment. A module whose clock starts late restarts by itself once its
    clock runs, and the alignment is repeated until all four modules report.
 
+The idle-power report (``doc/reports/idle_power.txt``) measures the
+standard-cell power of this state against sustained full load.
+
 Sideband
 --------
 
@@ -138,6 +257,29 @@ and repair requests. The block sends its messages in the order it raises
 them. ``sb_rx_ready`` is low for at most 4 cycles after a message is taken.
 A message that the block does not expect in its current state is answered
 with ``REFUSED`` and otherwise ignored.
+
+Repair handshake
+~~~~~~~~~~~~~~~~
+
+A repair moves one module to a new lane map on a flit boundary that both
+sides agree on, so that no flit is lost, repeated or reordered. The full rules
+are in *Poitiers-D2D interface*, section "Repair".
+
+1. The block sends ``REPAIR_PROP`` with flit number N (the current flit plus
+   ``FLIT_LEAD``, at least 8), the module and its new map.
+2. The partner answers ``REPAIR_ACK`` or ``REPAIR_NACK`` with N before it
+   sends flit N. An answer in time lets the block send ``REPAIR_CONF`` and
+   load the new map so that flit N is the first flit on it.
+3. If ``REPAIR_CONF`` has not arrived when flit N is due, the partner holds
+   flit N: it sends alignment frames from the boundary of flit N until
+   ``REPAIR_CONF`` arrives, then SDM, then flit N. The block loads the new
+   map during the hold and keeps ``flit_valid`` low until flit N.
+4. ``REPAIR_NACK``, or flit N arriving with no hold and no ``REPAIR_ACK``,
+   cancels the proposal and the old map stays.
+
+One proposal is open at a time, and an acknowledged proposal is never
+withdrawn. After ``IDLE_ENTER`` the partner answers every proposal with
+``REPAIR_NACK``.
 
 Register ring
 -------------
@@ -150,6 +292,10 @@ must leave empty slots on the ring for replies. One access is open at a
 time. A further read or write to node 0x21 is answered busy (result 1) and
 not executed, and must be repeated. A read of the history window is also
 answered busy until the history is frozen.
+
+The registers, the count window and the history window are listed in
+*Poitiers-D2D interface*, section "Register map", and the frame format in
+section "Frames".
 
 Partner contract
 ----------------
@@ -166,14 +312,8 @@ or misaligned.
   must never start a flit with either byte on any lane.
 * Flit order. Number flits from 0 after each alignment, modulo 2^16, and send
   them back to back with no gap except a repair hold.
-* Repair. A ``REPAIR_PROP`` names flit N, a module and its new map. Answer
-  ``REPAIR_ACK`` or ``REPAIR_NACK`` with N before you send flit N. A proposal
-  left unanswered until then lapses, and flit N goes on the old map. After
-  ``REPAIR_ACK``, flit N is the first flit on the new map. If ``REPAIR_CONF``
-  has not arrived when flit N is due, hold flit N. Send alignment frames on
-  all lanes from the boundary of flit N until ``REPAIR_CONF`` arrives, then
-  SDM, then flit N. Only one proposal is open at a time, and an acknowledged
-  proposal is never withdrawn.
+* Repair. Follow the handshake above. Only one proposal is open at a time,
+  and an acknowledged proposal is never withdrawn.
 * Training. During a sweep with the training bit set, send on each lane the
   PRBS-23 stream of *Poitiers-D2D interface*, section "Reference and
   compare", from a state that is not all zero, until ``SWEEP_DONE``. Then
@@ -187,13 +327,15 @@ Physical
 ==================  ==============================================================
 item                value
 ==================  ==============================================================
-outline             about 640 x 160 um, the LEF gives the final size
+outline             673.92 x 168.48 um, as the LEF's SIZE gives it
 south edge          PHY buses, ``wclkK`` and ``wrstK_n`` of module K on M3 and M5,
                     each under the partition pin that it connects to, lane 0
                     at the west
 north edge          ``flit_data`` of module K on M5 over partition K, in bus
                     order from the west, ``core_clk`` on M7 at the centre with
-                    ``core_rst_n``, ``flit_valid`` and ``flit_start`` beside it
+                    ``core_rst_n``, ``flit_valid`` and ``flit_start`` on M5
+                    beside it, and the chain ports of partition K
+                    (``scan_in``, ``scan_out`` 8K to 8K+7) on M5 above it
 west edge           on M4, sideband in the north third, ring in the middle
                     third, test in the south third
 routing layers      partitions M1 to M5, top M1 to M7, so chip routing may
@@ -204,24 +346,145 @@ static IR drop      3% of each rail inside the block, 1.0% in a partition and
                     drop to those pins is outside this budget.
 ==================  ==============================================================
 
+The integrator check compares every pin of the LEF with the final layout's
+DEF, by layer and shape, and requires each to touch the outline.
+
 Test
 ----
 
 Modes ``func`` and ``shift`` are the only modes in the constraints. In mode
 ``shift``, hold ``test_mode`` and ``scan_en`` at 1 and clock ``scan_clk`` at
-up to 100 MHz. ``scan_clk`` then replaces all clocks and the root gates are
-held open. The block has 40 chains on ``scan_in[39:0]`` and
-``scan_out[39:0]``. Chains 8K to 8K+7 run through partition K, 32 to 38
-through the top's ``core_clk`` tree and 39 through its ``ring_clk`` tree. The
-netlist gives the order and length of each chain.
+up to 100 MHz. ``scan_clk`` then replaces all clocks, each clock root through
+its own clock multiplexer, and the root gates are held open. Hold the word
+clocks low in this mode.
+
+The block has 40 chains on ``scan_in[39:0]`` and ``scan_out[39:0]``. Each chain
+is stitched by location within one clock tree, so no chain changes trees
+inside the block and none needs a lockup latch. The trees differ by up to
+about 200 ps in mode ``shift``, and chains of different trees meet only at
+the block's ports. The chains of a partition's word tree begin with its
+falling-edge flops (the PHY capture registers), so that shift moves one
+register a cycle. ASAP7's scan flop has only an inverted output, so a chain
+may invert its data from ``scan_in`` to ``scan_out``. The project's scan shift
+simulation (``make checks-scan``) reports each chain's polarity on the final
+netlists.
+
+=================  ===========================  ===================  =================  ==============================
+chains             level                        tree in mode func    flops as stitched  first flops
+=================  ===========================  ===================  =================  ==============================
+8K to 8K+5         partition K                  ``wclkK``            993                78 to 104 falling-edge flops
+8K+6, 8K+7         partition K                  ``core_clk``         1,249              rising edge only
+32 to 34, 36, 37   top                          ``core_clk``         559                rising edge only
+35, 38             top                          ``core_clk``         560                rising edge only
+39                 top                          ``ring_clk``         159                rising edge only
+=================  ===========================  ===================  =================  ==============================
+
+The counts are those of the stitch step in the layout logs of the final
+layouts. The longest chain takes 1,249 shift cycles. The netlist gives the
+order of each chain. The stitching settings are ``LMR_SCAN_CHAINS`` in
+``flow/lmr_mod/config.mk`` (six chains on ``wclk``, two on ``core_clk``) and
+``flow/lmr_top/config.mk`` (seven on ``core_clk``, one on ``ring_clk``,
+numbered from 32).
+
+SRAM models
+-----------
+
+The eight SRAMs are the kit's ``fakeram_256x128`` (count memories ``u_countK``)
+and ``fakeram7_256x34`` (history memories ``u_histK``). The kit gives them a
+LEF, a typical-only Liberty and no layout. Timing through their pins was
+signed off at SS and FF with the typical view and a 10% derate, so it is an
+estimate, as are the SRAM hold margins and the IR drop with the SRAM powers
+(3 mW for each 256x128 and 1 mW for each 256x34). Their GDS cells are empty,
+and their power in the idle-power report comes from their model and is
+listed apart from the standard cells. Replace them with memories of the same
+footprint, pins and timing, and repeat the timing and IR drop with their
+real views.
+
+Integrator check
+----------------
+
+``make views-check`` loads the views as you would. It reads the technology
+LEF, ``lmr_top.lef`` and the Liberty of mode ``func`` at one corner, builds a
+wrapper whose ports go straight to the block's pins, and times every port
+that has a budget from the Liberty, with the clocks, loads, case analysis,
+block-wide derates and port delays of ``lmr_top_func.sdc``. It then times the
+same ports flat on the final layout (the routed netlists with both SPEF
+files), in the project's own flat timing session, and compares the worst
+setup and hold slack of each port. Port delays with a reference pin are
+turned into plain delays on the clock port, from the reference register's
+clock arrival in the flat session, so that both sessions read the same
+numbers. It also checks the LEF against the final DEF (every pin's layer and
+shape, on the outline), the power pins and the obstructions on M1 to M7, and
+that the LEF and the Liberty have the same pins.
+
+A port's slack from the views may be at most 5 ps above the flat one, half
+the hold uncertainty, which covers the interpolation in the model's tables.
+It may be at most 30 ps below, the setup uncertainty. The model keeps one
+arc for each port and clock edge, so where a port's paths differ in their
+clock arrivals, the arc can join the worst data of one path with the worst
+clock of another and read less slack than any single path. A model of the
+wrong corner, or a wrong arc, reads more slack or far less, and fails.
+
+On the final layouts listed in ``doc/views/MANIFEST`` the check gave these
+figures (slack from the views less flat slack, over the 8,284 setup and
+hold slacks of the 4,142 ports with a timed path):
+
+======  ==================  ==================  ========================================
+corner  most above flat     most below flat     where the views read least
+======  ==================  ==================  ========================================
+SS      +1.9 ps             -21.8 ps (hold)     ``ring_in_data``, ``sb_tx_data`` (hold)
+FF      +1.0 ps             -11.5 ps (hold)     ``ring_in_data``, ``sb_tx_data`` (hold)
+======  ==================  ==================  ========================================
+
+All other interfaces agree within 2 ps. The LEF matched the DEF in all
+4,243 signal pins.
+
+``make views-check-bad`` runs the check on a Liberty of the wrong corner
+(the FF model given as SS) and on a copy of the LEF with one pin moved by
+1 um, and passes only if both fail. The first failed with 8,137 of the
+8,284 slacks out of bounds, the second on the moved pin.
+
+Reports
+-------
+
+==============================  ==============================================  =================================
+report                          content                                         made by
+==============================  ==============================================  =================================
+``doc/reports/gray_bus.txt``    every Gray pointer bus of the four partitions,  ``make views-report-gray-bus``
+                                flat at SS and FF, each bit's delay and the
+                                bus's arrival spread against 700 ps and 250 ps
+``doc/reports/idle_power.txt``  standard-cell power in link idle against full   ``make views-report-idle-power``
+                                load, at TT, with the SRAMs listed apart
+==============================  ==============================================  =================================
+
+Both read the views' netlists and SPEF files, and each names the commit
+and the inputs that it comes from.
+
+Rebuilding the views
+--------------------
+
+Each target runs from the final layouts, which ``make signoff`` (or
+``make mod-final mod-views top-final``) builds. ``make views`` makes them
+first if they are missing or out of date.
+
+=============================  ====================================================================
+target                         what it does
+=============================  ====================================================================
+``make views``                 every view below, then ``doc/views`` and its manifest
+``make views-gds``             the merged GDS
+``make views-layout``          netlists, SPEF files and the LEF
+``make views-sdc``             the written SDC files of both levels and modes, each read back
+``make views-lib``             the four Liberty files
+``make views-publish``         ``doc/views/MANIFEST`` and the committed copies
+``make views-check``           the integrator check at SS and FF
+``make views-check-bad``       the check on a wrong-corner Liberty and a moved pin, which must fail
+``make views-reports``         the Gray-bus and idle-power reports in ``doc/reports``
+=============================  ====================================================================
 
 Status
 ------
 
 The sign-off status of each level, and each target against its measured
-figure, is in the README's results table, with the run records in runs/.
-Until that table shows sign-off passing at both levels, treat the views as
-preliminary. Figures that rest on the SRAMs' typical-only models stay
-estimates after sign-off: timing through the SRAM pins, the SRAM hold
-margins and the IR drop with the SRAM powers (3 mW for each 256x128 and
-1 mW for each 256x34).
+figure, is in the README's results table, with the run records in
+``runs/``. Figures that rest on the SRAMs' typical-only models stay
+estimates after sign-off, as described above.
