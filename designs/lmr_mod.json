@@ -33,7 +33,7 @@
   {
    "port": "scan_clk",
    "period_ns": 1.0,
-   "target_ns": 10.0
+   "target_ns": 1.0
   }
  ],
  "reset": {
