@@ -32,8 +32,8 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": 1.0,
-   "target_ns": 1.0
+   "period_ns": null,
+   "target_ns": 10.0
   }
  ],
  "reset": {

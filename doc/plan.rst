@@ -370,14 +370,6 @@ roots (``wclk`` and ``core_clk``), and the top has its ``core_clk`` and
 ``ring_clk`` roots. The root gates are held open by their test enable in mode
 ``shift``.
 
-Each partition's ``scan_clk`` pin takes the output of the top's root gate of
-that partition, beside its ``core_clk`` pin. In mode ``shift`` the core root
-carries ``scan_clk`` and the gate is held open, and the partition's mean
-insertion from ``scan_clk`` equals that from ``core_clk``, so the partitions'
-registers shift level with the top's, as they run level with them on
-``core_clk`` in mode ``func``. In mode ``func`` the pin carries the gated
-``core_clk``, which the partition's multiplexers leave unread.
-
 Because each tree is reached through its own multiplexer, two trees differ by
 up to about 200 ps in mode ``shift``. A scan chain must stay within one tree
 or pass a lockup latch where it changes trees. The chains are

@@ -95,6 +95,9 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_post.tcl
 export LMR_HOLD_MARGIN = 30
 # and a setup margin: sign-off's own extraction read one path 0.5 ps short of the repair's +11 ps
 export LMR_SETUP_MARGIN = 15
+# The limit repair on extracted wires aims 10% under the transition limits:
+# at the limit itself two data pins ended 2% over it on the sign-off's wires
+export LMR_ROUTE_SLEW_MARGIN = 10
 export LMR_RCX_RULES = $(RCX_RULES)
 
 # Reports

@@ -247,20 +247,11 @@ foreach entry $::top_partition_gates {
   set fractions [spaced_fractions $root_net [$gate findITerm CLK] 60.0]
   branch_to $root_net [$gate findITerm CLK] [string map {. _} $name]_clock $fractions
   puts "Clock tree: $name clocked from the root net [$root_net getName] through [llength $fractions] repeaters"
-  # The partition's scan clock pin, 0.6 um from its core clock pin, is on the gate's output
-  # too (the RTL joins them): in mode shift the root carries scan_clk and the gate is held
-  # open, and inside the partition both trees take this pin, whose mean insertion equals
-  # that of the core clock pin, so the partition's registers shift level with the top's.
-  set gated [[$gate findITerm GCLK] getNet]
-  if {[[$partition findITerm scan_clk] getNet] ne $gated} {
-    error "[$partition getName]/scan_clk is not on the output of $name"
-  }
 }
 
 # Drive the scan clock from its port buffer through repeaters to the two clock muxes at the
 # clock root, which stay on one net so that the core and ring trees start together in mode
-# shift. The partitions take it below the root, through their clock gates (above). The port
-# buffer alone left up to a nanosecond of slew at the far pins.
+# shift. The port buffer alone left up to a nanosecond of slew at the far pins.
 proc mux_inputs {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -285,9 +276,24 @@ if {[llength $mux_pins] != 2} {
   error "the scan clock reaches [llength $mux_pins] clock multiplexers, not the two clock roots"
 }
 set count [repeat_to $scan_net $mux_pins scan_clock_root]
+
+# Daisy-chain the partitions' scan clock pins from the port buffer's net, west to east, with
+# repeaters at most about 60 um apart for the 80 ps clock-path limit and one beside each pin
+set previous $scan_net
+set chained 0
+foreach partition [::top::partitions] {
+  set pin [$partition findITerm scan_clk]
+  [$pin getNet] setDoNotTouch 0
+  set stem scan_clock_[string map {. _} [$partition getName]]
+  set fractions [spaced_fractions $previous $pin 60.0]
+  lappend fractions 1.0
+  branch_to $previous $pin $stem [lrange $fractions 1 end]
+  set previous [$pin getNet]
+  incr chained [expr {[llength $fractions] - 1}]
+}
 $scan_net setDoNotTouch 1
 global_connect
-puts "Clock tree: scan clock to [llength $mux_pins] clock muxes through $count repeaters"
+puts "Clock tree: scan clock to [llength $mux_pins] clock muxes through $count repeaters, and to the partitions through a chain of $chained"
 
 # Repair slew on the scan enable and test mode nets, which the modes' case analysis hides from
 # the repairs that follow

@@ -369,11 +369,7 @@ module lmr_top (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Partitions, west to east. Each partition's scan clock pin takes its root
-  // gate's output: in mode shift the core root carries scan_clk and the gate
-  // is open, so the partition's registers shift on the same branch as they
-  // run on core_clk in mode func, level with the top's registers. In mode
-  // func the partition's clock multiplexers leave the pin unread.
+  // Partitions, west to east
   lmr_mod u_mod0 (
     .wclk            (wclk0),
     .wrst_n          (wrst0_n),
@@ -410,7 +406,7 @@ module lmr_top (
     .sts_wrst        (sts_wrst[0]),
     .sts_eb_overflow (sts_eb_overflow[0]),
     .sts_eb_underflow(sts_eb_underflow[0]),
-    .scan_clk        (mod_clk[0]),
+    .scan_clk        (scan_clk),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:0]),
@@ -453,7 +449,7 @@ module lmr_top (
     .sts_wrst        (sts_wrst[1]),
     .sts_eb_overflow (sts_eb_overflow[1]),
     .sts_eb_underflow(sts_eb_underflow[1]),
-    .scan_clk        (mod_clk[1]),
+    .scan_clk        (scan_clk),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[15:8]),
@@ -496,7 +492,7 @@ module lmr_top (
     .sts_wrst        (sts_wrst[2]),
     .sts_eb_overflow (sts_eb_overflow[2]),
     .sts_eb_underflow(sts_eb_underflow[2]),
-    .scan_clk        (mod_clk[2]),
+    .scan_clk        (scan_clk),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[23:16]),
@@ -539,7 +535,7 @@ module lmr_top (
     .sts_wrst        (sts_wrst[3]),
     .sts_eb_overflow (sts_eb_overflow[3]),
     .sts_eb_underflow(sts_eb_underflow[3]),
-    .scan_clk        (mod_clk[3]),
+    .scan_clk        (scan_clk),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[31:24]),
