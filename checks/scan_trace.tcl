@@ -11,7 +11,7 @@ link_design $::env(CHECK_TOP)
 set block [ord::get_db_block]
 
 proc is_buffer {master} { regexp {^(BUF|HB)} $master }
-proc is_inverter {master} { regexp {^INV} $master }
+proc is_inverter {master} { regexp {^(INV|CKINV)} $master }
 
 # Find the chain's next stages behind a net: scan inputs of flops, data inputs
 # of latches and chain outputs, through buffers and inverters, each with the

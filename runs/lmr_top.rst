@@ -134,3 +134,33 @@ setup, mode func (flow)    +19.6 ps  -4.3 ps   +25.0 ps  +20.3 ps
 hold at FF (flow)          +30.1 ps  +30.0 ps  +30.1 ps  +30.1 ps
 setup, mode shift (flow)   n/a       +49.1 ps  +53.9 ps  +26.1 ps
 =========================  ========  ========  ========  ========
+
+Runs T15 to T17: back to a chain, and the last slew
+---------------------------------------------------
+
+With the partitions' scan clock taken from their root gates in the RTL
+(T14), the partition's pin carried the gated core clock in mode func, and
+the partition's sign-off (M6) could not hold both the power workload, which
+then ran ``scan_clk`` at 1 ns, and the scan target of 10 ns. T15 put a gate
+of its own, open in test mode only, between each root gate and the
+partition's pin; the top's flow then padded a scan input into partition 3
+with about 1 ns of hold buffers in mode func and missed setup by 645 ps,
+which was not looked into for lack of time. T16 returns the RTL to the
+scan clock port and chains the partitions' pins from the port buffer's net,
+west to east, with repeaters at most about 60 um apart (13) for the 80 ps
+clock-path limit. Its sign-off (S9) failed only on two data pins at 331 ps
+against the 320 ps limit, behind a hold buffer of the routed repair, an
+HB1xp67, that drove 90 um of wire: the routed repair had not read the
+flow's list of cells not to use. T17 reads it there.
+
+The imbalance in mode shift between the partitions and the top therefore
+stays; the project's flat timing in mode shift measures what it leaves (see
+the README and ``signoff/pending``).
+
+=========================  ========  ========  ========
+SS, router's extraction    T15       T16       T17
+=========================  ========  ========  ========
+setup, mode func (flow)    -644.6    +17.3 ps  +17.8 ps
+hold at FF (flow)          +17.5 ps  +30.2 ps  +30.2 ps
+setup, mode shift (flow)   +45.4 ps  +26.5 ps  +83.9 ps
+=========================  ========  ========  ========

@@ -49,6 +49,9 @@ M1     whole run, partition           23 groups pass; mutants 80%, crossings unl
 M2     electrical, crossings, slack   electrical, slack, placement, routing and structure pass (+69 ps setup, +4 ps hold)
 M3     whole run, partition (run 17)  SIGNOFF PASS: setup +41 ps, hold +6.8 ps, mutants 93.3% and 95%; recorded
 M4     whole run, partition, again   SIGNOFF PASS on the frozen RTL (the top's handshake registers); recorded
+M5     whole run, partition (run 20)  port_buffers fails: scan_in[2], scan_in[3], wrst_n reach logic unbuffered
+M6     whole run, partition (run 21)  power and IR fail: the bench ran the partition's scan clock at 1 ns (scan clock from the root gate)
+M7     whole run, partition (run 21)  SIGNOFF PASS: setup +23.2 ps, hold +9.8 ps, utilization 61.2%, mutants 93.3% and 100%; recorded
 =====  =============================  ===================================================================
 
 Top level ``lmr_top``
@@ -69,7 +72,10 @@ T10    GDS                     +17.5 (flow)        +30.0 (flow) 0         n/a   
 T11    GDS                     +19.6 (flow)        +30.1 (flow) 0         clean S7 see S7          enable and test mode repeaters at x4
 T12    GDS                     -4.3 (flow)         +30.0 (flow) 0         n/a      39,250          partitions' scan clock from their gates; 80 ps clock limit
 T13    GDS                     +25.0 (flow)        +30.1 (flow) 0         n/a      n/a             repeaters every 60 um on the partition gate branches
-T14    GDS                     +20.3 (flow)        +30.1 (flow) 0         see S8   40,616          handshake fix and scan clock in the RTL, SRAM clock feeds
+T14    GDS                     +20.3 (flow)        +30.1 (flow) 0         n/a      40,616          handshake fix and scan clock in the RTL, SRAM clock feeds
+T15    GDS                     -644.6 (flow)       +17.5 (flow) 0         n/a      n/a             a scan gate of its own per partition: 1 ns of hold buffers on a scan input
+T16    GDS                     +17.3 (flow)        +30.2 (flow) 0         see S9   n/a             scan clock chain from the port again, 60 um repeaters
+T17    GDS                     +17.8 (flow)        +30.2 (flow) 0         see S10  n/a             routed repair kept off the weak delay cells
 =====  ======================  ==================  ===========  ========  =======  ==============  =====================================================
 
 Runs S1 to S7 are the top's sign-off runs. The flow's own figures of T7 to
@@ -86,6 +92,9 @@ S4     whole run, T10, stopped          the crossing list still named the handsh
 S5     whole run, T10, stopped          slack, crossings, bench, coverage and mutants pass; 86 scan enable pins over the slew limit
 S6     whole run, T11                   28 groups pass; levels fails, the partition's run predating the last RTL change
 S7     whole run, T11, after M4         SIGNOFF PASS: setup +8.1 ps, hold +26.7 ps, DRC and LVS clean; recorded
+S8     whole run, T13, stopped          equiv and rtl fail: u_mod0-3/scan_clk joined to the root gates in the layout only
+S9     whole run, T16, stopped          electrical fails: two data pins at 331 ps against 320 ps, behind an HB1xp67 hold buffer
+S10    whole run, T17, after M7         see the README's table; recorded
 =====  ===============================  ===================================================================
 
 The record *Top-level runs* in this folder gives cause and fix of runs T7

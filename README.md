@@ -13,71 +13,127 @@ and one partition `lmr_mod`, hardened once and placed four times.
 
 The pictures in `doc/img/` are written by the flows' picture scripts (`flow/lmr_top/image.tcl`, `flow/lmr_mod/image.tcl`).
 
-**Status.** The partition `lmr_mod` is signed off (SIGNOFF PASS, run M4).
-The top level `lmr_top` is signed off too (SIGNOFF PASS, run S7, with the
-partition's run M4 beside it). The one open item is a miss of the
-project's own flat timing in mode shift, listed below. The table gives each target against its measured figure,
-with the run that measured it. Every figure comes from the final layouts of
-commit `c9b13e6` (partition run 17, top run T11): M4 and S7 are the
-sign-off runs, C2 the project's own checks (`make checks`) on the sign-off's
-netlists and parasitics of those layouts. Short excerpts of the sign-off
-reports stand in `runs/excerpts/`.
+**Status (release 1.0).** Both levels pass the whole sign-off of the
+machine's `signoff` command on the final layouts of this release: the
+partition `lmr_mod` in run M7 and the top level `lmr_top` in run S10, with
+M7 beside it (SIGNOFF PASS each). The project's own checks on those layouts
+(run C3, `make checks` targets run one by one) leave items open, listed
+below and in `signoff/pending`. The table gives each target against
+its measured figure with the run that measured it. Every figure comes from
+the layouts that the flows build from the commit tagged `v1.0` (partition run
+21, top run T17); the runs are recorded in `runs/`, with short excerpts of
+the sign-off reports in `runs/excerpts/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| flit throughput | 1,024 bits per core cycle | 1,024 | M4, S7 (workload run) |
-| bits compared | 1,088 per word cycle | 1,088 | M4, S7 (workload run) |
-| setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +41 ps; top +8.1 ps (mode func), +39.5 ps (mode shift) | M4, S7 |
-| hold at SS and FF | slack >= 0 | partition +6.8 ps; top +26.7 ps | M4, S7 |
-| flat timing across the hierarchy | slack >= 0 | mode func: setup +7.0 ps (SS), hold +18.9 ps (FF); mode shift: setup +158.6 ps, hold -34.3 ps (SS) and -37.3 ps (FF) at the PHY offset outputs (open) | C2 |
-| core_clk insertion / skew | <= 600 ps through the hierarchy / <= 100 ps | 468.0 ps; 78.1 ps at SS, 56.3 ps at FF (top registers 389.9-466.2 ps, partitions 405.1-468.0 ps at SS) | C2 |
-| word clock insertion / skew | <= 350 ps / <= 80 ps | 264.8 ps from the partition pin; 12.6 ps at SS | C2 |
-| Gray pointer buses | <= 700 ps, <= 250 ps spread | 123.0 ps delay, 77.5 ps spread at SS, flat, every partition | C2 |
-| idle power | <= 15% of full load | 1.6% (1.80 of 112.4 mW, standard cells at TT, SRAMs left out) | C2 |
-| SLVT share | <= 25% of cells | partition 3.2%, top 5.6%, block 3.7% | C2 |
-| cells | about 110,000, partition about 24,000 | 113,272 logic cells through the hierarchy; partition 23,975 (39,564 placed) | S7, M4 |
-| partition utilization, aspect | 58%, about 2:1 | 54.2% placed, 68.4% after routing (hold padding of the PHY inputs); core 1.98:1 | M4, floorplan check |
-| block aspect, channels | about 4:1, <= 12 um | 676.1 x 169.0 um (4.0:1), 10.8 to 11.2 um | C2 |
-| layers | partition M1-M5, top M1-M7 | partition routed on M2-M5, top on M2-M7 | M4, S7 |
-| static IR drop | 3% per rail (partition 1.0%, top 2.0%) | partition 0.09%, top 0.67% | M4, S7 |
-| DRC, LVS | clean | both levels clean | M4, S7 |
-| scan | every chain shifts | 8 partition chains, 40 top chains pass on the final netlists | C2 |
-| four-state run | no control output unknown after reset | pass at both levels, three seeds | C2 |
-| coverage | 90% lines and branches | partition bench 99.3% / 97.7%; top 97.5% / 96.0% | M4, S7 |
-| mutants | 85% of 30, 70% of 20 control | partition 93.3% / 95%; top 90% / 75% | M4, S7 |
+| flit throughput | 1,024 bits per core cycle | 1,024 | M7, S10 (workload run) |
+| bits compared | 1,088 per word cycle | 1,088 | M7, S10 (workload run) |
+| setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +23.2 ps; top +15.6 ps (mode func), +90.3 ps (mode shift) | M7, S10 |
+| hold at SS and FF | slack >= 0 | partition +9.8 ps; top +27.5 ps | M7, S10 |
+| flat timing across the hierarchy | slack >= 0 | mode func: setup +15.6 ps (SS), hold +16.2 ps (FF); mode shift: setup +308.2 ps, hold -51.9 ps (SS) and -55.3 ps (FF) at the PHY offset outputs of partition 0 (open) | C3 |
+| core_clk insertion / skew | <= 600 ps through the hierarchy / <= 100 ps | insertion 579.2 ps through the hierarchy at SS (meets); skew across partitions and top 169.4 ps at SS (open: the partition gate branches, now spaced for the 80 ps clock-path limit, bring the partitions' registers late) | C3 |
+| word clock insertion / skew | <= 350 ps / <= 80 ps | 266.4 ps from the partition pin; 17.9 ps at SS | C3 |
+| clock-path transition | 80 ps at every tree pin (the constraints' limit) | partition mode func 0 pins over; top mode func 5 pins over (ring_clk port 124.5 ps and its root buffer 128.6 ps, three core tree buffers at most 83.9 ps); partition mode shift: the core clock multiplexer's scan input and its 11 copies up to 107.9 ps (open) | C3 |
+| Gray pointer buses | <= 700 ps, <= 250 ps spread | at most 147 ps delay, 90 ps spread at SS, flat, every partition (pass) | C3 |
+| idle power | <= 15% of full load | 2.3% (2.00 of 86.4 mW, standard cells at TT, SRAMs listed apart) on the layouts of commit ce0d3ee; not repeated on the final layouts | idle-power report |
+| SLVT share | <= 25% of cells | partition 8.4%, top 6.9%, block 7.6% | C3 |
+| cells | about 110,000, partition about 24,000 | 111,749 logic cells through the hierarchy; partition 23,660 (33,057 placed) | S10, M7 |
+| partition utilization, aspect | 58% +/- 5 points, about 2:1 | 61.2% after routing (cells and taps over the core; 68.4% before the falling-edge capture); core 134.46 x 66.96 um (2.01:1) | M7 |
+| die area (specification's goals) | partition <= 9,700 um2, block <= 116,000 um2 | partition 9,443 um2, block 113,542 um2 | M7, S10 |
+| block aspect, channels | about 4:1, <= 12 um | 673.9 x 168.5 um (4.0:1), channels within 12 um | C3 |
+| layers | partition M1-M5, top M1-M7 | partition routed on M2-M5, top on M2-M7 | M7, S10 |
+| static IR drop | 3% per rail (partition 1.0%, top 2.0%) | partition 0.07%, top 0.38% | M7, S10 |
+| DRC, LVS | clean | both levels clean | M7, S10 |
+| scan | every chain shifts | 8 partition chains (the 545 falling-edge capture flops lead chains 0 to 5), 40 top chains pass on the final netlists | C3 |
+| four-state run | no control output unknown after reset | pass at both levels | C3 |
+| coverage | 90% lines and branches | partition benches 99.3% / 98.9%; top 98.0% / 96.3% | M7, S10 |
+| mutants | 85% of 30, 70% of 20 control | partition 93.3% / 100% (the one survivor proved equivalent by `make mutants-equivalence`); top 90% / 75% | M7, S10 |
+
+The sign-off reports `clock_latency_ns` as the largest mean clock arrival
+at the top's own registers over every clock, mode and corner. In run S7 its
+0.633 ns was `scan_clk` in mode shift at SS (mean over 4,082 top registers,
+nearest pin `u_sb_tx.sent_flit_q[0]`), which reaches the registers through
+the scan clock's route from its west-edge port and the core clock
+multiplexer: about 225 ps of it lie ahead of the multiplexer. It is not a
+`core_clk` figure; `core_clk`'s insertion is in the table. In S10 the figure
+is 0.680 ns, again scan_clk in mode shift at SS.
 
 ## What is closed and what is open
 
-Closed:
+Closed in this release:
 
-- RTL of both levels at full size, frozen as of commit `0539b3f` (see the
-  specification, "RTL freeze"). The self-checking testbench passes its ten
-  runs in both simulators, and the two protocol models pass.
-- Both levels from RTL to GDS with `make signoff`. The partition is signed
-  off; the top passes every group of its own.
-- The project's own checks on the final layouts, listed above, each seen to
-  fail on a bad input (`make checks-selftest`, 12 cases). The clock-slew check
-  had nothing to measure, since the constraints set no clock-path slew limit.
-  The shift-mode hold-cut proof passed on the partition; its flat run on the
-  top had not ended when this table was written.
+- The partition's PHY inputs are captured on the falling edge of the word
+  clock (review row C-1): no hold buffer on any PHY input, 61.2% routed
+  utilization against 68.4% (runs 18 to 21 in `runs/lmr_mod.rst`).
+- The offset handshake after a timed-out acknowledge (review row C-2):
+  directed cases that fail on the frozen RTL, and the fix in the scheduler
+  and the configuration slices (commits `5820e22`, `41eb12a`).
+- The partition's surviving mutants: a partition bench of its own catches
+  two, and the third is proved equivalent (`make mutants-equivalence`).
+- Transition limits in every mode of both levels (80 ps on clock paths,
+  320 ps on data), with the project's clock-slew check measuring every tree
+  pin against them at SS, TT and FF.
+- The partition's timing views for mode shift are written, one corner and one
+  mode a session.
+- Hand-off views (`make views`), the integrator check (`make views-check`,
+  `make views-check-bad`), the Gray-bus and idle-power reports
+  (`doc/reports/`) and the integration notes (`doc/integration.rst`). The
+  committed views and reports were written from the layouts of commit
+  `ce0d3ee` (their manifest and headers name the inputs); they were not
+  written again from the final layouts in this release, and `make views
+  views-check views-reports` does that.
+- The project's own checks, each seen to fail on a bad input
+  (`make checks-selftest`, 13 cases).
 
 Open (each row of `signoff/pending`):
 
-- Flat timing in mode shift misses hold at the PHY offset outputs by 34.3 ps
-  (SS) and 37.3 ps (FF). The partitions' offset registers shift on the
-  partitions' scan clock branch (402 ps), well ahead of the top register
-  (578 ps) whose arrival sets the ports' reference. The top's sign-off times
-  these outputs through the partition's function-mode views only, so it does
-  not see them. Mode func passes flat at both corners.
+- **Flat timing in mode shift** misses hold at partition 0's PHY offset
+  outputs by 51.9 ps (SS) and -55.3 ps (FF). The partitions shift on a
+  chain from the scan clock port, ahead of the top's registers, which take
+  it through the core clock multiplexer and set the ports' reference. Three
+  attempts are recorded in `runs/lmr_top.rst` (runs T12 to T17): taking each
+  partition's scan clock from its root gate balanced the levels but put the
+  core clock on the partition's scan clock pin in mode func, which the
+  partition's sign-off could not reconcile with its 10 ns scan target; a
+  test-mode gate of its own broke the top's flow in mode func; the chain
+  with 60 um repeaters leaves the miss above. Best figure: -34.3 ps (run
+  T11, before the transition limits).
+- **Partition views for mode shift at the top**: the sign-off takes a
+  block's timing view by corner only ("tool:" row); the flat timing in mode
+  shift above stands in for it.
+- **core_clk skew across the levels**: 169.4 ps at SS against 100 ps; the
+  insertion (579.2 ps) meets 600 ps. The spaced repeaters on the partition
+  gate branches, needed for the 80 ps clock-path limit, bring the
+  partitions' registers later than the top's; the branches were not
+  shortened again in this release (project check, not a pending row of the
+  sign-off).
+- **Clock-path transition**: the figures in the table; the partition's core
+  clock multiplexer is copied 11 times by the repair, and the top's ring_clk
+  root buffer is driven from its port by the specification's BUFx2.
 
-Noticed and left alone: the partition's utilization after routing (68.4%)
-is above the 58% of its floorplan, since the hold on its 545 PHY inputs is
-padded inside the partition; the floorplan is sized at 58% at placement.
-After an offset acknowledge times out with its word clock stopped, the
-module's toggle and acknowledge stay out of step until its word clock runs
-again, so the next command to it looks acknowledged at once and the module
-only times out later through the snapshot limit. Three partition mutants
-survive with the reasons in `tb/README.rst`.
+Noticed and left alone: the partition's offset outputs are budgeted against
+its registers' mean word-clock arrival, while the top counts the PHY's
+400 ps from the edge at the block port (see "PHY interface timing" in the
+integration notes); the top's sign-off covers the PHY's assumption. The
+integrator check compares mode func only. A word clock stopped and
+restarted without a word reset during an alignment kept the link down for
+over 8,000 cycles in a bench probe, which was not pursued. `make signoff`
+from a clean checkout and `signoff run --release` were not run in this
+release; the sign-off runs above ran on the build folder of the working
+checkout, whose flows are reproducible at the pinned thread count.
+
+## Release notes, 1.0
+
+Release 1.0 is the commit that carries these notes, tagged `v1.0`. Its hand-off views
+are built by `make views` from the final layouts (`doc/views/MANIFEST`
+lists each file with its size and checksum; the small text views are in
+`doc/views/`). Changes since the first sign-off (commit `811cc58`): the
+falling-edge PHY capture and every threshold-voltage flavour of flop in the
+scan chains; a buffer at every partition input port; the offset handshake
+fix; transition limits and the tree scripts that meet most of them; the
+partition's shift-mode views; the pinned thread count of 8; the hand-off
+views, their check, the reports and the integration notes. Open items are
+listed above.
 
 ## Building and testing
 
@@ -97,7 +153,11 @@ sign-off command's early checks on both levels. Other targets:
 | `make mod-final mod-views` | the partition to GDS, LEF and Liberty at SS and FF |
 | `make top-place` | the top level through placement |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own checks |
-| `make checks` | the project's own checks (flat timing, clock tree, Gray buses, idle power, SLVT share, scan shift, four-state run) |
+| `make checks` | the project's own checks (flat timing, clock tree, Gray buses, idle power, SLVT share, scan shift, four-state run, clock slew, shift-hold proof) |
+| `make views` | the hand-off views of the block (GDS, LEF, Liberty, netlists, SPEF, plain SDC) |
+| `make views-check` | loads the views as an integrator would and compares them with flat timing |
+| `make views-reports` | the Gray-bus and idle-power reports in `doc/reports/` |
+| `make mutants-equivalence` | the proof that the partition's surviving mutant is equivalent |
 
 Tools needed: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys, Verilator,
