@@ -71,12 +71,16 @@ export DONT_BUFFER_PORTS = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_DISTANCE ?= 150
+# At 150 um three tree nets passed the 80 ps clock-path transition limit at the slow corner
+export CTS_BUF_DISTANCE ?= 100
 export CTS_CLUSTER_SIZE ?= 20
 export CTS_CLUSTER_DIAMETER ?= 40
 export CTS_BUF_LIST ?= BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export TOP_CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_R
 export LMR_CTS_MAX_SKEW ?= 50
+# Buffers between the core clock multiplexer and the top's own tree, which bring the top's
+# registers into the window of the partitions' registers behind their H-tree
+export TOP_CORE_DELAY_BUFFERS ?= 3
 
 # Repair
 export HOLD_SLACK_MARGIN = 10

@@ -215,39 +215,116 @@ foreach tap $taps {
           $name [$net getName] $distance $feed_length [expr {$feed eq $net ? "" : ", with a repeater half way"}]]
 }
 
-# Fractions of the line from a net's driver to a pin at which repeaters stand: one beside the
-# driver, then one at least every spacing microns, so that the wire between two of them keeps
-# within the clock-path transition limit at the slow corner
-proc spaced_fractions {source pin spacing} {
+# Repeaters from a net's driver along the straight line to x y (microns), at most spacing
+# microns apart, the last one standing at x y; returns the net that the last one drives
+proc run_to {source x y stem {spacing 60.0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [driver_location $source] x0 y0
-  set box [$pin getBBox]
-  set length [expr {(abs([$box xMin] - $x0) + abs([$box yMin] - $y0)) / double($dbu)}]
-  set count [expr {int(ceil($length / $spacing))}]
-  set fractions [list 0.02]
-  for {set i 1} {$i < $count} {incr i} {
-    lappend fractions [expr {double($i) / $count}]
+  set x1 [expr {$x * $dbu}]
+  set y1 [expr {$y * $dbu}]
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set count [expr {max(1, int(ceil($length / $spacing)))}]
+  set previous $source
+  for {set i 1} {$i <= $count} {incr i} {
+    set f [expr {$i / double($count)}]
+    set previous [add_buffer ${stem}_$i $previous [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
   }
-  return $fractions
+  return $previous
 }
 
-# Hang the partitions' root clock gates on the net that the tree's root buffer drives, ahead
-# of every branch, so that each partition's own insertion brings its registers level with the
-# top's. Each gate moves onto its partition's clock pin, since a gate cell drives no long wire,
-# and gets a branch of its own: a repeater beside the root buffer, which keeps the root net
-# short, and strong repeaters about 60 um apart, which hold the branch within the 80 ps
-# clock-path transition limit without slower buffers added by the repair.
+# Drive four pins, one on each partition, from a source net through an H-tree whose every path has the
+# same length and the same number of repeaters: a trunk from the source's driver to a node midway
+# between the two pairs' centres, a branch to each pair's centre, and a leaf to each pin. The
+# nodes stand at height y (microns), and repeaters stand at most 60 um apart for the 80 ps
+# clock-path transition limit.
+proc h_tree {source pins y stem} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $pins] != 4} {
+    error "an H-tree drives four pins, not [llength $pins]"
+  }
+  set located {}
+  foreach pin $pins {
+    lappend located [list [expr {[[$pin getBBox] xMin] / double($dbu)}] $pin]
+  }
+  set located [lsort -real -index 0 $located]
+  set xs {}
+  foreach entry $located {
+    lappend xs [lindex $entry 0]
+  }
+  lassign $xs x0 x1 x2 x3
+  set west [expr {($x0 + $x1) / 2.0}]
+  set east [expr {($x2 + $x3) / 2.0}]
+  set middle [expr {($west + $east) / 2.0}]
+  set trunk [run_to $source $middle $y ${stem}_trunk]
+  set lengths {}
+  foreach centre [list $west $east] side {west east} pair [list [lrange $located 0 1] [lrange $located 2 3]] {
+    set branch [run_to $trunk $centre $y ${stem}_$side]
+    foreach entry $pair {
+      lassign $entry x pin
+      set box [$pin getBBox]
+      set py [expr {[$box yMin] / double($dbu)}]
+      set leaf_length [expr {abs($x - $centre) + abs($py - $y)}]
+      set count [expr {max(1, int(ceil($leaf_length / 60.0)))}]
+      set fractions {}
+      for {set i 1} {$i < $count} {incr i} {
+        lappend fractions [expr {double($i) / $count}]
+      }
+      branch_to $branch $pin ${stem}_[string map {. _} [[$pin getInst] getName]] $fractions
+      lappend lengths [format %.1f [expr {abs($middle - $centre) + $leaf_length}]]
+    }
+  }
+  return $lengths
+}
+
+# Hang the partitions' root clock gates on the core clock multiplexer's output, ahead of the
+# tree's root buffer, through an H-tree: the partitions' registers then arrive together, each
+# gate's path being as long as the farthest one. Each gate moves onto its partition's clock pin,
+# since a gate cell drives no long wire.
+set gate_pins {}
+set mux_net ""
 foreach entry $::top_partition_gates {
   lassign $entry name net_name partition_name
-  set root_net [repeater_output [$block findNet $net_name]]
+  set net [$block findNet $net_name]
+  if {$mux_net ne "" && $net ne $mux_net} {
+    error "the partitions' clock gates hang on different nets"
+  }
+  set mux_net $net
   set gate [$block findInst $name]
   set partition [$block findInst $partition_name]
   set pin [[$partition findITerm core_clk] getBBox]
   $gate setLocation [$pin xMin] [expr {[[$partition getBBox] yMax] + [$block getDbUnitsPerMicron]}]
-  set fractions [spaced_fractions $root_net [$gate findITerm CLK] 60.0]
-  branch_to $root_net [$gate findITerm CLK] [string map {. _} $name]_clock $fractions
-  puts "Clock tree: $name clocked from the root net [$root_net getName] through [llength $fractions] repeaters"
+  lappend gate_pins [$gate findITerm CLK]
 }
+
+# Delay the top's own tree (its root buffer and root gates) behind the multiplexer by a chain of
+# buffers, so that the top's registers arrive within the partitions' window: the H-tree's
+# longest path sets the partitions' arrival, and no repeater can shorten it
+set top_loads {}
+foreach iterm [$mux_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend top_loads $iterm
+  }
+}
+lassign [driver_location $mux_net] mx my
+set delayed $mux_net
+for {set i 1} {$i <= $::env(TOP_CORE_DELAY_BUFFERS)} {incr i} {
+  set delayed [add_buffer core_clock_delay_$i $delayed $mx $my]
+}
+move_pins $top_loads $delayed
+puts "Clock tree: the top's tree hangs on the core clock multiplexer behind $::env(TOP_CORE_DELAY_BUFFERS) buffers"
+
+# The H-tree's branches run east and west above the histogram SRAMs, midway to the north edge.
+# In the channel between the partitions and the SRAMs, among the wires of the partitions' north
+# pins, the branch wires carried 2.3 times the capacitance of the same length in the open and
+# each repeater stage took 45 ps instead of 31 ps.
+set sram_top 0
+foreach inst [::top::macros_of fakeram7*] {
+  set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
+}
+set die_top [[$block getDieArea] yMax]
+set branch_y [expr {($sram_top + $die_top) / 2.0 / [$block getDbUnitsPerMicron]}]
+set lengths [h_tree $mux_net $gate_pins [expr {$branch_y - 3.0}] partition_clock]
+puts "Clock tree: partition clock gates on an H-tree from [$mux_net getName], path lengths from the centre $lengths um"
 
 # Drive the scan clock from its port buffer through repeaters to the two clock muxes at the
 # clock root, which stay on one net so that the core and ring trees start together in mode
@@ -277,23 +354,50 @@ if {[llength $mux_pins] != 2} {
 }
 set count [repeat_to $scan_net $mux_pins scan_clock_root]
 
-# Daisy-chain the partitions' scan clock pins from the port buffer's net, west to east, with
-# repeaters at most about 60 um apart for the 80 ps clock-path limit and one beside each pin
-set previous $scan_net
-set chained 0
+# Drive the partitions' scan clock pins through an H-tree of their own from the net that reaches
+# the multiplexers, so that in mode shift the partitions' registers arrive together and about as
+# late as the top's, which take the scan clock through the multiplexer and the tree
+set scan_pins {}
 foreach partition [::top::partitions] {
   set pin [$partition findITerm scan_clk]
   [$pin getNet] setDoNotTouch 0
-  set stem scan_clock_[string map {. _} [$partition getName]]
-  set fractions [spaced_fractions $previous $pin 60.0]
-  lappend fractions 1.0
-  branch_to $previous $pin $stem [lrange $fractions 1 end]
-  set previous [$pin getNet]
-  incr chained [expr {[llength $fractions] - 1}]
+  lappend scan_pins $pin
 }
+set scan_mux_net [[lindex $mux_pins 0] getNet]
+set lengths [h_tree $scan_mux_net $scan_pins [expr {$branch_y + 3.0}] partition_scan_clock]
+set chained [llength $lengths]
 $scan_net setDoNotTouch 1
+
+# Give the ring clock a buffer at its port. The port's driver, the specification's BUFx2, drove
+# the wire of about 93 um to the tree's root buffer at the west region's edge, with 124 ps of
+# transition at the slow corner against the 80 ps clock-path limit.
+set ring_port [$block findBTerm ring_clk]
+set ring_net [$ring_port getNet]
+set ring_loads {}
+foreach iterm [$ring_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend ring_loads $iterm
+  }
+}
+set box [$ring_port getBBox]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+move_pins $ring_loads [add_buffer ring_clock_port $ring_net [expr {[$core xMin] + 2 * $dbu}] [$box yMin]]
+# The rows beside the port belong to a placement region's group alone: the buffer joins that
+# group, or legalizing puts it outside the region, at the tree's root buffer 93 um away
+set ring_buffer [$block findInst ring_clock_port]
+lassign [$ring_buffer getLocation] bx by
+foreach region [$block getRegions] {
+  foreach boundary [$region getBoundaries] {
+    if {$bx >= [$boundary xMin] && $bx < [$boundary xMax] && $by >= [$boundary yMin] && $by < [$boundary yMax]} {
+      [$block findGroup [$region getName]] addInst $ring_buffer
+      puts "Clock tree: ring clock port buffer joins the placement group [$region getName]"
+    }
+  }
+}
+puts "Clock tree: ring clock port buffered beside the port, ahead of [llength $ring_loads] loads"
 global_connect
-puts "Clock tree: scan clock to [llength $mux_pins] clock muxes through $count repeaters, and to the partitions through a chain of $chained"
+puts "Clock tree: scan clock to [llength $mux_pins] clock muxes through $count repeaters, and to $chained partitions through an H-tree, path lengths from the centre $lengths um"
 
 # Repair slew on the scan enable and test mode nets, which the modes' case analysis hides from
 # the repairs that follow
@@ -360,6 +464,11 @@ foreach port {scan_en test_mode} {
 puts "Repair: $upsized repeaters on the scan enable and test mode nets raised to x4"
 detailed_placement
 check_placement -verbose
+
+# Hold the ring clock's port buffer where it now stands, beside the port, through the later
+# repairs
+$ring_buffer setPlacementStatus FIRM
+puts "Clock tree: ring clock port buffer held at [::top::microns [lindex [$ring_buffer getLocation] 0]] um from the west edge"
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
