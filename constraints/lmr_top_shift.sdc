@@ -57,8 +57,8 @@ set_false_path -hold -from $functional_in
 set_max_delay -ignore_clock_latency 700 -to $functional_out
 set_false_path -hold -to $functional_out
 # The partitions' offset registers move to scan_clk inside each partition,
-# which its function-mode view does not show, so their outputs take the
-# scan chains' budget against scan_clk and no bound
+# as its shift-mode view shows, so their outputs take the scan chains'
+# budget against scan_clk and no bound
 set_output_delay {*}$scan -max 3000 [get_ports {phy*_offset[*]}]
 set_output_delay {*}$scan -min 0 [get_ports {phy*_offset[*]}]
 
@@ -88,3 +88,8 @@ set_false_path -hold -from $core_held -to $core_held_readers
 # Core and ring resets assert asynchronously and are released by reset synchronizers
 set_max_delay -ignore_clock_latency 700 -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+# The word resets, held by the tester in this mode like the functional inputs, reach the
+# partitions' word reset synchronizers, which the shift-mode view times against scan_clk:
+# bounded the same way
+set_max_delay -ignore_clock_latency 700 -from [get_ports {wrst0_n wrst1_n wrst2_n wrst3_n}]
+set_false_path -hold -from [get_ports {wrst0_n wrst1_n wrst2_n wrst3_n}]

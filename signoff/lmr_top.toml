@@ -6,13 +6,36 @@ synth = "build/lmr_top/synth/lmr_top.v"
 def = "build/lmr_top/final/lmr_top.def"
 gds = "build/lmr_top/final/lmr_top.gds"
 
+# Mode func is timed at the kit's SS, TT and FF. Mode shift is timed at WC, TC and BC, which
+# load the same cell libraries and wires, so that the partition's [[macro]] below can give each
+# mode its own views: a macro's lib is chosen by corner.
 [[mode]]
 name = "func"
 sdc = ["constraints/lmr_top_func.sdc"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/lmr_top_shift.sdc"]
+corners = ["WC", "TC", "BC"]
+
+[[corner]]
+name = "SS"
+
+[[corner]]
+name = "TT"
+
+[[corner]]
+name = "FF"
+
+[[corner]]
+name = "WC"
+
+[[corner]]
+name = "TC"
+
+[[corner]]
+name = "BC"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -32,7 +55,9 @@ model = ["tb/models/fakeram7_256x34.v"]
 name = "lmr_mod"
 lef = "build/lmr_mod/views/lmr_mod.lef"
 gds = "build/lmr_mod/final/lmr_mod.gds"
-lib = { slow = "build/lmr_mod/views/lmr_mod_slow.lib", typical = "build/lmr_mod/views/lmr_mod_typical.lib", fast = "build/lmr_mod/views/lmr_mod_fast.lib" }
+# Function-mode views at SS, TT and FF; shift-mode views, each written in a session of one
+# corner, at WC, TC and BC
+lib = { SS = "build/lmr_mod/views/lmr_mod_slow.lib", TT = "build/lmr_mod/views/lmr_mod_typical.lib", FF = "build/lmr_mod/views/lmr_mod_fast.lib", WC = "build/lmr_mod/views/lmr_mod_shift_slow.lib", TC = "build/lmr_mod/views/lmr_mod_shift_typical.lib", BC = "build/lmr_mod/views/lmr_mod_shift_fast.lib" }
 
 [[allow]]
 what = "unread_input"
