@@ -81,6 +81,9 @@ export LMR_CTS_MAX_SKEW ?= 50
 # Buffers between the core clock multiplexer and the top's own tree, which bring the top's
 # registers into the window of the partitions' registers behind their H-tree
 export TOP_CORE_DELAY_BUFFERS ?= 3
+# Buffers ahead of the partitions' scan clock H-tree, for the hold of the paths from the
+# partitions into the top's registers in mode shift
+export TOP_SCAN_DELAY_BUFFERS ?= 2
 
 # Repair
 export HOLD_SLACK_MARGIN = 10

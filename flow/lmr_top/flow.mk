@@ -30,6 +30,10 @@ TOP_MOD_LIB_SLOW ?= $(MOD_VIEW_LIB_SLOW)
 TOP_MOD_LIB_FAST ?= $(MOD_VIEW_LIB_FAST)
 TOP_MOD_GDS ?= $(MOD_FINAL)/lmr_mod.gds
 TOP_MOD_VIEWS = $(TOP_MOD_LEF) $(TOP_MOD_LIB_SLOW) $(TOP_MOD_LIB_FAST)
+# The partition's shift-mode views, which the hold repair in mode shift after routing reads
+TOP_MOD_LIB_SHIFT_SLOW ?= $(MOD_VIEW_LIB_SHIFT_SLOW)
+TOP_MOD_LIB_SHIFT_FAST ?= $(MOD_VIEW_LIB_SHIFT_FAST)
+TOP_MOD_SHIFT_VIEWS = $(TOP_MOD_LIB_SHIFT_SLOW) $(TOP_MOD_LIB_SHIFT_FAST)
 
 # Cells: the slow corner in every threshold, then the partition and the SRAMs, for synthesis.
 # Without the partition's views yet, synthesis keeps it as a black box from its RTL's ports.
@@ -50,6 +54,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_TOOL_HOOKS=$(TOOLS_DIR)/top \
   TOP_NETLIST=$(TOP_SYNTH_NETLIST) MOD_LEF=$(TOP_MOD_LEF) \
   MOD_LIB_SLOW=$(TOP_MOD_LIB_SLOW) MOD_LIB_FAST=$(TOP_MOD_LIB_FAST) MOD_GDS=$(TOP_MOD_GDS) \
+  MOD_LIB_SHIFT_SLOW=$(TOP_MOD_LIB_SHIFT_SLOW) MOD_LIB_SHIFT_FAST=$(TOP_MOD_LIB_SHIFT_FAST) \
   $(ORFS_TOOL_VARS)
 
 # Write a stage's database and DEF into the build folder
@@ -151,15 +156,22 @@ top-cts: $(TOP_DONE)/cts
 
 # Routing
 $(eval $(call stamp_rule,$(TOP_STAMPS)/route,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
-  $(TOP_CONFIG) $(addprefix $(TOP_FLOW_DIR)/,modes.tcl grt_pre.tcl route_post.tcl report.tcl) $(TOOLS_DIR)/hooks/route.tcl,$(TOP_DONT_USE) $(ORFS_TOOL_VARS),$(TOP_DONE)/cts))
+  $(TOP_CONFIG) $(addprefix $(TOP_FLOW_DIR)/,modes.tcl grt_pre.tcl route_post.tcl shift_hold.tcl report.tcl) \
+  $(TOP_SDC_SHIFT) $(TOP_MOD_SHIFT_VIEWS) $(TOOLS_DIR)/hooks/route.tcl,$(TOP_DONT_USE) $(ORFS_TOOL_VARS),$(TOP_DONE)/cts))
 
 $(TOP_DONE)/route: $(TOP_STAMPS)/route
 	@mkdir -p $(@D)
 	$(call TOP_TIMED,global route,$(TOP_ORFS) do-5_1_grt > $(TOP_LOGS)/grt.log 2>&1 \
 	  || { tail -30 $(TOP_LOGS)/grt.log; exit 1; })
 	$(call top_write_def,5_1_grt,grt)
-	$(call TOP_TIMED,detailed route,$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	$(call TOP_TIMED,detailed route,$(TOP_ORFS) do-5_2_route \
 	  > $(TOP_LOGS)/route.log 2>&1 || { tail -30 $(TOP_LOGS)/route.log; exit 1; })
+	$(call TOP_TIMED,hold repair in mode shift,$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/shift_hold.tcl \
+	  RUN_LOG_NAME_STEM=shift_hold > $(TOP_LOGS)/route_shift_hold.log 2>&1 \
+	  || { tail -30 $(TOP_LOGS)/route_shift_hold.log; exit 1; })
+	@grep '^shift hold:' $(TOP_LOGS)/route_shift_hold.log
+	$(call TOP_TIMED,fill,$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc \
+	  > $(TOP_LOGS)/route_fill.log 2>&1 || { tail -30 $(TOP_LOGS)/route_fill.log; exit 1; })
 	$(call top_write_def,5_route,routed)
 	$(call top_report,5_route,routed)
 	@touch $@

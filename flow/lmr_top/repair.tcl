@@ -364,7 +364,16 @@ foreach partition [::top::partitions] {
   lappend scan_pins $pin
 }
 set scan_mux_net [[lindex $mux_pins 0] getNet]
-set lengths [h_tree $scan_mux_net $scan_pins [expr {$branch_y + 3.0}] partition_scan_clock]
+# Buffers ahead of the partitions' H-tree: through the partition's shift-mode view, paths from
+# the partitions into the top's D pins came within 4 ps of their hold at FF, and hold buffers
+# there would sit on function-mode paths; the paths into the partitions' pins, which the hold
+# repair in mode shift pads instead, carry no function-mode budget that they could break
+set scan_source $scan_mux_net
+lassign [driver_location $scan_mux_net] sx sy
+for {set i 1} {$i <= $::env(TOP_SCAN_DELAY_BUFFERS)} {incr i} {
+  set scan_source [add_buffer partition_scan_clock_delay_$i $scan_source $sx $sy]
+}
+set lengths [h_tree $scan_source $scan_pins [expr {$branch_y + 3.0}] partition_scan_clock]
 set chained [llength $lengths]
 $scan_net setDoNotTouch 1
 
