@@ -52,13 +52,15 @@ ci-early:
 	signoff run signoff/lmr_top.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/signoff/early_lmr_top
 
 # Every level to GDS, then sign-off and the project's own checks, each to its
-# end, with one verdict
+# end, with one verdict. SIGNOFF_ARGS adds options to both sign-off runs, such
+# as --release for a release's bars, or --record to write the runs' figures.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) mod-final mod-views mod-image
 	$(MAKE) top-final top-image TOP_IMAGE_STAGE=final
 	@status=0; \
-	signoff run signoff/lmr_mod.toml -j 8 || status=1; \
-	signoff run signoff/lmr_top.toml -j 8 || status=1; \
+	signoff run signoff/lmr_mod.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/lmr_top.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
