@@ -131,6 +131,17 @@ because the sideband ports are synchronous to it. The Liberty arcs include
 the insertion delay of the block's clock trees from each clock pin to the
 registers.
 
+Inside the block, ``core_clk`` passes its port buffer and the core clock
+multiplexer, and then reaches the four partitions' root clock gates through
+an H-tree whose four paths have the same length (362 um) and seven repeaters
+each; the top's own tree hangs behind three buffers on the same multiplexer,
+so that the top's registers arrive within the partitions' window (skew across
+the levels 79 ps at SS on the router's extraction, see the README for the
+sign-off wires' figure). In mode ``shift`` the partitions' ``scan_clk`` pins
+take the scan clock through an H-tree of the same shape from the net that
+feeds the clock multiplexers, behind two buffers, and the top's registers take
+it through the multiplexers and the top's trees.
+
 Port timing
 -----------
 

@@ -196,3 +196,46 @@ The hold buffers of run 21 start at scan flop outputs (4,483, at scan inputs),
 at other cells (1,473, mostly the scan enable tree) and at 32 ports; none
 starts at a PHY input.
 
+
+Runs 22 and 23: the scan clock at the multiplexer copies (not kept)
+------------------------------------------------------------------
+
+In mode shift the project's clock-slew check finds the partition's scan clock
+over the 80 ps clock-path limit (107.9 ps at SS) at the test inputs of the
+core clock multiplexer and its 11 copies: the tree builder copies each clock
+multiplexer beside the branches it drives (25 copies of gates in all), and one
+buffer then drives the scan clock to every copy across the partition. Two
+ways out were tried on a copy of run 21's database, from the clock tree on;
+neither is kept, and the miss stays listed in ``signoff/pending``.
+
+- Run 22 builds the tree without gate copies. The scan clock then reaches
+  two multiplexers, and the core clock's mean insertion falls from 217.7 to
+  207.7 ps at SS; but the word clock's rises from 252.6 to 279.7 ps (latest
+  288.0), routed setup falls to +8.2 ps, and the top's PHY offset outputs,
+  launched by the word clock, miss their 400 ps budget by 15.5 ps (top run
+  T18). Run 8 had met the same effect earlier.
+- Run 23 keeps the copies and buffers the scan clock to them: each of the
+  two nets that fed the copies' test inputs is split into groups of up to
+  four inputs by location, each with a BUFx12f at its centre (7 buffers).
+  The partition's clock slew in mode shift then passes at SS (worst 60.9 ps)
+  and FF (52.2 ps). Routed setup, however, falls to -11.5 ps on one crossing
+  bound, ``cfg_ofs_code[2]`` to ``u_offset_codes.phy_offset[42]`` (700 ps),
+  on which the repair in mode shift after routing had put a hold buffer
+  (``hold8711``, 26.3 ps); the repair after routing in mode func had ended
+  at +33.1 ps before it. Closing that would need the shift-mode hold repair
+  to keep the function-mode bound, or an ECO on the routed database; neither
+  was done in this session.
+
+======================  ==========  ==========  ==========
+figure                  run 21      run 22      run 23
+======================  ==========  ==========  ==========
+setup, router's RC      +20.0 ps    +8.2 ps     -11.5 ps
+hold, router's RC       +13.8 ps    +14.0 ps    +13.8 ps
+core_clk mean (SS)      217.7 ps    207.7 ps    n/a
+wclk mean (SS)          252.6 ps    279.7 ps    n/a
+scan clock slew (SS)    107.9 ps    n/a         60.9 ps
+======================  ==========  ==========  ==========
+
+Setup and hold here are the flow's routed reports (``make mod-timing
+MOD_TIMING_STAGE=routed``), which read the kit's extraction rules; the
+slews are the project's clock-slew session on each run's routed netlist.

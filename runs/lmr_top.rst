@@ -164,3 +164,88 @@ setup, mode func (flow)    -644.6    +17.3 ps  +17.8 ps
 hold at FF (flow)          +17.5 ps  +30.2 ps  +30.2 ps
 setup, mode shift (flow)   +45.4 ps  +26.5 ps  +83.9 ps
 =========================  ========  ========  ========
+
+Runs T18 to T21: an H-tree to the partitions, in both modes
+-----------------------------------------------------------
+
+The project's clock-tree check on T17 measured ``core_clk`` skew across the
+levels of 169.4 ps at SS: the top's registers arrived at 409.8 to 468.0 ps,
+the partitions' at 427.0 (``u_mod1``), 485.5, 513.7 and 568.7 ps
+(``u_mod3``). Each partition gate had a branch of its own from the root
+buffer's net, with 2, 4, 5 and 7 repeaters at about 31 ps each, as far as
+its pin lay from the root. The partitions' own insertion is the same in
+every copy (about 250 ps from the pin with the derates), so the branch
+lengths (107 to 362 um) made the skew. In mode shift the partitions took the
+scan clock from a chain that started at the port, west of partition 0,
+while the top's registers took it through the multiplexer and the core tree:
+the flat shift hold miss of -51.9 ps (SS) came from partition 0's offset
+registers, launched earliest.
+
+The runs below give every partition the same path: an H-tree from the core
+clock multiplexer's output (ahead of the root buffer, which saves its 39 ps)
+with a trunk to a node midway between the two pairs of partitions, a branch
+to each pair's centre and a leaf to each gate, all four 362 um long with
+seven repeaters. A chain of buffers delays the top's own tree behind the
+multiplexer into the partitions' window. The partitions' scan clock pins get
+an H-tree of the same shape from the net that reaches the multiplexers. The
+figures come from the project's clock-tree and flat timing sessions on each
+run's routed netlists, with wires extracted by the router's rules (on T17 the
+same session gave 580.5 ps and 175.8 ps, against 579.2 and 169.4 ps on the
+sign-off's wires).
+
+- T18 ran the H-tree's branches in the channel between the partitions and
+  the SRAMs, with two delay buffers, on the partition of run 22 (no gate
+  copies): partitions at 584 to 612 ps, skew 146.7 ps, and the PHY offset
+  outputs 15.5 ps short (see partition run 22).
+- T19 is T18 on partition run 21: partitions at 596.5 to 629.2 ps, skew
+  148.2 ps. Each repeater stage took about 45 ps instead of 31 ps: the
+  branch wires, among the wires of the partitions' north pins, carried
+  13.1 fF for 49 um where the old branches carried 5.7 fF.
+- T20 runs the branches above the histogram SRAMs, midway to the north edge
+  (3 um apart for the two trees): partitions at 559.7 to 577.0 ps. With two
+  delay buffers the top's registers arrived at 476.9 to 528.7 ps (skew
+  100.0 ps); with three, at 497.7 to 540.5 ps: skew 79.2 ps at SS and 52.5 ps
+  at FF, insertion 577.0 ps. The ring clock port, which the repairs had moved
+  to the root buffer 93 um away (its rows belong to the west region's group),
+  now keeps its buffer 3 um from the edge.
+- T21 is T20 with the word resets bounded in mode shift, for the top's
+  sign-off through the partition's shift-mode views (its DEF equals T20's).
+  Sign-off run S11 on it, now timing mode shift at WC, TC and BC through
+  those views, failed only hold in mode shift: -13.2 ps at BC (-2.5 ps at
+  TC) from ``u_cfg_slice0.cfg_window[1]`` into partition 0's configuration
+  pin, whose view carries a hold time of 146 ps behind the partition's scan
+  clock pin. The flow had repaired mode shift through the function-mode
+  view and so had not seen it.
+- T22 tried to let the flow see it. Scenes of mode shift that name the
+  shift-mode view time nothing new: a scene's view of a cell keeps the arcs
+  of the view that the design links, and the scan clock arcs are passed by
+  (and a view read with a corner's name replaces that corner's view in mode
+  func as well). A session of its own after detailed routing, which links the
+  partitions to their shift-mode views and repairs hold against the shift
+  constraints alone, mended the pins but padded function-mode paths into the
+  top's D pins (six hold buffers behind ``u_mod3`` on the way into
+  ``u_engine3.operand_q[7]``) and the PHY offset outputs: setup -83.5 to
+  -117.5 ps in mode func. Leaving the D pins and the outputs out of that
+  repair kept setup at +20.4 ps, and sign-off then read three paths from the
+  partitions into the top's D pins short of hold at BC by up to 4.0 ps.
+- T23 puts two buffers ahead of the partitions' scan clock H-tree, which
+  gives those paths about 25 ps more, and lets the session pad the
+  partitions' input pins instead (worst -34.6 ps before, +30.0 ps after, in
+  its own view). Sign-off's timing on T23: setup +20.6 ps and hold +15.3 ps
+  over every mode and corner, mode shift through the shift-mode views.
+
+==============================  ================  ========  ===============
+router's extraction             T17               T19       T20
+==============================  ================  ========  ===============
+core_clk skew, SS               175.8 ps          148.2 ps  79.2 ps
+core_clk insertion, SS          580.5 ps          629.2 ps  577.0 ps
+core_clk skew, FF               n/a               n/a       52.5 ps
+flat setup, mode func, SS       +15.6 ps          n/a       +20.0 ps
+flat hold, mode func, FF        +16.2 ps          n/a       +16.2 ps
+flat hold, mode shift, SS / FF  -51.9 / -55.3 ps  n/a       +31.5 / +9.3 ps
+top clock slew, mode func, SS   128.6 ps          n/a       75.0 ps
+setup, mode func (flow)         +17.8 ps          +20.5 ps  +20.4 ps
+==============================  ================  ========  ===============
+
+T17's flat timing and slew figures are the sign-off wires' (project checks
+on the final layout of release 1.0).

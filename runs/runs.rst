@@ -36,6 +36,8 @@ S1-S4  synthesis               see sizing record   n/a        n/a       n/a     
 19     GDS, clean              +1.2 / 0            +14.0      0         0        61.4%           PHY capture on the falling edge; every Vt in the chains
 20     GDS, clean              +21.5 / 0           +13.7      0         0        61.2%           transition limits, setup margin 15 ps
 21     GDS, clean              +23.1 / 0           +13.9      0         0        61.2%           a buffer at every input port after the stitch
+22     GDS, not kept           +8.2 / 0            +14.0      0         0        n/a             no gate copies in the tree: wclk insertion +27 ps
+23     GDS, not kept           -11.5 / -11.5       +13.8      0         0        n/a             scan clock buffered to the multiplexer copies
 =====  ======================  ==================  =========  ========  =======  ==============  =====================================================
 
 The records *Partition runs* and *Sizing of DESKEW_WORDS* in this folder give
@@ -76,6 +78,12 @@ T14    GDS                     +20.3 (flow)        +30.1 (flow) 0         n/a   
 T15    GDS                     -644.6 (flow)       +17.5 (flow) 0         n/a      n/a             a scan gate of its own per partition: 1 ns of hold buffers on a scan input
 T16    GDS                     +17.3 (flow)        +30.2 (flow) 0         see S9   n/a             scan clock chain from the port again, 60 um repeaters
 T17    GDS                     +17.8 (flow)        +30.2 (flow) 0         see S10  n/a             routed repair kept off the weak delay cells
+T18    GDS                     -16.4 (flow)        +29.8 (flow) 0         n/a      n/a             H-tree to the partition gates in the channel; partition run 22
+T19    GDS                     +20.5 (flow)        +29.9 (flow) 0         n/a      n/a             the same on partition run 21: core_clk skew 148.2 ps
+T20    GDS                     +20.4 (flow)        +30.1 (flow) 0         n/a      n/a             H-tree above the SRAMs, three delay buffers: skew 79.2 ps
+T21    GDS                     +15.6 (S11)         -13.2 (S11)  0         n/a      n/a             word resets bounded in mode shift; shift-mode views at sign-off
+T22    GDS                     -117.5 to +20.4     see record   0         n/a      n/a             hold repair in mode shift with the partition's shift-mode views
+T23    GDS                     +20.6 (sign-off)    +15.3        0         see S12  n/a             two buffers ahead of the partitions' scan clock H-tree
 =====  ======================  ==================  ===========  ========  =======  ==============  =====================================================
 
 Runs S1 to S7 are the top's sign-off runs. The flow's own figures of T7 to
@@ -95,6 +103,9 @@ S7     whole run, T11, after M4         SIGNOFF PASS: setup +8.1 ps, hold +26.7 
 S8     whole run, T13, stopped          equiv and rtl fail: u_mod0-3/scan_clk joined to the root gates in the layout only
 S9     whole run, T16, stopped          electrical fails: two data pins at 331 ps against 320 ps, behind an HB1xp67 hold buffer
 S10    whole run, T17, after M7         see the README's table; recorded
+S11    whole run, T21, stopped          hold in mode shift -13.2 ps at BC through the shift-mode views; the groups run by then passed, LVS included
+S12a   slack, electrical, T22           hold in mode shift -4.0 ps at BC, three paths from the partitions into D pins
+S12b   slack, electrical, T23           pass: setup +20.6 ps, hold +15.3 ps
 =====  ===============================  ===================================================================
 
 The record *Top-level runs* in this folder gives cause and fix of runs T7

@@ -26,16 +26,16 @@ lmr_top,bench_cycles,25686
 lmr_top,bench_flit_bits_per_cycle,1024
 lmr_top,bench_idle_end_ns,11116.5
 lmr_top,bench_idle_start_ns,9116.5
-lmr_top,cell_area_um2,4527.03
+lmr_top,cell_area_um2,4543.77
 lmr_top,core_area_um2,111727
 lmr_top,die_area_um2,113542
-lmr_top,excepted_endpoints,3682
-lmr_top,exceptions,37
-lmr_top,hold_slack_ns,0.027466
+lmr_top,excepted_endpoints,8050
+lmr_top,exceptions,39
+lmr_top,hold_slack_ns,0.015251
 lmr_top,max_delays_ns,0.7
 lmr_top,period_ns,1
-lmr_top,power_mw,59.4822
-lmr_top,setup_slack_ns,0.015613
+lmr_top,power_mw,59.2976
+lmr_top,setup_slack_ns,0.020646
 lmr_top,synth_cells,17119
-lmr_top,timed_endpoints,23938
-lmr_top,wire_length_um,679085
+lmr_top,timed_endpoints,27054
+lmr_top,wire_length_um,683323
