@@ -106,8 +106,32 @@ S10    whole run, T17, after M7         see the README's table; recorded
 S11    whole run, T21, stopped          hold in mode shift -13.2 ps at BC through the shift-mode views; the groups run by then passed, LVS included
 S12a   slack, electrical, T22           hold in mode shift -4.0 ps at BC, three paths from the partitions into D pins
 S12b   slack, electrical, T23           pass: setup +20.6 ps, hold +15.3 ps
+S12    whole run, T23, after M7         SIGNOFF PASS: setup +20.6 ps, hold +15.3 ps (mode shift, BC), IR 0.42%, DRC and LVS clean; recorded
+R1     both levels, --release, clean    partition FAIL on mutants (83.3%, its own bench not counted at a release); top: all pass but levels
 =====  ===============================  ===================================================================
 
 The record *Top-level runs* in this folder gives cause and fix of runs T7
 to T10.
+
+Project checks
+--------------
+
+Run C4 is the project's own checks (``make checks-*``, in three streams of
+four threads) on the final layouts of release 1.1: the sign-off's netlists
+and parasitics of run S12 (top, T23) and M7 (partition, run 21).
+
+======================  =========================================================================
+check                   result
+======================  =========================================================================
+clock-tree              core_clk insertion 573.3 ps, skew 78.3 ps (SS) and 51.4 ps (FF); word clocks 266.4 ps, 17.9 ps: pass
+flat-timing             func: setup +23.3 ps (SS), hold +16.2 ps (FF); shift: setup +300.2 ps, hold +30.5 ps (SS), +9.1 ps (FF): pass
+clock-slew              func: no pin over 80 ps at either level; shift: the partition's core clock multiplexer test inputs up to 107.8 ps (32 pins at SS over the four copies): fail, listed
+scan                    8 partition chains, 40 top chains: pass
+shift-hold              the flat proof of the hold cuts in mode shift: pass at both levels
+xcheck                  pass at both levels, three seeds
+gray-bus                pass at SS and FF, every partition
+slvt                    partition 8.4%, top 5.7%, block 7.8%: pass
+block-floorplan         673.92 x 168.48 um, aspect 4.00, channels 10.69 to 11.12 um: pass
+idle-power              1.98 of 85.93 mW at TT, 2.3% (limit 15%): pass
+======================  =========================================================================
 
