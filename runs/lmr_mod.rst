@@ -239,3 +239,43 @@ scan clock slew (SS)    107.9 ps    n/a         60.9 ps
 Setup and hold here are the flow's routed reports (``make mod-timing
 MOD_TIMING_STAGE=routed``), which read the kit's extraction rules; the
 slews are the project's clock-slew session on each run's routed netlist.
+
+Runs 24 and 25: parallel drivers for the scan clock at the multiplexer copies
+------------------------------------------------------------------------------
+
+The scan clock reached the core clock multiplexer and its 11 copies through
+one BUFx16f beside the scan clock port, whose net spans 131 um (half-perimeter)
+of the partition: 36.0 fF of wire. The buffer's own output slew was 55.5 ps at
+SS; the wire took the far inputs to 107.9 ps. Runs 24 and 25 split that net
+after the tree (``flow/lmr_mod/scan_clock_drivers.tcl``) into two groups by
+location, each driven by a copy of the old buffer from the old buffer's own
+input, so that the scan clock passes no extra stage (run 23 had added one,
+and with it the hold buffer that broke a function-mode bound). The word clock
+multiplexer's net spans 50 um and is left as it was.
+
+- Run 24 stands each driver at its group's centre. The multiplexer inputs
+  then pass (worst 63.0 ps), but the port's own net now runs to both
+  centres: 170.8 ps at the drivers' inputs from the port's model driver
+  (BUFx2). Not kept.
+- Run 25 stands both drivers beside the port. The partition's clock slew in
+  mode shift passes: worst 72.9 ps at SS and 65.7 ps at FF, at
+  ``clone_1_u_core_clock_mux_u_mux/B1``. The scan clock's mean insertion to
+  the core clock registers falls from 123.2 to 121.0 ps (slow view, mode
+  shift), the function-mode insertions move by less than 1 ps, and the
+  routed timing holds (table). Kept.
+
+======================  ==========  ==========
+figure                  run 21      run 25
+======================  ==========  ==========
+setup, router's RC      +20.0 ps    +22.2 ps
+hold, router's RC       +13.8 ps    +13.7 ps
+shift setup / hold      n/a         +101.0 / +10.6 ps
+core_clk mean (SS)      217.7 ps    218.3 ps
+wclk mean (SS)          252.6 ps    252.8 ps
+scan clock slew (SS)    107.9 ps    72.9 ps
+scan clock slew (FF)    n/a         65.7 ps
+======================  ==========  ==========
+
+As above, setup and hold are the flow's routed reports, and the slews the
+project's clock-slew session on the run's routed netlist and the flow's
+extraction. Run 25's layout is the same, byte for byte, from a second build.

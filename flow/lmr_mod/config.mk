@@ -67,6 +67,9 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BU
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export LMR_CTS_MAX_SKEW = 50
+# The scan clock's nets to the clock multiplexers' copies are split where
+# their inputs span more than this (half-perimeter, um)
+export LMR_SCAN_CLOCK_SPAN = 80
 export HOLD_SLACK_MARGIN = 12
 export LMR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # Setup margin for the half-period paths from the falling-edge capture

@@ -142,7 +142,7 @@ mod-place: $(MOD_DONE)/place
 
 # Clock tree, with setup and hold repair at both corners after it
 $(eval $(call stamp_rule,$(MOD_STAMPS)/cts,$(MOD_RESULTS)/3_place.odb $(MOD_RESULTS)/3_place.sdc $(MOD_CONFIG) \
-  $(MOD_FLOW_DIR)/cts.tcl $(MOD_FLOW_DIR)/post_cts.tcl $(MOD_ROOT)/flow/common/port_buffers.tcl $(TOOLS_DIR)/hooks/cts.tcl $(MOD_SDC_ALL),\
+  $(MOD_FLOW_DIR)/cts.tcl $(MOD_FLOW_DIR)/post_cts.tcl $(MOD_FLOW_DIR)/scan_clock_drivers.tcl $(MOD_ROOT)/flow/common/port_buffers.tcl $(TOOLS_DIR)/hooks/cts.tcl $(MOD_SDC_ALL),\
   $(MOD_DONT_USE) $(ORFS_TOOL_VARS),$(MOD_DONE)/place))
 
 $(MOD_DONE)/cts: $(MOD_STAMPS)/cts

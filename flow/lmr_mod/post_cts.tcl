@@ -1,5 +1,8 @@
 # lmr_mod repair after the clock tree
 
+# Split the scan clock's long nets to the clock multiplexers' copies
+source [file join [file dirname [info script]] scan_clock_drivers.tcl]
+
 # Read the constraints again, so that the port budgets count from the mean
 # arrival of the built tree
 set ::clock_tree_built 1
