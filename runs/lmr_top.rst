@@ -249,3 +249,37 @@ setup, mode func (flow)         +17.8 ps          +20.5 ps  +20.4 ps
 
 T17's flat timing and slew figures are the sign-off wires' (project checks
 on the final layout of release 1.0).
+
+T24 to T26: the top on the partition of run 25, and the setup margin
+--------------------------------------------------------------------
+
+The partition's run 25 (scan clock drivers) changed its views slightly
+(function-mode insertions within 1 ps, but setup and output arcs of single
+pins by up to 42 ps, since the partition's repairs took other paths), and
+the top's repairs followed other paths in turn.
+
+- T24 is the top flow unchanged on those views. The flow's routed report
+  reads setup +15.5 ps in mode func at the slow corner; the sign-off's timing
+  (``signoff run --only slack,electrical``) reads -0.6 ps at SS, from
+  ``u_link.offset_q[3][5]`` to ``u_mod3/dsk_offset[5]``, a chain of five
+  inverters and a buffer across the die that the flow's timing had at
+  +30.6 ps. The 31 ps lie in the wires: the resistances of the path's nets
+  agree within 1% between the router's extraction and the sign-off's, but
+  the sign-off's capacitances are 6 to 8% higher (7.6 against 8.2 fF and
+  25.6 against 27.1 fF on the last two nets), and the cell delays follow the
+  load (the last inverter 87.1 against 99.8 ps). Giving the vias the
+  platform's resistance in the router's extraction changed nothing: its
+  extraction already counts them (tried, not kept).
+- T25 raises the setup margin of the repair on extracted wires from 15 to
+  30 ps: sign-off setup +1.5 ps, on the same path.
+- T26 gives the repair after the tree the same 30 ps (it had 0). Sign-off's
+  timing: setup +23.2 ps, hold +21.4 ps, electrical pass; 41,908 cells
+  (T23: 39,011), 20,805 of them buffers. Kept.
+
+==============================  ==========  ==========  ==========
+sign-off's timing (slack only)  T24         T25         T26
+==============================  ==========  ==========  ==========
+setup, worst over modes         -0.6 ps     +1.5 ps     +23.2 ps
+hold, worst over modes          +22.6 ps    +22.4 ps    +21.4 ps
+setup, mode func (flow)         +15.5 ps    +12.9 ps    +23.0 ps
+==============================  ==========  ==========  ==========

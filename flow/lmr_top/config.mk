@@ -87,7 +87,8 @@ export TOP_SCAN_DELAY_BUFFERS ?= 2
 
 # Repair
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Setup margin for the repair after the tree, as for the repair on extracted wires below
+export SETUP_SLACK_MARGIN = 30
 export TNS_END_PERCENT = 100
 
 # Routing
@@ -100,8 +101,12 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_post.tcl
 # The repair on extracted wires keeps a wider hold margin: a fresh extraction of its result
 # read hold about 20 ps worse than the repair's own last round
 export LMR_HOLD_MARGIN = 30
-# and a setup margin: sign-off's own extraction read one path 0.5 ps short of the repair's +11 ps
-export LMR_SETUP_MARGIN = 15
+# and a setup margin. The sign-off's extraction reads the long wires between the central logic
+# and the partitions 6 to 8% higher in capacitance than the router's extraction (T24: nets of the
+# path u_link.offset_q[3][5] to u_mod3/dsk_offset[5], 7.6 against 8.2 fF and 25.6 against 27.1 fF),
+# and read that path 31 ps slower, -0.6 ps, where the repair had left it at +30.6 ps. Both repairs
+# keep 30 ps (T26)
+export LMR_SETUP_MARGIN = 30
 # The limit repair on extracted wires aims 10% under the transition limits:
 # at the limit itself two data pins ended 2% over it on the sign-off's wires
 export LMR_ROUTE_SLEW_MARGIN = 10
