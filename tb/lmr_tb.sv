@@ -12,9 +12,13 @@ module lmr_tb;
   localparam real RING_PERIOD = 5.0;
   localparam real WATCHDOG_NS = 300000.0;
 
-  // Word clock edges after a word reset at which the stop after a restart is tried
+  // Word clock edges after a word reset at which the stop after a restart is tried, and the
+  // edges up to which the lanes still flag every word. The word side's reset synchronizer and
+  // the restart handshake through two more keep the first write later than that, while the
+  // entries cleared in the last cycles of the reset hold flagged words.
   localparam int STOP_FIRST = 5;
   localparam int STOP_LAST = 14;
+  localparam int FLAG_EDGES = 3;
 
   // Partner purposes of alignment frames
   localparam int FRAMES_ALIGN = 0;
@@ -180,6 +184,7 @@ module lmr_tb;
   logic [11:0] tx_map [4];
   int tx_lane_phys [4][32];
   longint tx_prbs_words;
+  longint tx_prbs_first;
   logic [22:0] tx_prbs_state [4][34];
   int tx_hold_words;
 
@@ -222,6 +227,7 @@ module lmr_tb;
   int train_code_total [4][34][30];
   int pbuf_prbs [256];
   int train_lock_words;
+  int train_relock_words [4];
   int pbuf_kind [256];
   longint pbuf_number [256];
   longint flit_word [4096];
@@ -236,6 +242,7 @@ module lmr_tb;
 
   // PHY model
   bit phy_resync [4];
+  bit phy_hold [4];
   int phy_gap_period [4];
   int phy_gaps_left [4];
   int skew_ui [4];
@@ -321,6 +328,7 @@ module lmr_tb;
   logic [64:0] ring_cmd_q [$];
   int ring_tickets;
   int ring_done;
+  event ring_finished;
   int ring_result_of [int];
   logic [31:0] ring_data_of [int];
   int ring_state;
@@ -600,6 +608,7 @@ module lmr_tb;
       p_prbs_req = 1'b0;
       tx_state = TX_PRBS;
       tx_prbs_words = 0;
+      tx_prbs_first = tx_word + 1;
     end
 
     // Flit boundary decisions
@@ -818,6 +827,14 @@ module lmr_tb;
     int first_illegal;
 
     codes = phy_offset[k];
+
+    // A held module sends invalid words, with other data on the lanes, until the bench moves it on
+    if (phy_hold[k]) begin
+      phy_data[k] <= filler_word(wclk_edges[k], 7);
+      phy_shadow[k] <= '0;
+      phy_valid[k] <= 1'b0;
+      return;
+    end
 
     // An invalid word carries no stream bits, so the stream resumes unchanged after it
     if (phy_gap_period[k] > 0 && phy_gaps_left[k] > 0 && (wclk_edges[k] % phy_gap_period[k]) == 0) begin
@@ -1320,6 +1337,7 @@ module lmr_tb;
     ring_data_of[ring_done] = data;
     ring_done++;
     ring_state = RING_IDLE;
+    -> ring_finished;
   endfunction
 
   // Advance the access in progress by one ring cycle; returns a request frame to send
@@ -1384,7 +1402,10 @@ module lmr_tb;
     ticket = ring_tickets;
     ring_tickets++;
     ring_cmd_q.push_back({1'b0, ring_frame(kind, NODE_ID, 0, address, data)});
-    wait (ring_done > ticket);
+    // One shared event instead of a wait on each caller's ticket, which the simulator would
+    // evaluate for every call site in every time step
+    while (ring_done <= ticket)
+      @(ring_finished);
     result = ring_result_of[ticket];
     read_data = ring_data_of[ticket];
   endtask
@@ -1396,7 +1417,10 @@ module lmr_tb;
     ticket = ring_tickets;
     ring_tickets++;
     ring_cmd_q.push_back({1'b1, ring_frame(kind, NODE_ID, 0, address, data)});
-    wait (ring_done > ticket);
+    // One shared event instead of a wait on each caller's ticket, which the simulator would
+    // evaluate for every call site in every time step
+    while (ring_done <= ticket)
+      @(ring_finished);
     result = ring_result_of[ticket];
     read_data = ring_data_of[ticket];
   endtask
@@ -1616,6 +1640,8 @@ module lmr_tb;
       default: begin
         if (c == 0 && train_lock_words > 0)
           return 8 * words * longint'(windows);
+        if (c == 0 && train_relock_words[k] > 0)
+          return longint'(8 * train_relock_words[k]) + longint'(training_total(k, l, c)) * (words / 128) * longint'(windows);
         return longint'(training_total(k, l, c)) * (words / 128) * longint'(windows);
       end
     endcase
@@ -1852,6 +1878,8 @@ module lmr_tb;
       phy_shadow[k] = '0;
       phy_valid[k] = 1'b0;
       phy_resync[k] = 1'b1;
+      phy_hold[k] = 1'b0;
+      train_relock_words[k] = 0;
       phy_bit[k] = -1;
       phy_word[k] = 0;
       skew_ui[k] = 0;
@@ -2438,6 +2466,8 @@ module lmr_tb;
 
   task automatic run_training();
     logic [55:0] payload;
+    logic [63:0] seed;
+    logic [30:0] first_word;
     logic [33:0] lanes;
     int bad_total;
     bit proposed;
@@ -2552,6 +2582,51 @@ module lmr_tb;
     check_lane_counts(0, 9, 3, "live sweep after training");
     wait_flits(50, 500);
     check_errors(32'h0, 32'h000F_FFFF, "after training");
+    case_end();
+
+    // Module 0 sends only invalid words from the cycle after SWEEP_REQ is taken, across its change
+    // to training and the count reset of offset 0, and then drops the words it held back. Its
+    // first valid word is the first word of a new pattern whose 15 bits before it are zero, as
+    // a checker with no older bits takes them, so each lane predicts its second word on, locks
+    // after the fifth and counts exactly 40 at offset 0. A checker that kept bits from before the
+    // change mispredicts the second or third word, locks later and counts more.
+    case_begin("training_checker_starts_without_history");
+    dead_mask[0] = '0;
+    for (int l = 0; l < 34; l++) begin
+      /*verilator unroll_disable*/
+      train_kind[0][l] = TRAIN_CLEAN;
+      train_errors[0][l] = 0;
+      for (int c = 0; c < 30; c++) begin
+        /*verilator unroll_disable*/
+        train_code_total[0][l][c] = -1;
+      end
+      seed = mix64({32'h1D_0000, 32'(l)});
+      first_word = prbs_word({seed[7:0], 15'd0});
+      while (first_word[7:0] == 8'h00) begin
+        seed = mix64(seed);
+        first_word = prbs_word({seed[7:0], 15'd0});
+      end
+      tx_prbs_state[0][l] = {seed[7:0], 15'd0};
+    end
+    train_relock_words[0] = 5;
+    mark_link();
+    align_requests = msg_count[OP_ALIGN_REQ];
+    sweep_start({34{1'b1}}, 4'b0001, 1'b1, 7, 1, 1'b1, 1'b0);
+    phy_hold[0] = 1'b1;
+    wait_cycles(170);
+    phy_bit[0] = 8 * tx_prbs_first;
+    phy_hold[0] = 1'b0;
+    sweep_finish(30000, 4'h0, payload);
+    phy_resync[0] = 1'b1;
+    train_relock_words[0] = 0;
+    expect_message(OP_ALIGN_REQ, align_requests, 3000, "realignment after the training sweep of module 0");
+    wait_link(8, 6000, "after the training sweep of module 0");
+    for (int l = 0; l < 34; l++) begin
+      /*verilator unroll_disable*/
+      check_count(0, l, 0, "first window after the change to training");
+      check_count(0, l, 1 + l % 29, "training lane once locked");
+    end
+    check_errors(32'h0, 32'h000F_FFFF, "after the training sweep of module 0");
     case_end();
   endtask
 
@@ -3664,7 +3739,6 @@ module lmr_tb;
   task automatic run_ebuf();
     int epoch;
     int prior;
-    logic [31:0] status;
 
     bring_up_random();
 
@@ -3772,48 +3846,62 @@ module lmr_tb;
     // A word clock that stops just after its buffer has restarted leaves the reader running over
     // entries from before the word reset. Each must read as stale or overwritten, never as a valid
     // word, which module 1's history trigger would catch as a flag: its lanes flag every word up to
-    // the reset and none after it. The stop is stepped over the first writes after the restart.
+    // just after the reset and none that the restarted buffer writes. The stop is stepped over the
+    // first writes after the restart.
     // The partner holds back ALIGN_START, so that the link stays down and no realignment resets the
     // core side between the word reset and the stop.
     case_begin("ebuf_word_clock_stop_after_restart", "DR-3");
-    ring_write(REG_HIST_MASK + 22'd2, 32'hFFFF_FFFF);
-    ring_write(REG_HIST_MASK + 22'd3, 32'h3);
+    stop_after_restart(1);
+    case_end();
+
+    // The same for module 0, whose entries go round the reader's four laps in the same way
+    case_begin("ebuf_word_clock_stop_after_restart_module_0", "DR-3");
+    stop_after_restart(0);
+    case_end();
+  endtask
+
+  // Step the stop of module k's word clock over the first writes after a word reset, and watch its
+  // history trigger for a stale entry read as a valid word
+  task automatic stop_after_restart(input int k);
+    logic [31:0] status;
+    ring_write(REG_HIST_MASK + 22'(2 * k), 32'hFFFF_FFFF);
+    ring_write(REG_HIST_MASK + 22'(2 * k + 1), 32'h3);
     mark_link();
     flit_tolerate = 1'b1;
     p_align_start_hold = 1'b1;
-    word_reset_pulse(1, 6.0);
+    word_reset_pulse(k, 6.0);
     wait_cycles(200);
     for (int delay = STOP_FIRST; delay <= STOP_LAST; delay++) begin
       /*verilator unroll_disable*/
-      word_reset_pulse(1, 6.0);
+      word_reset_pulse(k, 6.0);
+      repeat (FLAG_EDGES) @(posedge wclk[k]);
       for (int l = 0; l < 34; l++) begin
         /*verilator unroll_disable*/
-        set_flat(1, l, 0);
+        set_flat(k, l, 0);
       end
-      repeat (delay) @(posedge wclk[1]);
-      wclk_stop(1);
+      repeat (delay - FLAG_EDGES) @(posedge wclk[k]);
+      wclk_stop(k);
       wait_cycles(40);
-      ring_write(REG_HIST_CONTROL, 32'h0001_0200);
+      ring_write(REG_HIST_CONTROL, 32'h0001_0000 | (32'h100 << k));
       wait_cycles(300);
       ring_read(REG_HIST_STATUS, status);
       if (status[0])
-        fail($sformatf("word clock stopped %0d cycles after a word reset: a stale entry read as a valid word, HIST_STATUS %08h",
-                       delay, status));
+        fail($sformatf("module %0d: word clock stopped %0d cycles after a word reset: a stale entry read as a valid word, HIST_STATUS %08h",
+                       k, delay, status));
       ring_write(REG_HIST_CONTROL, 32'h0);
       for (int l = 0; l < 34; l++) begin
         /*verilator unroll_disable*/
-        set_eye(1, l, 8, 21);
+        set_eye(k, l, 8, 21);
       end
-      wclk_start(1, 0.3);
+      wclk_start(k, 0.3);
       wait_cycles(40);
     end
-    ring_write(REG_HIST_MASK + 22'd2, 32'h0);
-    ring_write(REG_HIST_MASK + 22'd3, 32'h0);
+    ring_write(REG_HIST_MASK + 22'(2 * k), 32'h0);
+    ring_write(REG_HIST_MASK + 22'(2 * k + 1), 32'h0);
     p_align_start_hold = 1'b0;
-    word_reset_pulse(1, 6.0);
+    word_reset_pulse(k, 6.0);
     wait_link(8, 6000, "restart after the stopped word clock");
     flit_tolerate = 1'b0;
-    case_end();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3896,6 +3984,33 @@ module lmr_tb;
     wait_link(6, 6000, "alignment after the skew was reduced");
     clear_errors();
     ring_expect(REG_ERRORS, 32'h00F0_0000, 32'h0, "alignment failure count cleared");
+    case_end();
+
+    // Module 0 ahead of the other three by 1 UI more at each step, until its offset takes bits
+    // from the oldest word of the window (offsets above 8 (DESKEW_WORDS + 2) up to DSK_MAX). Every
+    // lane's flits must arrive intact from there too.
+    case_begin("skew_module_0_oldest_word", "DR-4, DR-10");
+    offset = 0;
+    for (int s = 8 * DESKEW_WORDS; s <= 8 * DESKEW_WORDS + 16 && offset <= 8 * (DESKEW_WORDS + 2); s++) begin
+      /*verilator unroll_disable*/
+      mark_link();
+      apply_skews(0, s, s, s, 1'b0);
+      wait_link(6, 4000, $sformatf("module 0 ahead by %0d UI", s));
+      ring_read(REG_DSK_OFFSETS, data);
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        if (int'(data[8*k +: 6]) > DSK_MAX)
+          fail($sformatf("module 0 ahead by %0d UI: module %0d offset %0d beyond %0d", s, k, data[8*k +: 6], DSK_MAX));
+        if (((phy_bit[k] - longint'(data[8*k +: 6])) & 7) != 0)
+          fail($sformatf("module 0 ahead by %0d UI: module %0d offset %0d does not meet its word boundary", s, k,
+                         data[8*k +: 6]));
+      end
+      offset = int'(data[5:0]);
+      $display("  module 0 ahead by %0d UI: offsets %08h", s, data);
+    end
+    if (offset <= 8 * (DESKEW_WORDS + 2))
+      fail($sformatf("module 0's offset reached only %0d, not the oldest word of the window", offset));
+    wait_flits(64, 400);
     case_end();
   endtask
 
