@@ -38,6 +38,8 @@ S1-S4  synthesis               see sizing record   n/a        n/a       n/a     
 21     GDS, clean              +23.1 / 0           +13.9      0         0        61.2%           a buffer at every input port after the stitch
 22     GDS, not kept           +8.2 / 0            +14.0      0         0        n/a             no gate copies in the tree: wclk insertion +27 ps
 23     GDS, not kept           -11.5 / -11.5       +13.8      0         0        n/a             scan clock buffered to the multiplexer copies
+24     GDS, not kept           n/a                 n/a        0         0        n/a             scan clock drivers at the groups' centres: port net 170.8 ps
+25     GDS, clean              +22.2 / 0           +13.7      0         0        61.2%           two scan clock drivers at the port: slew 72.9 ps
 =====  ======================  ==================  =========  ========  =======  ==============  =====================================================
 
 The records *Partition runs* and *Sizing of DESKEW_WORDS* in this folder give
@@ -54,6 +56,7 @@ M4     whole run, partition, again   SIGNOFF PASS on the frozen RTL (the top's h
 M5     whole run, partition (run 20)  port_buffers fails: scan_in[2], scan_in[3], wrst_n reach logic unbuffered
 M6     whole run, partition (run 21)  power and IR fail: the bench ran the partition's scan clock at 1 ns (scan clock from the root gate)
 M7     whole run, partition (run 21)  SIGNOFF PASS: setup +23.2 ps, hold +9.8 ps, utilization 61.2%, mutants 93.3% and 100%; recorded
+M8     whole run, partition (run 25)  SIGNOFF PASS: setup +23.5 ps, hold +9.8 ps, utilization 61.2%, mutants 93.3% and 100% (the top's bench alone 90% and 100%); recorded
 =====  =============================  ===================================================================
 
 Top level ``lmr_top``
@@ -84,6 +87,9 @@ T20    GDS                     +20.4 (flow)        +30.1 (flow) 0         n/a   
 T21    GDS                     +15.6 (S11)         -13.2 (S11)  0         n/a      n/a             word resets bounded in mode shift; shift-mode views at sign-off
 T22    GDS                     -117.5 to +20.4     see record   0         n/a      n/a             hold repair in mode shift with the partition's shift-mode views
 T23    GDS                     +20.6 (sign-off)    +15.3        0         see S12  n/a             two buffers ahead of the partitions' scan clock H-tree
+T24    GDS                     -0.6 (sign-off)     +22.6        0         n/a      41,218          partition run 25; sign-off reads long wires 6-8% higher in capacitance
+T25    GDS                     +1.5 (sign-off)     +22.4        0         n/a      39,664          setup margin 30 ps in the repair on extracted wires
+T26    GDS                     +23.2 (sign-off)    +21.4        0         see S13  41,908          and 30 ps in the repair after the tree
 =====  ======================  ==================  ===========  ========  =======  ==============  =====================================================
 
 Runs S1 to S7 are the top's sign-off runs. The flow's own figures of T7 to
@@ -108,6 +114,7 @@ S12a   slack, electrical, T22           hold in mode shift -4.0 ps at BC, three 
 S12b   slack, electrical, T23           pass: setup +20.6 ps, hold +15.3 ps
 S12    whole run, T23, after M7         SIGNOFF PASS: setup +20.6 ps, hold +15.3 ps (mode shift, BC), IR 0.42%, DRC and LVS clean; recorded
 R1     both levels, --release, clean    partition FAIL on mutants (83.3%, its own bench not counted at a release); top: all pass but levels
+S13    whole run, T26, after M8         SIGNOFF PASS: setup +23.2 ps, hold +21.4 ps (mode shift, BC), IR 0.39%, DRC and LVS clean; recorded
 =====  ===============================  ===================================================================
 
 The record *Top-level runs* in this folder gives cause and fix of runs T7
@@ -116,9 +123,27 @@ to T10.
 Project checks
 --------------
 
-Run C4 is the project's own checks (``make checks-*``, in three streams of
-four threads) on the final layouts of release 1.1: the sign-off's netlists
-and parasitics of run S12 (top, T23) and M7 (partition, run 21).
+Run C5 is the project's own checks (``make checks-*``, in three streams of
+four threads) on the final layouts of release 1.2: the sign-off's netlists
+and parasitics of the top's T26 and the partition's run 25 (from partial
+runs on the same layouts as S13 and M8). Run C4, below it, was the same on
+the layouts of release 1.1 (S12 on T23, M7 on run 21).
+
+======================  =========================================================================
+check                   result (C5)
+======================  =========================================================================
+clock-tree              core_clk insertion 575.3 ps, skew 97.0 ps (SS) and 61.8 ps (FF); word clocks 266.4 ps, 17.9 ps: pass
+flat-timing             func: setup +27.7 ps (SS), hold +15.9 ps (FF); shift: setup +262.4 ps, hold +33.5 ps (SS), +9.5 ps (FF): pass
+clock-slew              no tree pin over 80 ps in either mode at either level; worst 72.7 ps (shift, SS, partition 0's core clock multiplexer copy): pass
+scan                    8 partition chains, 40 top chains: pass
+shift-hold              the flat proof of the hold cuts in mode shift: pass at both levels
+xcheck                  pass at both levels, three seeds
+gray-bus                pass at SS and FF, every partition
+slvt                    partition 9.0%, top 6.4%, block 8.4%: pass
+block-floorplan         673.92 x 168.48 um, aspect 4.00, channels 10.69 to 11.12 um: pass
+idle-power              2.00 of 87.13 mW at TT, 2.3% (limit 15%): pass
+======================  =========================================================================
+
 
 ======================  =========================================================================
 check                   result

@@ -6,19 +6,19 @@ lmr_mod,bench_cycles,25686
 lmr_mod,bench_flit_bits_per_cycle,1024
 lmr_mod,bench_idle_end_ns,11116.5
 lmr_mod,bench_idle_start_ns,9116.5
-lmr_mod,cell_area_um2,5475.11
+lmr_mod,cell_area_um2,5473.84
 lmr_mod,core_area_um2,9003.44
 lmr_mod,die_area_um2,9443.17
 lmr_mod,excepted_endpoints,1776
 lmr_mod,exceptions,18
-lmr_mod,hold_slack_ns,0.009777
+lmr_mod,hold_slack_ns,0.009849
 lmr_mod,max_delays_ns,0.7
 lmr_mod,period_ns,1
-lmr_mod,power_mw,6.68869
-lmr_mod,setup_slack_ns,0.023191
+lmr_mod,power_mw,6.70803
+lmr_mod,setup_slack_ns,0.023464
 lmr_mod,synth_cells,23670
 lmr_mod,timed_endpoints,34934
-lmr_mod,wire_length_um,163807
+lmr_mod,wire_length_um,164001
 lmr_top,bench_busy_end_ns,5698.5
 lmr_top,bench_busy_start_ns,698.5
 lmr_top,bench_compared_bits_per_cycle,1088
@@ -26,16 +26,16 @@ lmr_top,bench_cycles,25686
 lmr_top,bench_flit_bits_per_cycle,1024
 lmr_top,bench_idle_end_ns,11116.5
 lmr_top,bench_idle_start_ns,9116.5
-lmr_top,cell_area_um2,4543.77
+lmr_top,cell_area_um2,4781.96
 lmr_top,core_area_um2,111727
 lmr_top,die_area_um2,113542
 lmr_top,excepted_endpoints,8050
 lmr_top,exceptions,39
-lmr_top,hold_slack_ns,0.015251
+lmr_top,hold_slack_ns,0.021429
 lmr_top,max_delays_ns,0.7
 lmr_top,period_ns,1
-lmr_top,power_mw,59.2976
-lmr_top,setup_slack_ns,0.020646
-lmr_top,synth_cells,17119
+lmr_top,power_mw,59.7452
+lmr_top,setup_slack_ns,0.023217
+lmr_top,synth_cells,17145
 lmr_top,timed_endpoints,27054
-lmr_top,wire_length_um,683323
+lmr_top,wire_length_um,691499
