@@ -13,55 +13,75 @@ and one partition `lmr_mod`, hardened once and placed four times.
 
 The pictures in `doc/img/` are written by the flows' picture scripts (`flow/lmr_top/image.tcl`, `flow/lmr_mod/image.tcl`).
 
-**Status (release 1.1).** Both levels pass the whole sign-off of the
+**Status (release 1.2).** Both levels pass the whole sign-off of the
 machine's `signoff` command on the final layouts of this release: the
-partition `lmr_mod` in run M7 and the top level `lmr_top` in run S12, with
-M7 beside it (SIGNOFF PASS each). The top's sign-off now times mode shift
+partition `lmr_mod` in run M8 and the top level `lmr_top` in run S13, with
+M8 beside it (SIGNOFF PASS each). The top's sign-off times mode shift
 through the partition's shift-mode views (corners WC, TC and BC) and mode
 func through its function-mode views (SS, TT, FF). The project's own checks
-on those layouts (run C4, `make checks` targets run in three streams) leave
-one item open, listed below and in `signoff/pending`. The table gives each
-target against its measured figure with the run that measured it. Every
-figure comes from the layouts that the flows build from the design files of
-commit `e176f2d` (partition run 21, top run T23); later commits change
-records and documents only. The runs are recorded in `runs/`, with short
-excerpts of the sign-off reports in `runs/excerpts/`.
+on those layouts (run C5, `make checks-*` targets run in three streams) all
+pass. The table gives each target against its measured figure with the run
+that measured it. Every figure comes from the layouts that the flows build
+from the design files of commit `5a1d938` (partition run 25, top run T26);
+later commits change records and documents only. The runs are recorded in
+`runs/`, with short excerpts of the sign-off reports in `runs/excerpts/`.
+`signoff/pending` lists one weakness that no check fails (see "Open" below).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| flit throughput | 1,024 bits per core cycle | 1,024 | M7, S12 (workload run) |
-| bits compared | 1,088 per word cycle | 1,088 | M7, S12 (workload run) |
-| setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +23.2 ps; top +20.6 ps (mode func, SS), +99.5 ps (mode shift, WC) | M7, S12 |
-| hold at SS and FF | slack >= 0 | partition +9.8 ps; top +26.6 ps (mode func, FF), +15.3 ps (mode shift, BC, through the partition's shift-mode views) | M7, S12 |
-| flat timing across the hierarchy | slack >= 0 | mode func: setup +23.3 ps (SS), hold +16.2 ps (FF); mode shift: setup +300.2 ps (SS), hold +30.5 ps (SS) and +9.1 ps (FF) | C4 |
-| core_clk insertion / skew | <= 600 ps through the hierarchy / <= 100 ps | insertion 573.3 ps at SS; skew across partitions and top 78.3 ps at SS, 51.4 ps at FF | C4 |
-| word clock insertion / skew | <= 350 ps / <= 80 ps | 266.4 ps from the partition pin; 17.9 ps at SS | C4 |
-| clock-path transition | 80 ps at every tree pin (the constraints' limit) | mode func: 0 pins over at either level (top worst 76.9 ps at SS); mode shift: the top's own tree 0 over, the partition's scan clock at its core clock multiplexer's test input and its 11 copies up to 107.8 ps at SS (open) | C4 |
-| Gray pointer buses | <= 700 ps, <= 250 ps spread | at most 147.1 ps delay, 89.7 ps spread at SS, flat, every partition (pass) | Gray-bus report |
-| idle power | <= 15% of full load | 2.30% (1.995 of 86.89 mW, standard cells at TT, SRAMs listed apart) | idle-power report |
-| SLVT share | <= 25% of cells | partition 8.4%, top 5.7%, block 7.8% | C4 |
-| cells | about 110,000, partition about 24,000 | 111,749 logic cells through the hierarchy; partition 23,660 (33,057 placed) | S12, M7 |
-| partition utilization, aspect | 58% +/- 5 points, about 2:1 | 61.2% after routing (cells and taps over the core; 68.4% before the falling-edge capture); core 134.46 x 66.96 um (2.01:1) | M7 |
-| die area (specification's goals) | partition <= 9,700 um2, block <= 116,000 um2 | partition 9,443 um2, block 113,542 um2 | M7, S12 |
-| block aspect, channels | about 4:1, <= 12 um | 673.9 x 168.5 um (4.0:1), channels within 12 um | C4 |
-| layers | partition M1-M5, top M1-M7 | partition routed on M2-M5, top on M2-M7 | M7, S12 |
-| static IR drop | 3% per rail (partition 1.0%, top 2.0%) | partition 0.07%, top 0.42% | M7, S12 |
-| DRC, LVS | clean | both levels clean | M7, S12 |
-| scan | every chain shifts | 8 partition chains (the 545 falling-edge capture flops lead chains 0 to 5), 40 top chains pass on the final netlists; the flat shift-hold proof passes at both levels | C4 |
-| four-state run | no control output unknown after reset | pass at both levels | C4 |
-| coverage | 90% lines and branches | partition benches 99.3% / 98.9%; top 98.0% / 96.3% | M7, S12 |
-| mutants | 85% of 30, 70% of 20 control | partition 93.3% / 100% with its own bench (a survivor proved equivalent by `make mutants-equivalence`), 83.3% / 100% at the release bars, where that bench does not count (open); top 90% / 75% | M7, R1, S12 |
+| flit throughput | 1,024 bits per core cycle | 1,024 | M8, S13 (workload run) |
+| bits compared | 1,088 per word cycle | 1,088 | M8, S13 (workload run) |
+| setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +23.5 ps; top +23.2 ps (mode func, SS), +66.8 ps (mode shift, WC) | M8, S13 |
+| hold at SS and FF | slack >= 0 | partition +9.8 ps; top +24.8 ps (mode func, FF), +21.4 ps (mode shift, BC, through the partition's shift-mode views) | M8, S13 |
+| flat timing across the hierarchy | slack >= 0 | mode func: setup +27.7 ps (SS), hold +15.9 ps (FF); mode shift: setup +262.4 ps (SS), hold +33.5 ps (SS) and +9.5 ps (FF) | C5 |
+| core_clk insertion / skew | <= 600 ps through the hierarchy / <= 100 ps | insertion 575.3 ps at SS; skew across partitions and top 97.0 ps at SS, 61.8 ps at FF | C5 |
+| word clock insertion / skew | <= 350 ps / <= 80 ps | 266.4 ps from the partition pin; 17.9 ps at SS | C5 |
+| clock-path transition | 80 ps at every tree pin (the constraints' limit) | 0 pins over in either mode at either level, SS, TT and FF; worst 72.7 ps (mode shift, SS, at partition 0's core clock multiplexer copy), top's own tree 69.0 ps | C5 |
+| Gray pointer buses | <= 700 ps, <= 250 ps spread | at most 147.7 ps delay, 90.8 ps spread at SS, flat, every partition (pass) | Gray-bus report |
+| idle power | <= 15% of full load | 2.3% (2.02 of 88.10 mW in the idle-power report, 2.00 of 87.13 mW in C5; standard cells at TT, SRAMs listed apart) | idle-power report, C5 |
+| SLVT share | <= 25% of cells | partition 9.0%, top 6.4%, block 8.4% | C5 |
+| cells | about 110,000, partition about 24,000 | 111,775 logic cells through the hierarchy; partition 23,660 (33,145 placed) | S13, M8 |
+| partition utilization, aspect | 58% +/- 5 points, about 2:1 | 61.2% after routing (cells and taps over the core); core 134.46 x 66.96 um (2.01:1) | run 25 |
+| die area (specification's goals) | partition <= 9,700 um2, block <= 116,000 um2 | partition 9,443 um2, block 113,542 um2 | M8, S13 |
+| block aspect, channels | about 4:1, <= 12 um | 673.9 x 168.5 um (4.0:1), channels within 12 um | C5 |
+| layers | partition M1-M5, top M1-M7 | partition routed on M2-M5, top on M2-M7 | M8, S13 |
+| static IR drop | 3% per rail (partition 1.0%, top 2.0%) | partition 0.08%, top 0.39% | M8, S13 |
+| DRC, LVS | clean | both levels clean | M8, S13 |
+| scan | every chain shifts | 8 partition chains (the 545 falling-edge capture flops lead chains 0 to 5), 40 top chains pass on the final netlists; the flat shift-hold proof passes at both levels | C5 |
+| four-state run | no control output unknown after reset | pass at both levels | C5 |
+| coverage | 90% lines and branches | partition: both benches 99.3% / 98.9%, the top's bench alone (what binds at a release) 99.3% / 97.8%; top 98.0% / 96.3% | M8, S13 |
+| mutants | 85% of 30, 70% of 20 control | partition 93.3% / 100% with both benches, 90.0% / 100% by the top's bench alone (what binds at a release); one survivor proved equivalent by `make mutants-equivalence`, one listed in `signoff/pending`; top 90% / 75% | M8, S13 |
 
 The sign-off reports `clock_latency_ns` as the largest mean clock arrival
-at the top's own port registers over every clock, mode and corner. In S12 its
-0.761 ns is `scan_clk` in mode shift at WC (mean over the 16 scan port
+at the top's own port registers over every clock, mode and corner. In S13 its
+0.747 ns is `scan_clk` in mode shift at WC (mean over the 16 scan port
 registers), which reaches the top's registers from its west-edge port
 through seven repeaters, the core clock multiplexer, the three delay buffers
 and the core tree; the specification sets no limit on the scan clock's
 insertion. It is not a `core_clk` figure; `core_clk`'s insertion is in the
-table. (S7 gave 0.633 ns and S10 0.680 ns, the same clock and mode.)
+table. (S7 gave 0.633 ns, S10 0.680 ns and S12 0.761 ns, the same clock and
+mode.)
 
 ## What is closed and what is open
+
+Closed in release 1.2 (runs 24 and 25 in `runs/lmr_mod.rst`, T24 to T26 in
+`runs/lmr_top.rst`):
+
+- **Clock-path transition in the partition, mode shift** (third fix): one
+  buffer beside the scan clock port drove the scan inputs of all 12 copies of
+  the core clock multiplexer over 131 um of wire (107.8 ps at SS). After the
+  tree, that net is split by location between the old buffer and a copy of it
+  fed from the same input, so the scan clock passes no extra stage: 72.7 ps
+  worst at SS on the top's final layout, no tree pin over 80 ps in any mode,
+  corner or level. The two earlier fixes (runs 22 and 23) are recorded there.
+- **Partition mutants at the release bars**: the top's bench has directed
+  cases for the three mutants that only the partition's bench caught before
+  (entry valid bits on a word reset, the deskew history word select, the PRBS
+  checker's restart): 90.0% by the top's bench alone, 93.3% with both.
+- **The top's setup on the new partition**: the sign-off's extraction reads
+  the long wires between the central logic and the partitions 6 to 8% higher
+  in capacitance than the router's; both of the top's repairs now keep 30 ps
+  of setup margin (T26: +23.2 ps at sign-off, where T24 read -0.6 ps).
 
 Closed in release 1.1 (the records in `runs/lmr_top.rst`, runs T18 to T23):
 
@@ -95,23 +115,20 @@ acknowledge (review row C-2), the partition's surviving mutants, transition
 limits in every mode, and the project's checks, each seen to fail on a bad
 input (`make checks-selftest`).
 
-Open (the rows of `signoff/pending`):
+Open (the row of `signoff/pending`, which no check fails):
 
-- **Clock-path transition in the partition, mode shift**: the tree builder
-  copies the partition's core clock multiplexer 11 times, and one buffer
-  drives the scan clock to every copy's test input across the partition
-  (107.8 ps at SS against 80 ps). Two fixes were tried and not kept
-  (`runs/lmr_mod.rst`, runs 22 and 23): a tree without gate copies raised the
-  word clock's insertion by 27 ps and broke the top's PHY offset output
-  budget by 15.5 ps; buffers to the copies in groups of four met the slew
-  (60.9 ps) but the partition's shift-mode hold repair then put a hold buffer
-  on a function-mode crossing bound, 11.5 ps short. The sign-off's own
-  clock-pin bar passes.
-- **Partition mutants at the release bars**: 83.3% against 85% (run R1),
-  see "Release runs" below; the partition fails `signoff run --release`, and
-  with it the top's levels check at the release bars.
+- **One partition mutant that no bench catches**: the scan clock inverted at
+  the core clock multiplexer's test input. It changes the clock only with
+  `test_mode` high; no bench run toggles `scan_clk`, and the project's scan
+  shift simulation runs on the netlists, not on RTL mutants. A capture run in
+  test mode is not written yet. Both mutant bars pass without it.
 
-Noticed and left alone: the partition's offset outputs are budgeted against
+Noticed and left alone: the core clock skew across the levels met its
+100 ps with 3.0 ps to spare at SS on T26 (97.0 ps; 78.3 ps on T23 of release
+1.1): the top's earliest registers now arrive 478 ps after the clock port,
+against the partitions' 555 to 575 ps, after the top's repairs took other
+paths on the new partition views; a fourth delay buffer ahead of the top's
+tree was not tried. The partition's offset outputs are budgeted against
 its registers' mean word-clock arrival, while the top counts the PHY's
 400 ps from the edge at the block port (see "PHY interface timing" in the
 integration notes); the top's sign-off covers the PHY's assumption. The
@@ -123,7 +140,9 @@ on the partition's Liberty view, whose lumped hold time (146 ps at FF behind
 the scan clock pin) reads some 20 ps more pessimistic than the flat timing of
 the same paths.
 
-**Release runs (clean checkout).** On a fresh clone of commit `708a598`
+**Release run of 1.2 (clean checkout).** See the release notes of 1.2 below.
+
+**Release runs of 1.1 (clean checkout, R1).** On a fresh clone of commit `708a598`
 with an empty build folder and an empty HOME, the flows built both levels to
 GDS in about 4 minutes (the stages' own times add up to 224 s), and their
 final DEF equal the working checkout's byte for byte. `make signoff
@@ -137,17 +156,34 @@ SIGNOFF_ARGS=--release` then ran both sign-off runs with the release bars
   lanes 4 to 7, `rtl/mod/lmr_deskew.sv:154`; deskew history word select,
   `lmr_deskew.sv:82`; entry 2's valid bit on a word reset,
   `rtl/mod/lmr_elastic_buffer.sv:133`). The top's bench, through which the
-  release judges the partition, needs directed cases for them; not written in
-  this release.
+  release judges the partition, had no directed cases for them then; 1.2 adds
+  them.
 - `lmr_top`: every check passes but levels, which needs the partition's run to
   pass; the top's own mutants, timing, DRC, LVS and record pass at the
   release bars.
 
 The project's checks that `make signoff` runs after the two sign-off runs
-were still running in that checkout when this release was written; their
-results above (run C4) come from the same layouts in the working checkout.
+were still running in that checkout when release 1.1 was written; its results
+(run C4) came from the same layouts in the working checkout.
 
 ## Release notes
+
+### 1.2
+
+Release 1.2 is the commit that carries these notes, tagged `v1.2`. Changes
+since 1.1: the partition's scan clock reaches its core clock multiplexer
+copies through two buffers at the port (`flow/lmr_mod/scan_clock_drivers.tcl`,
+run 25), which closes the last clock-path transition miss; the top's two
+timing repairs keep 30 ps of setup margin (T26); the top's bench has
+directed cases for the partition's elastic buffer entries on a word reset,
+the deskew history word select and the PRBS checker's restart, and its ring
+accesses wait on one event (total bench time 38.1 to about 16 s). The
+hand-off views and reports are written again from the final layouts
+(`doc/views/MANIFEST`, `doc/reports/`). Sign-off: M8 and S13, SIGNOFF PASS
+each, recorded in `runs/signoff.csv`; project checks C5, every check passes.
+The clean-checkout release run, `make signoff SIGNOFF_ARGS=--release` on a
+fresh clone (run R2), had not ended when this commit was made; its verdicts
+and time are added to the README when it ends.
 
 ### 1.1
 
