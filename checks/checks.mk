@@ -72,14 +72,33 @@ CHECKS_ALL := xcheck scan flat-timing clock-tree gray-bus idle-power slvt block-
 
 .PHONY: checks checks-selftest $(addprefix checks-,$(CHECKS_ALL))
 
-# Every check, each to its end, then one verdict
+# Every check, each to its end, then one verdict. The checks run in three
+# streams side by side (CHECKS_STREAMS, one quoted list each), each session at
+# CHECKS_THREADS threads: in run C5 one after another they took about 110
+# minutes, the idle-power check alone 42. Each stream's output goes to its log
+# under $(CHECKS_BUILD)/streams and is shown when all have ended.
+CHECKS_STREAMS ?= "idle-power" "clock-slew clock-tree block-floorplan slvt" \
+  "flat-timing scan gray-bus xcheck shift-hold"
 checks:
-	@failed=""; \
-	for check in $(CHECKS_ALL); do \
-	  echo "== checks: $$check"; \
-	  $(MAKE) --no-print-directory -f $(CHECKS_CALLER) checks-$$check || failed="$$failed $$check"; \
+	@listed=$$(for stream in $(CHECKS_STREAMS); do echo $$stream; done | tr ' ' '\n' | sort | tr '\n' ' '); \
+	all=$$(echo $(CHECKS_ALL) | tr ' ' '\n' | sort | tr '\n' ' '); \
+	if [ "$$listed" != "$$all" ]; then echo "checks: FAIL, the streams list '$$listed', not every check '$$all'"; exit 1; fi
+	@mkdir -p $(CHECKS_BUILD)/streams
+	@rm -f $(CHECKS_BUILD)/streams/*
+	@n=0; for stream in $(CHECKS_STREAMS); do \
+	  n=$$((n + 1)); \
+	  ( for check in $$stream; do \
+	      echo "== checks: $$check"; start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory -f $(CHECKS_CALLER) checks-$$check; then \
+	        echo "== checks: $$check passed in $$(( $$(date +%s) - start )) s"; \
+	      else \
+	        echo "== checks: $$check FAILED in $$(( $$(date +%s) - start )) s"; echo $$check >> $(CHECKS_BUILD)/streams/failed; \
+	      fi; \
+	    done ) > $(CHECKS_BUILD)/streams/$$n.log 2>&1 & \
 	done; \
-	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
+	wait; \
+	cat $(CHECKS_BUILD)/streams/[0-9]*.log; \
+	if [ -s $(CHECKS_BUILD)/streams/failed ]; then echo "checks: FAIL:" $$(cat $(CHECKS_BUILD)/streams/failed); exit 1; fi; \
 	echo "checks: PASS, every check"
 
 # Control outputs known after reset, in four states, at both levels; the
