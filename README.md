@@ -227,7 +227,7 @@ sign-off command's early checks on both levels. Other targets:
 | `make mod-final mod-views` | the partition to GDS, LEF and Liberty at SS and FF |
 | `make top-place` | the top level through placement |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own checks |
-| `make checks` | the project's own checks (flat timing, clock tree, Gray buses, idle power, SLVT share, scan shift, four-state run, clock slew, shift-hold proof) |
+| `make checks` | the project's own checks (flat timing, clock tree, Gray buses, idle power, SLVT share, scan shift, four-state run, clock slew, shift-hold proof, block floorplan), in three streams of four threads (`CHECKS_STREAMS`), each to its log in `build/checks/streams/` |
 | `make views` | the hand-off views of the block (GDS, LEF, Liberty, netlists, SPEF, plain SDC) |
 | `make views-check` | loads the views as an integrator would and compares them with flat timing |
 | `make views-reports` | the Gray-bus and idle-power reports in `doc/reports/` |
