@@ -115,6 +115,7 @@ S12b   slack, electrical, T23           pass: setup +20.6 ps, hold +15.3 ps
 S12    whole run, T23, after M7         SIGNOFF PASS: setup +20.6 ps, hold +15.3 ps (mode shift, BC), IR 0.42%, DRC and LVS clean; recorded
 R1     both levels, --release, clean    partition FAIL on mutants (83.3%, its own bench not counted at a release); top: all pass but levels
 S13    whole run, T26, after M8         SIGNOFF PASS: setup +23.2 ps, hold +21.4 ps (mode shift, BC), IR 0.39%, DRC and LVS clean; recorded
+R2     both levels, --release, clean    make signoff from a clean clone of 5af1998: both SIGNOFF PASS at the release bars, every check passes; 6,322 s
 =====  ===============================  ===================================================================
 
 The record *Top-level runs* in this folder gives cause and fix of runs T7

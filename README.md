@@ -140,7 +140,16 @@ on the partition's Liberty view, whose lumped hold time (146 ps at FF behind
 the scan clock pin) reads some 20 ps more pessimistic than the flat timing of
 the same paths.
 
-**Release run of 1.2 (clean checkout).** See the release notes of 1.2 below.
+**Release run of 1.2 (clean checkout, R2).** On a fresh clone of commit
+`5af1998` with an empty build folder and an empty HOME, `make signoff
+SIGNOFF_ARGS=--release` ran to its end with exit status 0 in 6,322 s
+(105 minutes): the flows to GDS in 5.3 minutes (their final DEF equal the
+working checkout's byte for byte), the partition's sign-off at the release
+bars in 23.8 minutes (SIGNOFF PASS, the record check matching M8's figures),
+the top's in 43.5 minutes (SIGNOFF PASS, levels included), and the project's
+checks in three streams in 35.0 minutes (every check passes, with the figures
+of run C5). A clean-checkout test run of the landing checks (`.ci/run`) on
+the same commit, beside it, passed in 23.3 minutes.
 
 **Release runs of 1.1 (clean checkout, R1).** On a fresh clone of commit `708a598`
 with an empty build folder and an empty HOME, the flows built both levels to
@@ -181,9 +190,9 @@ accesses wait on one event (total bench time 38.1 to about 16 s). The
 hand-off views and reports are written again from the final layouts
 (`doc/views/MANIFEST`, `doc/reports/`). Sign-off: M8 and S13, SIGNOFF PASS
 each, recorded in `runs/signoff.csv`; project checks C5, every check passes.
-The clean-checkout release run, `make signoff SIGNOFF_ARGS=--release` on a
-fresh clone (run R2), had not ended when this commit was made; its verdicts
-and time are added to the README when it ends.
+From a clean checkout, `make signoff SIGNOFF_ARGS=--release` ran to its end
+in 105 minutes with both levels at SIGNOFF PASS at the release bars and every
+project check passing (run R2, above).
 
 ### 1.1
 
