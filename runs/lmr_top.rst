@@ -283,3 +283,60 @@ setup, worst over modes         -0.6 ps     +1.5 ps     +23.2 ps
 hold, worst over modes          +22.6 ps    +22.4 ps    +21.4 ps
 setup, mode func (flow)         +15.5 ps    +12.9 ps    +23.0 ps
 ==============================  ==========  ==========  ==========
+
+T27: the top's tree balanced at its root, and the core clock skew
+-----------------------------------------------------------------
+
+The project's clock check on T26 gave 97.0 ps of core clock skew across
+the partitions and the top at SS, 3 ps inside the specification's 100 ps.
+The partitions' registers arrived from 554.6 to 575.3 ps and the top's
+from 478.2 ps. Grouping the top's registers by the clock gate that feeds
+them, with the router's extraction of T26 at SS, shows where the early ones
+come from:
+
+=====================  =========  ==================  ==================
+top registers behind   registers  T26 (ps)            T27 (ps)
+=====================  =========  ==================  ==================
+flit gate              1,027      479.3 to 492.6      503.5 to 528.6
+schedule gate          1,400      498.1 to 525.0      506.6 to 540.9
+no gate                647        479.2 to 501.7      511.3 to 536.2
+history gate           212        492.2 to 504.7      520.4 to 533.3
+count gate             632        510.4 to 527.2      525.5 to 551.8
+=====================  =========  ==================  ==================
+
+The tree builder spends its skew bound (``LMR_CTS_MAX_SKEW``, 50 ps) on
+the timing of the top's own paths. On T26 it hung the flit and schedule
+gates straight on the last delay buffer, reaching them 395 ps before the
+last register, and clocked the 1,027 flit output registers about 30 ps
+ahead of the rest. No repair had moved a clock net: the paths hold only the
+tree's own buffers. With a bound of 20 ps (T27) it puts a balanced root of
+three levels ahead of every gate and the ungated registers, and the top's
+registers arrive from 503.5 ps. A bound of 10 ps gave the same layout, and
+a fourth delay buffer ahead of the tree on top of it (skew 50 ps) left the
+flow's setup at -13.2 ps on a count SRAM's write data, whose clock hangs
+ahead of its registers (tried, not kept). The spread inside the top stays
+about 48 ps after routing, against 28.6 ps at the tree stage.
+
+The project's clock check (``make checks-clock-tree``, on the sign-off's
+extraction of T27 from ``signoff run --only slack,electrical``):
+
+==========================  ==================  ==================
+core_clk arrival            T26 (C5)            T27
+==========================  ==================  ==================
+top, SS                     478.2 to 527.6 ps   504.6 to 552.1 ps
+partition 0, SS             563.8 to 574.9 ps   562.6 to 573.7 ps
+partition 1, SS             564.2 to 575.3 ps   564.2 to 575.3 ps
+partition 2, SS             556.2 to 567.3 ps   557.7 to 568.8 ps
+partition 3, SS             554.6 to 565.7 ps   554.9 to 566.0 ps
+skew, SS                    97.0 ps             70.7 ps
+insertion, SS               575.3 ps            575.3 ps
+top, FF                     259.7 to 299.3 ps   273.9 to 314.9 ps
+partitions, FF              306.2 to 321.5 ps   306.5 to 321.5 ps
+skew, FF                    61.8 ps             47.7 ps
+==========================  ==================  ==================
+
+Sign-off's timing on T27 (slack and electrical only): setup +21.0 ps (mode
+func, SS), hold +7.7 ps (mode shift, BC; T26 +21.4 ps), from partition 3's
+``acc_count[4]`` through its shift-mode view into ``u_engine3.operand_q[4]``:
+the top's registers now take the scan clock about 25 ps later than before,
+against the partitions' scan clock H-tree, which did not move.

@@ -77,7 +77,11 @@ export CTS_CLUSTER_SIZE ?= 20
 export CTS_CLUSTER_DIAMETER ?= 40
 export CTS_BUF_LIST ?= BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export TOP_CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_R
-export LMR_CTS_MAX_SKEW ?= 50
+# The tree builder spends the skew bound on timing. At 50 ps it hung the flit and schedule gates
+# straight on the delay buffers and clocked the flit output registers 30 ps ahead of the rest, the
+# top's earliest 478 ps against the partitions' 555 to 575 ps at SS (T26). At 20 ps it puts a
+# balanced root ahead of every gate, and the top's registers arrive from 503 ps (T27)
+export LMR_CTS_MAX_SKEW ?= 20
 # Buffers between the core clock multiplexer and the top's own tree, which bring the top's
 # registers into the window of the partitions' registers behind their H-tree
 export TOP_CORE_DELAY_BUFFERS ?= 3
