@@ -23,6 +23,7 @@ help:
 	@echo "make model     protocol models"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
 	@echo "make views     hand-off views of both levels"
+	@echo "make views views-reports VIEWS_RELEASE=1   views and reports stamped from a commit without local changes"
 	@echo "make mutants-equivalence   proof that the surviving partition mutant is equivalent"
 
 # Checks on every landing

@@ -11,6 +11,7 @@ proc views_fail {message} {
 
 set role $::env(VIEW_CHECK_ROLE)
 set corner $::env(VIEW_CHECK_CORNER)
+set mode $::env(VIEW_CHECK_MODE)
 
 # Port delays of the written constraints, each referred to the clock's edge at
 # its port. A budget with a reference pin counts from the mean of the early
@@ -86,12 +87,12 @@ proc port_slacks {path ports} {
 }
 
 if {$role eq "flat"} {
-  # Time the layout flat, without port delays, then refer each port delay
-  # to its clock port and write them as the context of both sessions
+  # Time the layout flat, then refer each port delay to its clock port and
+  # write them as the context of both sessions
   source [file join [file dirname [info script]] timing_session.tcl]
   set ports {}
   set context [open $::env(VIEW_CONTEXT) w]
-  puts $context "# Port delays of lmr_top at $corner, each referred to its clock's edge at the port"
+  puts $context "# Port delays of lmr_top in mode $mode at $corner, each referred to its clock's edge at the port"
   set latency {}
   foreach delay [port_delays $::env(VIEW_FULL_SDC)] {
     lassign $delay kind value clock side reference names
@@ -114,11 +115,18 @@ if {$role eq "flat"} {
     }
   }
   close $context
+
+  # Replace the written delays by the referred ones, so that both sessions
+  # read the same numbers
+  foreach delay [port_delays $::env(VIEW_FULL_SDC)] {
+    lassign $delay kind value clock side reference names
+    unset_${kind}_delay -clock [get_clocks $clock] -$side [get_ports $names]
+  }
   source $::env(VIEW_CONTEXT)
 
   set timed [port_slacks $::env(VIEW_SLACKS) $ports]
-  puts "views check: flat timing at $corner, [llength [lsort -unique $ports]] ports with a delay, $timed with a setup path"
-  puts "views check: PASS flat reference at $corner"
+  puts "views check: flat timing in mode $mode at $corner, [llength [lsort -unique $ports]] ports with a delay, $timed with a setup path"
+  puts "views check: PASS flat reference in mode $mode at $corner"
   exit 0
 }
 
@@ -364,16 +372,16 @@ dict for {name slacks} $reference {
 foreach group [lsort [dict keys $interfaces]] {
   set setup [expr {[dict exists $interfaces $group max] ? [format %.1f [dict get $interfaces $group max]] : "none"}]
   set hold [expr {[dict exists $interfaces $group min] ? [format %.1f [dict get $interfaces $group min]] : "none"}]
-  puts "views check: interface $group at $corner, worst flat slack setup $setup ps, hold $hold ps"
+  puts "views check: interface $group at $corner in mode $mode, worst flat slack setup $setup ps, hold $hold ps"
 }
 
 foreach side {max min} {
-  puts [format "views check: %s at %s, largest difference %.1f ps (views less flat) at %s, views at most %.1f ps above flat" \
-    [expr {$side eq "max" ? "setup" : "hold"}] $corner [dict get $worst $side] [dict get $worst_port $side] \
+  puts [format "views check: %s at %s in mode %s, largest difference %.1f ps (views less flat) at %s, views at most %.1f ps above flat" \
+    [expr {$side eq "max" ? "setup" : "hold"}] $corner $mode [dict get $worst $side] [dict get $worst_port $side] \
     [dict get $above $side]]
 }
 if {$over} {
-  puts "views check: FAIL at $corner, $over of $compared port slacks more than $optimistic ps above or $pessimistic ps below flat timing"
+  puts "views check: FAIL at $corner in mode $mode, $over of $compared port slacks more than $optimistic ps above or $pessimistic ps below flat timing"
   exit 1
 }
-puts "views check: PASS at $corner, $compared port slacks from $optimistic ps above to $pessimistic ps below flat timing"
+puts "views check: PASS at $corner in mode $mode, $compared port slacks from $optimistic ps above to $pessimistic ps below flat timing"

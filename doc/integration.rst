@@ -12,8 +12,8 @@ Hand-off views
 
 ``make views`` writes every view from the final layouts of both levels into
 ``build/views`` (``$(BUILD)/views``). ``doc/views/MANIFEST`` gives the size and
-sha256 of each file, with the commit that it was built from, and
-``doc/views`` holds a copy of each small text view.
+sha256 of each file, with the commit that it was built from (see "Release
+views" below), and ``doc/views`` holds a copy of each small text view.
 
 =========================  =====================================================  ==========================================
 file                       content                                                made by
@@ -200,21 +200,25 @@ Measured port timing
 ~~~~~~~~~~~~~~~~~~~~
 
 The integrator check (below) times every port with a budget flat on the
-final layouts listed in ``doc/views/MANIFEST``, with the 5% OCV and the
-budgets above, and with ideal input transitions in place of the driving
-cell. The worst slack of each interface, in ps:
+final layouts listed in ``doc/views/MANIFEST``, in both modes, with the 5%
+OCV and the budgets above, and with ideal input transitions in place of the
+driving cell. The worst slack of each interface, in ps, from
+``make views-check`` on the views of release 1.2:
 
-=====================================================  ========  =======  ========  =======
-interface                                              SS setup  SS hold  FF setup  FF hold
-=====================================================  ========  =======  ========  =======
-PHY data (``phyK_data``, ``phyK_shadow``, valid)       139.1     190.3    114.2     335.8
-PHY offsets (``phyK_offset``)                          37.0      404.3    300.6     204.6
-flit (``flit_data``, ``flit_valid``, start)            175.2     112.7    365.0     44.7
-sideband in (``sb_rx_data``, valid, ``sb_tx_ready``)   62.6      123.4    232.3     49.4
-sideband out (``sb_tx_data``, valid, ``sb_rx_ready``)  48.0      84.4     220.6     43.2
-ring in (``ring_in_data``, ``ring_in_valid``)          1944.0    74.8     2265.4    33.2
-ring out (``ring_out_data``, ``ring_out_valid``)       2135.7    123.2    2377.5    50.2
-=====================================================  ========  =======  ========  =======
+============================================================  =====  ========  =======  ========  =======
+interface                                                     mode   SS setup  SS hold  FF setup  FF hold
+============================================================  =====  ========  =======  ========  =======
+PHY data (``phyK_data``, ``phyK_shadow``, valid)              func   156.5     188.4    120.2     334.4
+PHY offsets (``phyK_offset``)                                 func   40.8      404.2    301.7     204.5
+flit (``flit_data``, ``flit_valid``, start)                   func   195.8     103.6    371.3     39.0
+sideband in (``sb_rx_data``, valid, ``sb_tx_ready``)          func   85.6      122.9    237.0     52.7
+sideband out (``sb_tx_data``, valid, ``sb_rx_ready``)         func   90.6      116.0    254.0     56.1
+ring in (``ring_in_data``, ``ring_in_valid``)                 func   1942.2    92.0     2257.3    35.9
+ring out (``ring_out_data``, ``ring_out_valid``)              func   2129.0    140.4    2375.9    62.6
+scan in (``scan_in``)                                         shift  1449.0    107.7    1574.6    47.4
+scan out (``scan_out``)                                       shift  6160.7    171.7    6402.0    91.1
+PHY offsets (``phyK_offset``)                                 shift  6316.1    179.3    6495.7    91.3
+============================================================  =====  ========  =======  ========  =======
 
 Resets
 ------
@@ -414,46 +418,63 @@ real views.
 Integrator check
 ----------------
 
-``make views-check`` loads the views as you would. It reads the technology
-LEF, ``lmr_top.lef`` and the Liberty of mode ``func`` at one corner, builds a
-wrapper whose ports go straight to the block's pins, and times every port
-that has a budget from the Liberty, with the clocks, loads, case analysis,
-block-wide derates and port delays of ``lmr_top_func.sdc``. It then times the
-same ports flat on the final layout (the routed netlists with both SPEF
-files), in the project's own flat timing session, and compares the worst
-setup and hold slack of each port. Port delays with a reference pin are
-turned into plain delays on the clock port, from the reference register's
-clock arrival in the flat session, so that both sessions read the same
-numbers. It also checks the LEF against the final DEF (every pin's layer and
-shape, on the outline), the power pins and the obstructions on M1 to M7, and
-that the LEF and the Liberty have the same pins.
+``make views-check`` loads the views as you would, in each mode. It reads
+the technology LEF, ``lmr_top.lef`` and the mode's Liberty at one corner
+(``lmr_top_ss.lib`` and ``lmr_top_ff.lib`` in mode ``func``,
+``lmr_top_shift_ss.lib`` and ``lmr_top_shift_ff.lib`` in mode ``shift``),
+builds a wrapper whose ports go straight to the block's pins, and times every
+port that has a budget in that mode from the Liberty, with the clocks, loads,
+case analysis, block-wide derates and port delays of the mode's written SDC
+(``lmr_top_func.sdc`` or ``lmr_top_shift.sdc``). It then times the same ports
+flat on the final layout (the routed netlists with both SPEF files), in the
+project's own flat timing session, and compares the worst setup and hold
+slack of each port. In mode ``shift`` the ports with a budget are
+``scan_in``, ``scan_out`` and ``phyK_offset``, and the flat session holds
+``scan_en`` at its loads as the sign-off does. Port delays with a reference
+pin are turned into plain delays on the clock port, from the reference
+register's clock arrival in the flat session, so that both sessions read the
+same numbers. It also checks the LEF against the final DEF (every pin's layer
+and shape, on the outline), the power pins and the obstructions on M1 to M7,
+and that the LEF and the Liberty have the same pins. Both modes run to their
+end, and the check fails if either fails.
 
-A port's slack from the views may be at most 5 ps above the flat one, half
-the hold uncertainty, which covers the interpolation in the model's tables.
-It may be at most 30 ps below, the setup uncertainty. The model keeps one
-arc for each port and clock edge, so where a port's paths differ in their
-clock arrivals, the arc can join the worst data of one path with the worst
-clock of another and read less slack than any single path. A model of the
-wrong corner, or a wrong arc, reads more slack or far less, and fails.
+A port's slack from the views may be at most 5 ps above the flat one in
+either mode, half the hold uncertainty, which covers the interpolation in
+the model's tables. In mode ``func`` it may be at most 30 ps below, the setup
+uncertainty. The model keeps one arc for each port and clock edge, so where
+a port's paths differ in their clock arrivals, the arc can join the worst
+data of one path with the worst clock of another and read less slack than
+any single path. In mode ``shift`` this cannot happen, because each scan
+input reaches only the first flop of its chain and each scan or offset output
+leaves one register. A path search from every one of these ports on the
+final layouts found one register each (40 inputs, 720 outputs). Every arc is
+then a single path, so mode ``shift`` allows the same 5 ps below flat timing
+as above it. A model of the wrong corner, or a wrong arc, reads more slack or
+far less, and fails.
 
 On the final layouts listed in ``doc/views/MANIFEST`` the check gave these
-figures (slack from the views less flat slack, over the 8,284 setup and
-hold slacks of the 4,142 ports with a timed path):
+figures (slack from the views less flat slack, over the setup and hold
+slacks of every port with a timed path):
 
-======  ==================  ==================  ========================================
-corner  most above flat     most below flat     where the views read least
-======  ==================  ==================  ========================================
-SS      +1.9 ps             -21.8 ps (hold)     ``ring_in_data``, ``sb_tx_data`` (hold)
-FF      +1.0 ps             -11.5 ps (hold)     ``ring_in_data``, ``sb_tx_data`` (hold)
-======  ==================  ==================  ========================================
+=====  ======  ======  ===============  ===============  ==========================================
+mode   corner  slacks  most above flat  most below flat  where the views read least
+=====  ======  ======  ===============  ===============  ==========================================
+func   SS      8,284   +1.2 ps          -18.6 ps (hold)  ``ring_in_data``, ``sb_tx_data`` (hold)
+func   FF      8,284   +0.6 ps          -9.5 ps (hold)   ``ring_in_data``, ``sb_tx_data`` (hold)
+shift  SS      1,520   +1.7 ps (hold)   -0.9 ps (hold)   ``scan_out`` (hold)
+shift  FF      1,520   +0.7 ps (hold)   -0.3 ps          ``scan_out``, ``phyK_offset``
+=====  ======  ======  ===============  ===============  ==========================================
 
-All other interfaces agree within 2 ps. The LEF matched the DEF in all
+In mode ``func`` every interface but ``ring_in_data``, ``sb_tx_data`` and
+``sb_tx_ready`` agrees within 1.5 ps. The LEF matched the DEF in all
 4,243 signal pins.
 
-``make views-check-bad`` runs the check on a Liberty of the wrong corner
-(the FF model given as SS) and on a copy of the LEF with one pin moved by
-1 um, and passes only if both fail. The first failed with 8,137 of the
-8,284 slacks out of bounds, the second on the moved pin.
+``make views-check-bad`` runs the check on the FF model given as the SS one,
+in each mode, and on a copy of the LEF with one pin moved by 1 um, and passes
+only if all three fail. They failed with 8,263 of the 8,284 slacks out of
+bounds in mode ``func``, with all 1,520 in mode ``shift`` (up to 573 ps above
+flat timing in setup and 488 ps below in hold), and on the moved pin
+(``core_clk``).
 
 Reports
 -------
@@ -478,19 +499,43 @@ Each target runs from the final layouts, which ``make signoff`` (or
 ``make mod-final mod-views top-final``) builds. ``make views`` makes them
 first if they are missing or out of date.
 
-=============================  ====================================================================
+=============================  ===================================================================================
 target                         what it does
-=============================  ====================================================================
+=============================  ===================================================================================
 ``make views``                 every view below, then ``doc/views`` and its manifest
 ``make views-gds``             the merged GDS
 ``make views-layout``          netlists, SPEF files and the LEF
 ``make views-sdc``             the written SDC files of both levels and modes, each read back
 ``make views-lib``             the four Liberty files
 ``make views-publish``         ``doc/views/MANIFEST`` and the committed copies
-``make views-check``           the integrator check at SS and FF
-``make views-check-bad``       the check on a wrong-corner Liberty and a moved pin, which must fail
+``make views-check``           the integrator check in modes ``func`` and ``shift`` at SS and FF
+``make views-check-bad``       the check on a wrong-corner Liberty in each mode and a moved pin, which must fail
 ``make views-reports``         the Gray-bus and idle-power reports in ``doc/reports``
-=============================  ====================================================================
+=============================  ===================================================================================
+
+Release views
+~~~~~~~~~~~~~
+
+Each view and report names the commit that it was built from, and a work
+tree with local changes is stamped "with local changes", which you cannot
+check out. For a hand-off, write them in release mode::
+
+    make views views-reports VIEWS_RELEASE=1
+
+In release mode every step that writes a source commit (the written SDC
+files, the manifest with the committed copies, and both reports) fails on a
+work tree whose tracked files have local changes, and names each changed file
+as ``git status --porcelain`` lists it. The same test runs before the first
+long step, so a refused run stops within seconds. Untracked files do not
+count, because the flow reads only files that tracked files name and the
+build folder is untracked. Changes under ``doc/views`` and ``doc/reports`` do
+not count either, because the run writes both afresh.
+
+A release writes them in a fresh clone of the release commit, beside the
+clean-checkout ``make signoff SIGNOFF_ARGS=--release`` run. The views and
+reports then name that commit, and you commit the new ``doc/views`` and
+``doc/reports`` from the clone. A tracked file that the run itself changes is
+refused like any other.
 
 Status
 ------

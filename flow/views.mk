@@ -62,7 +62,12 @@ VIEWS_LIB = $(VIEWS_OUT)/lmr_top$(if $(filter shift,$(1)),_shift)_$(2).lib
 VIEWS_MODES := func shift
 VIEWS_CORNERS := ss ff
 
-.PHONY: views views-inputs views-gds views-layout views-sdc views-lib views-publish \
+# Release mode (VIEWS_RELEASE=1): every file that names its source commit
+# refuses a tree whose tracked files have local changes
+VIEWS_RELEASE ?=
+VIEWS_RELEASE_FLAG := $(if $(filter-out 0,$(VIEWS_RELEASE)),--release)
+
+.PHONY: views views-release-tree views-inputs views-gds views-layout views-sdc views-lib views-publish \
   views-check views-check-bad views-reports views-report-gray-bus views-report-idle-power
 
 # The steps run in order, since each reads the files of the one before
@@ -71,12 +76,18 @@ views:
 	$(MAKE) --no-print-directory -j1 -f $(firstword $(MAKEFILE_LIST)) views-gds views-layout views-sdc views-lib views-publish; \
 	echo "views: every view in $(VIEWS_OUT) took $$(( $$(date +%s) - start )) s"
 
+# Refuse a tree with local changes before the long steps of a release
+views-release-tree:
+ifneq ($(VIEWS_RELEASE_FLAG),)
+	@python3 $(VIEWS_SCRIPTS)/source_commit.py --release
+endif
+
 # Refuse to start without the final layouts, or with a top built on older
 # partition views, and record the layouts' sums, which the manifest checks
 VIEWS_SOURCES = $(VIEWS_TOP_ODB) $(VIEWS_TOP_DEF) $(VIEWS_TOP_GDS) $(VIEWS_MOD_ODB) $(VIEWS_MOD_GDS) \
   $(VIEWS_MOD_LEF) $(VIEWS_MOD_LIB_SS) $(VIEWS_MOD_LIB_FF)
 
-views-inputs: | $(VIEWS_LAYOUTS)
+views-inputs: views-release-tree | $(VIEWS_LAYOUTS)
 	@for file in $(VIEWS_SOURCES); do \
 	  [ -s $$file ] || { echo "views: FAIL, no final layout file $$file"; exit 1; }; \
 	done
@@ -132,7 +143,7 @@ views-sdc-$(1)-$(2): views-inputs
 	  VIEW_SDC=$$(VIEWS_ROOT)/constraints/$(1)_$(2).sdc VIEW_OUT=$$(VIEWS_WORK)/$(1)_$(2).raw.sdc $$(VIEWS_SDC_RUN),sdc_$(1)_$(2))
 	python3 $$(VIEWS_SCRIPTS)/sdc_compact.py compact --raw $$(VIEWS_WORK)/$(1)_$(2).raw.sdc \
 	  --ports $$(VIEWS_WORK)/$(1)_$(2).raw.sdc.ports --out $$(call VIEWS_SDC,$(1),$(2)) \
-	  --title "$(1) constraints, mode $(2)" --source constraints/$(1)_$(2).sdc
+	  --title "$(1) constraints, mode $(2)" --source constraints/$(1)_$(2).sdc $$(VIEWS_RELEASE_FLAG)
 	$$(call views_step,reading back the constraints of $(1) in mode $(2),$$(VIEWS_SDC_CONTEXT_$(3)) \
 	  VIEW_SDC=$$(call VIEWS_SDC,$(1),$(2)) VIEW_OUT=$$(VIEWS_WORK)/$(1)_$(2).readback.sdc $$(VIEWS_SDC_RUN),sdc_$(1)_$(2)_readback)
 	python3 $$(VIEWS_SCRIPTS)/sdc_compact.py compare --raw $$(VIEWS_WORK)/$(1)_$(2).raw.sdc \
@@ -169,41 +180,62 @@ views-publish:
 	@sha256sum --quiet -c $(VIEWS_WORK)/layouts.sha256 \
 	  || { echo "views: FAIL, the final layouts changed while the views were written"; exit 1; }
 	python3 $(VIEWS_SCRIPTS)/publish.py --views $(VIEWS_OUT) --doc $(VIEWS_DOC) --limit 2000000 \
-	  --sources $(VIEWS_WORK)/layouts.sha256
+	  --sources $(VIEWS_WORK)/layouts.sha256 $(VIEWS_RELEASE_FLAG)
 
 # Integrator check: the block by its LEF and Liberty in a wrapper, against
-# flat timing of the final layout, at each corner in mode func
+# flat timing of the final layout, in each mode at each corner
 VIEWS_CHECK_OUT ?= $(VIEWS_OUT)/check
+VIEWS_CHECK_LEF ?= $(VIEWS_LEF)
 VIEWS_CHECK_LIB_SS ?= $(call VIEWS_LIB,func,ss)
 VIEWS_CHECK_LIB_FF ?= $(call VIEWS_LIB,func,ff)
-VIEWS_CHECK_LEF ?= $(VIEWS_LEF)
-# The model may read a port's slack 5 ps above flat timing (half the hold
-# uncertainty) for table interpolation, and 30 ps below it (the setup
+VIEWS_CHECK_SHIFT_LIB_SS ?= $(call VIEWS_LIB,shift,ss)
+VIEWS_CHECK_SHIFT_LIB_FF ?= $(call VIEWS_LIB,shift,ff)
+# Mode func: the model may read a port's slack 5 ps above flat timing (half
+# the hold uncertainty) for table interpolation, and 30 ps below it (the setup
 # uncertainty), since it pairs the latest data with the earliest clock where a
 # port reaches registers of different clock arrival
 VIEWS_CHECK_OPTIMISTIC ?= 5
 VIEWS_CHECK_PESSIMISTIC ?= 30
-VIEWS_CHECK_RUN = VIEW_OPTIMISTIC=$(VIEWS_CHECK_OPTIMISTIC) VIEW_PESSIMISTIC=$(VIEWS_CHECK_PESSIMISTIC) \
-  VIEW_TECH_LEF=$(VIEWS_TECH_LEF) \
-  VIEW_DEF=$(VIEWS_TOP_DEF) $(VIEWS_SCRIPTS)/check.sh
+# Mode shift: 5 ps each way for the interpolation, half the hold uncertainty
+# of scan_clk as in mode func. The 30 ps for merged arcs does not apply here,
+# because every scan input reaches one chain head and every scan or offset
+# output leaves one register, so each arc is one path. On the views of
+# release 1.2 the check read at most 1.7 ps above and 0.9 ps below flat timing.
+VIEWS_CHECK_SHIFT_OPTIMISTIC ?= 5
+VIEWS_CHECK_SHIFT_PESSIMISTIC ?= 5
+VIEWS_CHECK_RUN = VIEW_TECH_LEF=$(VIEWS_TECH_LEF) VIEW_DEF=$(VIEWS_TOP_DEF) $(VIEWS_SCRIPTS)/check.sh
+VIEWS_CHECK_FUNC = $(VIEWS_FLAT_ENV) VIEW_OPTIMISTIC=$(VIEWS_CHECK_OPTIMISTIC) VIEW_PESSIMISTIC=$(VIEWS_CHECK_PESSIMISTIC) \
+  $(VIEWS_CHECK_RUN)
+VIEWS_CHECK_SHIFT = $(VIEWS_FLAT_ENV) VIEW_OPTIMISTIC=$(VIEWS_CHECK_SHIFT_OPTIMISTIC) \
+  VIEW_PESSIMISTIC=$(VIEWS_CHECK_SHIFT_PESSIMISTIC) $(VIEWS_CHECK_RUN)
 
+# Both modes run to their end, then one verdict
 views-check:
-	@$(VIEWS_FLAT_ENV) $(VIEWS_CHECK_RUN) $(VIEWS_CHECK_OUT) $(call VIEWS_SDC,lmr_top,func) \
-	  $(VIEWS_CHECK_LEF) SS=$(VIEWS_CHECK_LIB_SS) FF=$(VIEWS_CHECK_LIB_FF)
+	@status=0; \
+	$(VIEWS_CHECK_FUNC) $(VIEWS_CHECK_OUT)/func func $(call VIEWS_SDC,lmr_top,func) \
+	  $(VIEWS_CHECK_LEF) SS=$(VIEWS_CHECK_LIB_SS) FF=$(VIEWS_CHECK_LIB_FF) || status=1; \
+	$(VIEWS_CHECK_SHIFT) $(VIEWS_CHECK_OUT)/shift shift $(call VIEWS_SDC,lmr_top,shift) \
+	  $(VIEWS_CHECK_LEF) SS=$(VIEWS_CHECK_SHIFT_LIB_SS) FF=$(VIEWS_CHECK_SHIFT_LIB_FF) || status=1; \
+	if [ $$status -ne 0 ]; then echo "views check: FAIL"; exit 1; fi; \
+	echo "views check: PASS in modes func and shift at SS and FF"
 
-# The same check on a Liberty of the wrong corner and on a LEF with one pin
-# moved, each of which must fail
+# The same check on a Liberty of the wrong corner in each mode and on a LEF
+# with one pin moved, each of which must fail. They share the flat references
+# of views-check.
 VIEWS_BAD := $(VIEWS_CHECK_OUT)/bad
 
 views-check-bad:
 	@mkdir -p $(VIEWS_BAD)
 	@python3 $(VIEWS_SCRIPTS)/move_pin.py $(VIEWS_LEF) $(VIEWS_BAD)/moved_pin.lef
 	@$(CHECKS_DIR)/expect_failure.sh $(VIEWS_BAD) \
-	  "views check, the fast Liberty given as the slow one" "views check: FAIL at SS" \
-	    "$(VIEWS_FLAT_ENV) VIEW_REFERENCES=$(VIEWS_CHECK_OUT) $(VIEWS_CHECK_RUN) $(VIEWS_BAD)/corner \
+	  "views check, the fast Liberty given as the slow one in mode func" "views check: FAIL at SS in mode func" \
+	    "VIEW_REFERENCES=$(VIEWS_CHECK_OUT)/func $(VIEWS_CHECK_FUNC) $(VIEWS_BAD)/corner func \
 	       $(call VIEWS_SDC,lmr_top,func) $(VIEWS_LEF) SS=$(VIEWS_CHECK_LIB_FF)" \
+	  "views check, the fast Liberty given as the slow one in mode shift" "views check: FAIL at SS in mode shift" \
+	    "VIEW_REFERENCES=$(VIEWS_CHECK_OUT)/shift $(VIEWS_CHECK_SHIFT) $(VIEWS_BAD)/shift_corner shift \
+	       $(call VIEWS_SDC,lmr_top,shift) $(VIEWS_LEF) SS=$(VIEWS_CHECK_SHIFT_LIB_FF)" \
 	  "views check, a LEF with one pin moved" "views check: FAIL, pin .* moved" \
-	    "$(VIEWS_FLAT_ENV) VIEW_REFERENCES=$(VIEWS_CHECK_OUT) $(VIEWS_CHECK_RUN) $(VIEWS_BAD)/pin \
+	    "VIEW_REFERENCES=$(VIEWS_CHECK_OUT)/func $(VIEWS_CHECK_FUNC) $(VIEWS_BAD)/pin func \
 	       $(call VIEWS_SDC,lmr_top,func) $(VIEWS_BAD)/moved_pin.lef SS=$(VIEWS_CHECK_LIB_SS)"
 
 # Reports from the views' netlists and parasitics, written into doc/reports
@@ -212,7 +244,7 @@ VIEWS_REPORT_INPUTS = $(VIEWS_TOP_NETLIST) $(VIEWS_MOD_NETLIST) $(VIEWS_TOP_SPEF
 
 views-reports: views-report-gray-bus views-report-idle-power
 
-views-report-gray-bus:
+views-report-gray-bus: views-release-tree
 	@mkdir -p $(VIEWS_REPORT_WORK)
 	@failed=0; \
 	for corner in SS FF; do \
@@ -222,10 +254,10 @@ views-report-gray-bus:
 	done; \
 	python3 $(VIEWS_ROOT)/scripts/hand_off_report.py gray-bus --out $(VIEWS_REPORTS)/gray_bus.txt \
 	  --target views-report-gray-bus --run $(VIEWS_REPORT_WORK) --inputs $(VIEWS_REPORT_INPUTS) \
-	  --fragments $(VIEWS_REPORT_WORK)/gray_bus_SS.txt $(VIEWS_REPORT_WORK)/gray_bus_FF.txt || failed=1; \
+	  --fragments $(VIEWS_REPORT_WORK)/gray_bus_SS.txt $(VIEWS_REPORT_WORK)/gray_bus_FF.txt $(VIEWS_RELEASE_FLAG) || failed=1; \
 	[ $$failed -eq 0 ]
 
-views-report-idle-power:
+views-report-idle-power: views-release-tree
 	@mkdir -p $(VIEWS_REPORT_WORK)
 	@status=0; $(VIEWS_FLAT_ENV) CHECK_SCOPE=power_window/tb/dut CHECK_IDLE_LIMIT=$(CHECKS_IDLE_LIMIT) CHECK_ANNOTATED=95 \
 	  CHECK_BENCH_FILES="$(CHECKS_BENCH_FILES)" CHECK_SDC_FUNC=$(call VIEWS_SDC,lmr_top,func) \
@@ -233,5 +265,5 @@ views-report-idle-power:
 	  $(CHECKS_DIR)/idle_power.sh $(VIEWS_REPORT_WORK)/power $(VIEWS_MOD_NETLIST) $(VIEWS_TOP_NETLIST) || status=$$?; \
 	python3 $(VIEWS_ROOT)/scripts/hand_off_report.py idle-power --out $(VIEWS_REPORTS)/idle_power.txt \
 	  --target views-report-idle-power --run $(VIEWS_REPORT_WORK) --inputs $(VIEWS_REPORT_INPUTS) \
-	  --fragment $(VIEWS_REPORT_WORK)/idle_power.txt || status=1; \
+	  --fragment $(VIEWS_REPORT_WORK)/idle_power.txt $(VIEWS_RELEASE_FLAG) || status=1; \
 	exit $$status

@@ -4,8 +4,10 @@
 import argparse
 import hashlib
 import os
-import subprocess
 import sys
+
+sys.dont_write_bytecode = True
+from source_commit import source_commit  # noqa: E402
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 TEXT = (".sdc", ".lef", ".lib")
@@ -24,15 +26,6 @@ def fail(message):
     sys.exit(1)
 
 
-def source_commit():
-    commit = subprocess.run(["git", "-C", ROOT, "rev-parse", "HEAD"], capture_output=True, text=True)
-    changes = subprocess.run(["git", "-C", ROOT, "status", "--porcelain", "--untracked-files=no"],
-                             capture_output=True, text=True)
-    if commit.returncode or changes.returncode:
-        fail("no commit of the work tree")
-    return commit.stdout.strip() + (" with local changes" if changes.stdout.strip() else "")
-
-
 def digest(path):
     sha = hashlib.sha256()
     with open(path, "rb") as file:
@@ -47,6 +40,7 @@ def main():
     parser.add_argument("--doc", required=True)
     parser.add_argument("--limit", type=int, required=True, help="largest text view committed, in bytes")
     parser.add_argument("--sources", required=True, help="sha256 sums of the final layouts the views come from")
+    parser.add_argument("--release", action="store_true", help="refuse a tree with local changes")
     args = parser.parse_args()
 
     names = sorted(name for name in os.listdir(args.views)
@@ -54,7 +48,7 @@ def main():
     for needed in (".gds", ".lef", ".lib", ".v", ".spef", ".sdc"):
         if not any(name.endswith(needed) for name in names):
             fail(f"no {needed} view in {args.views}")
-    commit = source_commit()
+    commit = source_commit(args.release, fail)
     os.makedirs(args.doc, exist_ok=True)
 
     # Copy the small text views, each marked with its generator and commit
