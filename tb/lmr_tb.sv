@@ -20,6 +20,10 @@ module lmr_tb;
   localparam int STOP_LAST = 14;
   localparam int FLAG_EDGES = 3;
 
+  // Test-mode case: single pulses at the scan clock's 100 MHz
+  localparam int SCAN_PULSES = 8;
+  localparam real SCAN_PERIOD = 10.0;
+
   // Partner purposes of alignment frames
   localparam int FRAMES_ALIGN = 0;
   localparam int FRAMES_HOLD = 1;
@@ -155,6 +159,10 @@ module lmr_tb;
   int counts_compared;
   longint case_flits;
 
+  // Core and ring clocks held low while scan_clk replaces them
+  bit core_clk_held;
+  bit ring_clk_held;
+
   // Word clock controls: an absolute next edge time avoids rounding drift
   bit wclk_on [4];
   real wclk_next [4];
@@ -250,6 +258,14 @@ module lmr_tb;
   longint phy_word [4];
   logic [271:0] dead_mask [4];
   logic [271:0] low_mask [8];
+
+  // Test pattern: every lane sends a PRBS-8 sequence, whose 255 windows of 8 bits all differ, so
+  // that any output word names its bit position whatever the deskew offset
+  bit phy_pattern;
+  longint pattern_words [4];
+  logic [7:0] pattern_window [255];
+  int pattern_position [256];
+  int pattern_last [128];
 
   // Shadow mismatch model: rates per code with period 8, or one flagged phase in 7
   int lane_rate [4][34][30];
@@ -448,12 +464,19 @@ module lmr_tb;
   // ---------------------------------------------------------------------------------------------
 
   initial begin
+    real resume;
     core_period = 1.0;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
     core_clk = 1'b0;
     #(0.5);
     forever begin
+      if (core_clk_held) begin
+        wait (!core_clk_held);
+        resume = 0.5 + core_period * $ceil(($realtime - 0.5) / core_period);
+        if (resume > $realtime)
+          #(resume - $realtime);
+      end
       core_clk = 1'b1;
       #(core_period / 2.0);
       core_clk = 1'b0;
@@ -462,9 +485,16 @@ module lmr_tb;
   end
 
   initial begin
+    real resume;
     ring_clk = 1'b0;
     #(1.3);
     forever begin
+      if (ring_clk_held) begin
+        wait (!ring_clk_held);
+        resume = 1.3 + RING_PERIOD * $ceil(($realtime - 1.3) / RING_PERIOD);
+        if (resume > $realtime)
+          #(resume - $realtime);
+      end
       ring_clk = 1'b1;
       #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
@@ -828,6 +858,19 @@ module lmr_tb;
 
     codes = phy_offset[k];
 
+    // Send the next word of the test pattern, each lane from its own start in the sequence
+    if (phy_pattern) begin
+      for (int l = 0; l < 34; l++) begin
+        /*verilator unroll_disable*/
+        data[8*l +: 8] = pattern_window[(8 * pattern_words[k] + 29 * l + 61 * k) % 255];
+      end
+      phy_data[k] <= data;
+      phy_shadow[k] <= data;
+      phy_valid[k] <= 1'b1;
+      pattern_words[k]++;
+      return;
+    end
+
     // A held module sends invalid words, with other data on the lanes, until the bench moves it on
     if (phy_hold[k]) begin
       phy_data[k] <= filler_word(wclk_edges[k], 7);
@@ -942,6 +985,11 @@ module lmr_tb;
   for (genvar k = 0; k < 4; k++) begin : g_phy
     always @(posedge wclk[k])
       phy_step(k);
+
+    // The word side runs on scan_clk in test mode
+    always @(posedge scan_clk)
+      if (test_mode)
+        phy_step(k);
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -1834,6 +1882,9 @@ module lmr_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+    core_clk_held = 1'b0;
+    ring_clk_held = 1'b0;
+    phy_pattern = 1'b0;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     wrst_n = '0;
@@ -1882,6 +1933,7 @@ module lmr_tb;
       train_relock_words[k] = 0;
       phy_bit[k] = -1;
       phy_word[k] = 0;
+      pattern_words[k] = 0;
       skew_ui[k] = 0;
       dead_mask[k] = '0;
       last_codes[k] = '0;
@@ -3858,6 +3910,14 @@ module lmr_tb;
     case_begin("ebuf_word_clock_stop_after_restart_module_0", "DR-3");
     stop_after_restart(0);
     case_end();
+
+    // With test_mode high and scan_en low, every clock root takes scan_clk, so each scan pulse is
+    // one cycle of every domain. The stream through the buffers and the deskew must move on by
+    // exactly one word per pulse, at its rising edge, and not at all when test_mode changes while
+    // every clock is low.
+    case_begin("ebuf_test_mode_scan_pulses");
+    test_mode_scan_pulses();
+    case_end();
   endtask
 
   // Step the stop of module k's word clock over the first writes after a word reset, and watch its
@@ -3902,6 +3962,128 @@ module lmr_tb;
     word_reset_pulse(k, 6.0);
     wait_link(8, 6000, "restart after the stopped word clock");
     flit_tolerate = 1'b0;
+  endtask
+
+  // Fill the pattern's windows from x^8 + x^6 + x^5 + x^4 + 1, bit 0 first on the wire
+  function automatic void pattern_build();
+    bit stream [262];
+    for (int n = 0; n < 262; n++) begin
+      /*verilator unroll_disable*/
+      stream[n] = (n < 8) ? (n == 0) : stream[n-2] ^ stream[n-3] ^ stream[n-4] ^ stream[n-8];
+    end
+    for (int v = 0; v < 256; v++) begin
+      /*verilator unroll_disable*/
+      pattern_position[v] = -1;
+    end
+    for (int p = 0; p < 255; p++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++) begin
+        /*verilator unroll_disable*/
+        pattern_window[p][i] = stream[p + i];
+      end
+      if (pattern_position[pattern_window[p]] >= 0)
+        fail($sformatf("bench: pattern window %02h repeats", pattern_window[p]));
+      pattern_position[pattern_window[p]] = p;
+    end
+  endfunction
+
+  // Each output lane of flit_data must have moved on by the given number of words since the last
+  // look, which becomes the reference of the next; a negative number only takes the reference.
+  // A move of d bits is 32 d words modulo 255, since 8 x 32 = 256.
+  function automatic void pattern_check(input int words, input string when);
+    int position;
+    int moved;
+    int wrong;
+    int first;
+    int first_moved;
+    wrong = 0;
+    for (int b = 0; b < 128; b++) begin
+      /*verilator unroll_disable*/
+      position = $isunknown(flit_data[8*b +: 8]) ? -1 : pattern_position[flit_data[8*b +: 8]];
+      if (position < 0 || pattern_last[b] < 0)
+        moved = -1;
+      else
+        moved = (32 * ((position - pattern_last[b] + 255) % 255)) % 255;
+      if ((words >= 0 && moved != words) || position < 0) begin
+        if (wrong == 0) begin
+          first = b;
+          first_moved = moved;
+        end
+        wrong++;
+      end
+      pattern_last[b] = position;
+    end
+    if (wrong > 0 && words < 0)
+      fail($sformatf("%s: %0d of 128 output lanes carry no pattern word, the first module %0d lane %0d",
+                     when, wrong, first / 32, first % 32));
+    else if (wrong > 0)
+      fail($sformatf("%s: %0d of 128 output lanes did not move by %0d words, module %0d lane %0d moved by %0d (-1: no pattern word)",
+                     when, wrong, words, first / 32, first % 32, first_moved));
+  endfunction
+
+  task automatic test_mode_scan_pulses();
+    int prior;
+
+    // Keep the link down after a core reset and fill every pipeline with the pattern
+    pattern_build();
+    p_align_start_hold = 1'b1;
+    prior = msg_count[OP_ALIGN_REQ];
+    core_reset_pulse(8.0 * core_period);
+    expect_message(OP_ALIGN_REQ, prior, 2000, "ALIGN_REQ before the test-mode pulses");
+    phy_pattern = 1'b1;
+    wait_cycles(100);
+    clear_errors();
+
+    // Follow the stream on core_clk
+    @(negedge core_clk);
+    pattern_check(-1, "pattern on flit_data");
+    repeat (16) begin
+      @(negedge core_clk);
+      pattern_check(1, "core_clk cycle before test mode");
+    end
+
+    // Hold every functional clock low from this falling edge
+    core_clk_held = 1'b1;
+    ring_clk_held = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      wclk_stop(k);
+    end
+    #(2.0 * RING_PERIOD);
+    if (core_clk !== 1'b0 || ring_clk !== 1'b0 || wclk !== 4'h0)
+      fail("bench: a functional clock is still running");
+    pattern_check(0, "functional clocks stopped");
+
+    // Single scan pulses at 100 MHz
+    test_mode = 1'b1;
+    #(SCAN_PERIOD / 2.0);
+    pattern_check(0, "test_mode raised");
+    for (int p = 1; p <= SCAN_PULSES; p++) begin
+      /*verilator unroll_disable*/
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      pattern_check(1, $sformatf("scan pulse %0d, rising edge", p));
+      scan_clk = 1'b0;
+      #(SCAN_PERIOD / 2.0);
+      pattern_check(0, $sformatf("scan pulse %0d, falling edge", p));
+    end
+    test_mode = 1'b0;
+    #(SCAN_PERIOD / 2.0);
+    pattern_check(0, "test_mode lowered");
+
+    // Restart the word clocks and core_clk together. Their first edges differ by less than 2 ns,
+    // which the buffers take as phase wander.
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      wclk_start(k, rand_phase());
+    end
+    core_clk_held = 1'b0;
+    ring_clk_held = 1'b0;
+    repeat (32) begin
+      @(negedge core_clk);
+      pattern_check(1, "core_clk cycle after test mode");
+    end
+    check_errors(32'h0, 32'h0000_00FF, "after the test-mode pulses");
   endtask
 
   // ---------------------------------------------------------------------------------------------
