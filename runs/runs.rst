@@ -90,6 +90,7 @@ T23    GDS                     +20.6 (sign-off)    +15.3        0         see S1
 T24    GDS                     -0.6 (sign-off)     +22.6        0         n/a      41,218          partition run 25; sign-off reads long wires 6-8% higher in capacitance
 T25    GDS                     +1.5 (sign-off)     +22.4        0         n/a      39,664          setup margin 30 ps in the repair on extracted wires
 T26    GDS                     +23.2 (sign-off)    +21.4        0         see S13  41,908          and 30 ps in the repair after the tree
+T27    GDS                     +21.0 (sign-off)    +7.7         0         see S14  39,688          tree skew bound 20 ps: core_clk skew 70.7 ps at SS
 =====  ======================  ==================  ===========  ========  =======  ==============  =====================================================
 
 Runs S1 to S7 are the top's sign-off runs. The flow's own figures of T7 to

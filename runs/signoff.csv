@@ -26,16 +26,16 @@ lmr_top,bench_cycles,25686
 lmr_top,bench_flit_bits_per_cycle,1024
 lmr_top,bench_idle_end_ns,11116.5
 lmr_top,bench_idle_start_ns,9116.5
-lmr_top,cell_area_um2,4781.96
+lmr_top,cell_area_um2,4573.48
 lmr_top,core_area_um2,111727
 lmr_top,die_area_um2,113542
 lmr_top,excepted_endpoints,8050
 lmr_top,exceptions,39
-lmr_top,hold_slack_ns,0.021429
+lmr_top,hold_slack_ns,0.007729
 lmr_top,max_delays_ns,0.7
 lmr_top,period_ns,1
-lmr_top,power_mw,59.7452
-lmr_top,setup_slack_ns,0.023217
+lmr_top,power_mw,32.8486
+lmr_top,setup_slack_ns,0.020973
 lmr_top,synth_cells,17145
 lmr_top,timed_endpoints,27054
-lmr_top,wire_length_um,691499
+lmr_top,wire_length_um,688739
