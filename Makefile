@@ -14,6 +14,7 @@ include flow/lmr_mod/flow.mk
 -include checks/checks.mk
 include checks/mutants/mutants.mk
 include flow/views.mk
+include eco/eco.mk
 
 .PHONY: help ci ci-signoff-mod ci-signoff-top ci-flow ci-early signoff bench model clean
 
@@ -25,6 +26,7 @@ help:
 	@echo "make views     hand-off views of both levels"
 	@echo "make views views-reports VIEWS_RELEASE=1   views and reports stamped from a commit without local changes"
 	@echo "make mutants-equivalence   proof that the surviving partition mutant is equivalent"
+	@echo "make eco-cases-on-release   ECO bench cases on the release RTL (eco-cases-seen-to-fail expects them to fail)"
 
 # Checks on every landing
 # The two sign-off runs go side by side with the partition's flow

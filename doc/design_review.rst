@@ -243,3 +243,20 @@ that covers them.
        later sweep's first load counts a timeout at once and stays out of
        that sweep.
      - phase
+   * - C-3
+     - high
+     - A module's word clock stops for 300 cycles in the search and runs
+       again without a word reset. Its reader went on while the writer stood
+       still, so after the restart the two pointers stay 7 entries apart and
+       every read is stale. Each alignment failure returns to ``ALIGN_REQ``
+       without the reset that restarts the buffers, so every later attempt
+       fails the same way, and the link stays down until a word reset. After
+       a loss in data mode, ``ALIGN_REQ`` also leaves before the partitions'
+       reset, so attempts run while a word clock is still stopped.
+     - ECO: every alignment failure resets the core side of every partition
+       for 16 cycles, as a loss does, which restarts every elastic buffer.
+       The link leaves reset only after that reset has ended and all four
+       partitions show ``sts_running``. *Poitiers-D2D interface*, section
+       "Word clock stopped outside idle", gives the recovery bounds.
+     - wclk_stop: a stop of 250 to 410 cycles in the search, the check, the
+       wait for SDM and data mode, without a word reset and once with one

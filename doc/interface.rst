@@ -278,6 +278,55 @@ partition for 16 cycles, which restarts every elastic buffer, and realigns.
 The same applies during a hold. The reset waits until no drain is running, and
 a sweep discards the windows that it cuts.
 
+Word clock stopped outside idle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outside link idle the PHY can stop a module's word clock, for a retrain or a
+clock switch, and start it again without a pulse on ``wrstK_n``. The block
+then returns to data mode by itself.
+
+While the clock is stopped, the module's reader goes on reading entries that
+are no longer written. They read as stale or overwritten, which sets the
+module's bits in ``ERRORS`` [7:0] and keeps ``lane_valid`` low. Because the lap
+tag has 2 bits, 8 of every 32 such reads match the reader's lap again and give
+old words with ``lane_valid`` high. None of them reaches ``flit_data`` with
+``flit_valid`` high, because the first stale read comes earlier and ends the
+stream.
+
+In data mode or a hold, the stop is a loss as described above. During an
+alignment the attempt in progress fails by the rules above, in practice by the
+search's time-out, by ``lane_valid`` low in the check, or by SDM in only some
+modules. Every failed attempt is followed by the same reset as a loss: the
+core side of every partition is reset for 16 cycles, which restarts every
+elastic buffer. The top sends the next ``ALIGN_REQ`` only after that reset has
+ended and all four partitions show ``sts_running``. A partition whose word
+clock is stopped cannot restart its buffer, so no ``ALIGN_REQ`` leaves while a
+word clock is stopped, and ``STATUS`` shows link state 0 meanwhile.
+
+Once the clock runs again, the buffer restarts through its restart handshake
+and the link realigns. An alignment attempt takes at most 531 cycles of its
+own (256 of search, 3 for the offsets and 272 of check), plus the partner's
+answers: ``ALIGN_START`` after ``ALIGN_REQ``, and SDM after ``ALIGN_DONE``,
+which must come within the 4,096-cycle limit. From a failed attempt to the
+next ``ALIGN_REQ``, the reset and the restart take at most 64 cycles, and up to
+68 cycles more while a drain runs. A word reset abandons the attempt in
+progress at once, since ``sts_wrst`` rises. Counted in ``core_clk`` cycles from
+the first word clock edge, or from the end of a word reset, flit 0 reaches
+``flit_data`` within these bounds, to which you add the partner's answers in
+each attempt:
+
+==============  ===============================  =============  ==========================
+restart         attempts                         ``ALIGN_REQ``  flit 0 within (cycles)
+==============  ===============================  =============  ==========================
+no word reset   the one in progress, which can   at most 2      2 x 531 + 64 = 1,126
+                still fail, and one more
+word reset      the first after the reset        1              531 + 64 = 595
+==============  ===============================  =============  ==========================
+
+The flits after the recovery are numbered from 0, as after any alignment, and
+none is lost, repeated or reordered. Each failed attempt counts in ``ERRORS``
+[23:20].
+
 Flit numbers
 ~~~~~~~~~~~~
 

@@ -1,0 +1,149 @@
+Word clock stopped outside idle
+===============================
+
+A PHY can stop one module's word clock outside link idle, for a retrain or a
+clock switch, and run it again without a pulse on ``wrstK_n``. *Poitiers-D2D
+interface*, section "Word clock stopped outside idle", requires the link to
+return to data mode by itself within a stated bound. The release RTL does not:
+after such a stop during an alignment the link stays down until a word reset.
+This folder holds the bench cases that show it (row C-3 of *Design review*),
+as a patch to the release bench, and the trace that found the cause. The RTL
+change of the ECO is a later step and is not here.
+
+Cause
+-----
+
+The trace (``trace.txt``, from ``make eco-trace``) confirms the cause read from
+the link's state machine. While module 1's word clock is stopped in the search,
+its reader runs on over the 8 entries, which read in turn as stale,
+overwritten and, once in every 32 reads, valid again for 8 reads (old words
+whose 2-bit lap tag matches the reader's lap once more). When the clock runs
+again, the writer resumes at the count where it stopped, so the reader stays 7
+entries ahead of it (fill 25 of 32) and every read is stale. Both pointers then
+advance at the same rate, and nothing brings them back into step.
+
+Every alignment failure, here the search's time-out every 268 cycles, sends
+the link back to ``ALIGN_REQ`` (``REQ after a failure`` in the trace). Only a
+loss in data mode or in a hold raises ``loss``, which resets the partitions'
+core side for 16 cycles and restarts every elastic buffer. No attempt
+therefore restarts the stopped module's buffer, and each fails the same way.
+A stop in the check fails 10 cycles later on ``lane_valid`` and leaves module
+2's buffer overwritten at fill 10. A stop in the wait for SDM fails on SDM in
+only three modules. The bench's word reset after the bound restarts the buffer
+(fill 4), and the next attempt reaches data mode.
+
+The trace also shows a second fault on the same path. After a loss in data
+mode the link leaves reset in the very next cycle, before the partitions'
+reset has started, so ``ALIGN_REQ`` goes out while module 0's word clock is
+still stopped (cycle 9975). The reset then stops module 0's reader, which
+cannot restart without its clock, and the search times out (cycle 10307).
+Once the clock runs, the buffer restarts through its own handshake and the
+link recovers in 275 cycles. This costs failed attempts and breaks the rule
+that ``ALIGN_REQ`` waits until every partition shows ``sts_running``.
+
+The fix that the trace points to, given in row C-3: every alignment failure
+raises the loss, and the link leaves reset only after the partitions' reset
+has ended and all four show ``sts_running``.
+
+Cases
+-----
+
+``bench.patch`` adds the run ``wclk_stop`` to the top's bench and lists it in
+``tb/runs.txt`` and ``tb/README.rst``. Each case starts in data mode and forces
+an alignment through ``CONTROL`` [0], except the data mode case, which stops
+the clock once 16 flits have arrived. The clock then runs again at a new
+phase.
+
+========================================  ======  =============================  ======  =============
+case                                      module  stop                           cycles  restart
+========================================  ======  =============================  ======  =============
+word_clock_stop_in_search                 1       8 cycles after ALIGN_START     300     no reset
+word_clock_stop_in_check                  2       100 cycles after ALIGN_START   250     no reset
+word_clock_stop_waiting_for_sdm           3       when ALIGN_DONE is taken       333     no reset
+word_clock_stop_waiting_for_sdm_module_0  0       when ALIGN_DONE is taken       270     no reset
+word_clock_stop_in_data_mode              0       after 16 flits                 410     no reset
+word_clock_stop_in_check_word_reset       2       100 cycles after ALIGN_START   250     word reset
+========================================  ======  =============================  ======  =============
+
+Every case checks, at the top's ports only, that:
+
+* no ``ALIGN_REQ`` leaves while the clock is stopped
+* flit 0 of a new alignment arrives within 1,510 cycles of the restart, after
+  at most two ``ALIGN_REQ`` (787 cycles from the end of the word reset, after
+  one ``ALIGN_REQ``, in the last case)
+* 64 flits then follow in order in the same alignment, and ``ERRORS`` [7:0]
+  and [23:20] stay clear
+
+The bounds are those of the specification's table with this partner's answers
+added, 192 cycles per attempt (see ``tb/README.rst``). The stop lengths avoid
+multiples of 32 cycles, after which a buffer could come back in step by
+chance.
+
+Running
+-------
+
+=============================  =====================================================================
+target                         what it does
+=============================  =====================================================================
+``eco-cases-on-release``       copies ``rtl/`` and ``tb/`` into ``BUILD/eco/cases``, applies only
+                               ``bench.patch``, runs ``wclk_stop`` in Verilator and the four-state
+                               simulator through ``tb/bench.mk``, lists each failed case with its
+                               errors, and fails when a case fails
+``eco-cases-seen-to-fail``     runs the same and passes only when every case fails in both
+                               simulators, with its record in ``BUILD/eco/seen_to_fail.txt``
+``eco-trace``                  builds the patched bench with ``trace_probe.sv`` bound into it and
+                               writes ``BUILD/eco/trace/trace.log``
+=============================  =====================================================================
+
+Given a case that passes (``bring_up`` in ``ECO_EXPECTED_FAILURES``),
+``eco-cases-seen-to-fail`` reports it as not seen to fail and fails. The
+Verilator build takes about 4 minutes. The run itself takes about 0.5 s in
+Verilator and 1 s in the four-state simulator.
+
+Result on the release RTL
+-------------------------
+
+``make eco-cases-seen-to-fail`` on the RTL of the release checkout (commit
+2350f6f) saw every case fail in both simulators, with the same errors in each:
+
+========================================  =====================================  ==========================
+case                                      ALIGN_REQ while stopped                back in data mode
+========================================  =====================================  ==========================
+word_clock_stop_in_search                 1                                      no, 5 ALIGN_REQ in 1,548
+word_clock_stop_in_check                  1                                      no, 6 ALIGN_REQ in 1,546
+word_clock_stop_waiting_for_sdm           1                                      no, 6 ALIGN_REQ in 1,550
+word_clock_stop_waiting_for_sdm_module_0  1                                      no, 6 ALIGN_REQ in 1,548
+word_clock_stop_in_data_mode              2                                      in 275 cycles
+word_clock_stop_in_check_word_reset       1                                      in 244 cycles
+========================================  =====================================  ==========================
+
+Key lines of the Verilator log::
+
+    ERROR at 863.500 ns: module 1: 1 ALIGN_REQ sent while its word clock was stopped, before its buffer could restart
+    ERROR at 2411.300 ns: module 1: link not back in data mode 1548 cycles after its word clock ran again (bound 1510): 5 ALIGN_REQ since, ERRORS 00600022 (overflow 2, underflow 2, 6 alignment failures)
+    CASE word_clock_stop_in_search ... FAILED with 2 errors
+    ERROR at 10373.500 ns: module 0: 2 ALIGN_REQ sent while its word clock was stopped, before its buffer could restart
+      back in data mode 275 cycles after the word clock ran again, 0 ALIGN_REQ since (bound 1510)
+    CASE word_clock_stop_in_data_mode ... FAILED with 1 errors
+    BENCH FAIL (10 errors)
+
+The four alignment cases show C-3 itself. The last two fail only on the
+``ALIGN_REQ`` sent during the stop: the loss in data mode and the word reset
+restart the buffer, so their recovery meets the bound.
+
+A trial of the fix on a copy of the link's state machine, outside the project
+(a failure goes to reset and raises the loss, and reset waits one cycle for
+the loss), passes all six cases in the four-state simulator, with recoveries
+of 230 to 305 cycles, and the ten existing runs still pass there. It was not
+run in Verilator.
+
+Not checked
+-----------
+
+* The cases run at one seed, with fixed phases and stop lengths. A stop in
+  the wait for ``ALIGN_START`` or in a hold is not run.
+* No sweep runs during a stop, so the loss reset's wait for a drain is not
+  exercised.
+* The old words read as valid during a stop are seen only in the trace. The
+  cases see them only if one reached ``flit_data`` as a flit.
+* The cases have not been run on the netlists.
