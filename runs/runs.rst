@@ -57,6 +57,7 @@ M5     whole run, partition (run 20)  port_buffers fails: scan_in[2], scan_in[3]
 M6     whole run, partition (run 21)  power and IR fail: the bench ran the partition's scan clock at 1 ns (scan clock from the root gate)
 M7     whole run, partition (run 21)  SIGNOFF PASS: setup +23.2 ps, hold +9.8 ps, utilization 61.2%, mutants 93.3% and 100%; recorded
 M8     whole run, partition (run 25)  SIGNOFF PASS: setup +23.5 ps, hold +9.8 ps, utilization 61.2%, mutants 93.3% and 100% (the top's bench alone 90% and 100%); recorded
+M9     whole run, partition (run 25)  SIGNOFF PASS with the top bench's test-mode case: setup +23.5 ps, hold +9.8 ps, mutants 96.7% and 100% (the top's bench alone 93.3%); recorded
 =====  =============================  ===================================================================
 
 Top level ``lmr_top``
@@ -117,6 +118,11 @@ S12    whole run, T23, after M7         SIGNOFF PASS: setup +20.6 ps, hold +15.3
 R1     both levels, --release, clean    partition FAIL on mutants (83.3%, its own bench not counted at a release); top: all pass but levels
 S13    whole run, T26, after M8         SIGNOFF PASS: setup +23.2 ps, hold +21.4 ps (mode shift, BC), IR 0.39%, DRC and LVS clean; recorded
 R2     both levels, --release, clean    make signoff from a clean clone of 5af1998: both SIGNOFF PASS at the release bars, every check passes; 6,322 s
+S14    whole run, T27, beside M9        every group passes but levels, which ran at its start while M9 was still running; recorded (power 32.8 mW without the partitions' own runs)
+S14L   levels, after M9                 pass
+S14b   whole run, T27, after M9         SIGNOFF PASS: setup +21.0 ps, hold +7.7 ps (mode shift, BC), IR 0.31%, power 59.7 mW, DRC and LVS clean; recorded
+R3     both levels, --release, clean    clone of 2350f6f, stopped: partition PASS; top record fails on S14's power figure (59.7 against 32.8 mW)
+R4     both levels, --release, clean    R4_RESULT
 =====  ===============================  ===================================================================
 
 The record *Top-level runs* in this folder gives cause and fix of runs T7

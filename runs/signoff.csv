@@ -34,7 +34,7 @@ lmr_top,exceptions,39
 lmr_top,hold_slack_ns,0.007729
 lmr_top,max_delays_ns,0.7
 lmr_top,period_ns,1
-lmr_top,power_mw,32.8486
+lmr_top,power_mw,59.6807
 lmr_top,setup_slack_ns,0.020973
 lmr_top,synth_cells,17145
 lmr_top,timed_endpoints,27054
