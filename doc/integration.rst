@@ -203,21 +203,22 @@ The integrator check (below) times every port with a budget flat on the
 final layouts listed in ``doc/views/MANIFEST``, in both modes, with the 5%
 OCV and the budgets above, and with ideal input transitions in place of the
 driving cell. The worst slack of each interface, in ps, from
-``make views-check`` on the views of release 1.2:
+``make views-check`` on the views of release 1.3 (written from a fresh clone of
+commit ``7e78289``):
 
 ============================================================  =====  ========  =======  ========  =======
 interface                                                     mode   SS setup  SS hold  FF setup  FF hold
 ============================================================  =====  ========  =======  ========  =======
-PHY data (``phyK_data``, ``phyK_shadow``, valid)              func   156.5     188.4    120.2     334.4
-PHY offsets (``phyK_offset``)                                 func   40.8      404.2    301.7     204.5
-flit (``flit_data``, ``flit_valid``, start)                   func   195.8     103.6    371.3     39.0
-sideband in (``sb_rx_data``, valid, ``sb_tx_ready``)          func   85.6      122.9    237.0     52.7
-sideband out (``sb_tx_data``, valid, ``sb_rx_ready``)         func   90.6      116.0    254.0     56.1
-ring in (``ring_in_data``, ``ring_in_valid``)                 func   1942.2    92.0     2257.3    35.9
-ring out (``ring_out_data``, ``ring_out_valid``)              func   2129.0    140.4    2375.9    62.6
-scan in (``scan_in``)                                         shift  1449.0    107.7    1574.6    47.4
-scan out (``scan_out``)                                       shift  6160.7    171.7    6402.0    91.1
-PHY offsets (``phyK_offset``)                                 shift  6316.1    179.3    6495.7    91.3
+PHY data (``phyK_data``, ``phyK_shadow``, valid)              func   236.4     181.9    157.8     331.8
+PHY offsets (``phyK_offset``)                                 func   40.8      399.4    301.7     203.0
+flit (``flit_data``, ``flit_valid``, start)                   func   182.6     102.5    374.0     34.9
+sideband in (``sb_rx_data``, valid, ``sb_tx_ready``)          func   85.5      108.2    242.1     43.4
+sideband out (``sb_tx_data``, valid, ``sb_rx_ready``)         func   96.4      116.9    253.1     61.4
+ring in (``ring_in_data``, ``ring_in_valid``)                 func   1948.7    90.5     2260.8    37.4
+ring out (``ring_out_data``, ``ring_out_valid``)              func   2124.3    156.3    2375.4    66.1
+scan in (``scan_in``)                                         shift  1434.4    133.2    1554.5    62.0
+scan out (``scan_out``)                                       shift  6162.8    134.9    6419.3    60.5
+PHY offsets (``phyK_offset``)                                 shift  6349.7    141.0    6523.0    62.7
 ============================================================  =====  ========  =======  ========  =======
 
 Resets
@@ -452,7 +453,7 @@ then a single path, so mode ``shift`` allows the same 5 ps below flat timing
 as above it. A model of the wrong corner, or a wrong arc, reads more slack or
 far less, and fails.
 
-On the final layouts listed in ``doc/views/MANIFEST`` the check gave these
+On the final layouts of release 1.2 the check gave these
 figures (slack from the views less flat slack, over the setup and hold
 slacks of every port with a timed path):
 
@@ -464,6 +465,11 @@ func   FF      8,284   +0.6 ps          -9.5 ps (hold)   ``ring_in_data``, ``sb_
 shift  SS      1,520   +1.7 ps (hold)   -0.9 ps (hold)   ``scan_out`` (hold)
 shift  FF      1,520   +0.7 ps (hold)   -0.3 ps          ``scan_out``, ``phyK_offset``
 =====  ======  ======  ===============  ===============  ==========================================
+
+On the views of release 1.3 the largest differences in mode ``func`` were
+-18.8 ps at SS and -9.8 ps at FF (hold at ``ring_in_data``), with the views at
+most 1.0 ps above flat, and in mode ``shift`` the views read at most 1.9 ps
+above flat at SS and 0.7 ps at FF.
 
 In mode ``func`` every interface but ``ring_in_data``, ``sb_tx_data`` and
 ``sb_tx_ready`` agrees within 1.5 ps. The LEF matched the DEF in all
