@@ -340,3 +340,11 @@ func, SS), hold +7.7 ps (mode shift, BC; T26 +21.4 ps), from partition 3's
 ``acc_count[4]`` through its shift-mode view into ``u_engine3.operand_q[4]``:
 the top's registers now take the scan clock about 25 ps later than before,
 against the partitions' scan clock H-tree, which did not move.
+
+The whole sign-off of T27, run after the partition's M9 (S14b): SIGNOFF
+PASS, setup +21.0 ps (mode func, SS), +75.7 ps (mode shift, WC), hold
++24.2 ps (mode func, FF), +7.7 ps (mode shift, BC), IR drop 0.31%, DRC and
+LVS clean, 39,688 cells placed. Its first run S14 went beside M9 and failed
+only levels, which it judged at its start, before M9 had finished; it also
+took the partitions' power before their run had written it (32.8 mW against
+59.7 mW).
