@@ -13,56 +13,113 @@ and one partition `lmr_mod`, hardened once and placed four times.
 
 The pictures in `doc/img/` are written by the flows' picture scripts (`flow/lmr_top/image.tcl`, `flow/lmr_mod/image.tcl`).
 
-**Status (release 1.2).** Both levels pass the whole sign-off of the
-machine's `signoff` command on the final layouts of this release: the
-partition `lmr_mod` in run M8 and the top level `lmr_top` in run S13, with
-M8 beside it (SIGNOFF PASS each). The top's sign-off times mode shift
+**Status (release 1.3).** Both levels pass the whole sign-off of the
+machine's `signoff` command at the release bars from a clean checkout (run
+R4, below): the partition `lmr_mod` and the top level `lmr_top`, SIGNOFF PASS
+each, with every project check passing. The runs of record in the working
+checkout are M9 (partition, SIGNOFF PASS) and S14b (top, SIGNOFF PASS); their
+figures are in `runs/signoff.csv`. The top's sign-off times mode shift
 through the partition's shift-mode views (corners WC, TC and BC) and mode
-func through its function-mode views (SS, TT, FF). The project's own checks
-on those layouts (run C5, `make checks-*` targets run in three streams) all
-pass. The table gives each target against its measured figure with the run
-that measured it. Every figure comes from the layouts that the flows build
-from the design files of commit `5a1d938` (partition run 25, top run T26);
-later commits change records and documents only. The runs are recorded in
-`runs/`, with short excerpts of the sign-off reports in `runs/excerpts/`.
-`signoff/pending` lists one weakness that no check fails (see "Open" below).
+func through its function-mode views (SS, TT, FF). The table gives each
+target against its measured figure with the run that measured it. Every
+figure comes from the layouts that the flows build from the design files of
+commit `7e78289` (partition run 25, unchanged since release 1.2; top run
+T27). The runs are recorded in `runs/`, with short excerpts of the sign-off
+reports and the worst paths of each level, mode and binding corner in
+`runs/excerpts/`. `signoff/pending` is empty.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| flit throughput | 1,024 bits per core cycle | 1,024 | M8, S13 (workload run) |
-| bits compared | 1,088 per word cycle | 1,088 | M8, S13 (workload run) |
-| setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +23.5 ps; top +23.2 ps (mode func, SS), +66.8 ps (mode shift, WC) | M8, S13 |
-| hold at SS and FF | slack >= 0 | partition +9.8 ps; top +24.8 ps (mode func, FF), +21.4 ps (mode shift, BC, through the partition's shift-mode views) | M8, S13 |
-| flat timing across the hierarchy | slack >= 0 | mode func: setup +27.7 ps (SS), hold +15.9 ps (FF); mode shift: setup +262.4 ps (SS), hold +33.5 ps (SS) and +9.5 ps (FF) | C5 |
-| core_clk insertion / skew | <= 600 ps through the hierarchy / <= 100 ps | insertion 575.3 ps at SS; skew across partitions and top 97.0 ps at SS, 61.8 ps at FF | C5 |
-| word clock insertion / skew | <= 350 ps / <= 80 ps | 266.4 ps from the partition pin; 17.9 ps at SS | C5 |
-| clock-path transition | 80 ps at every tree pin (the constraints' limit) | 0 pins over in either mode at either level, SS, TT and FF; worst 72.7 ps (mode shift, SS, at partition 0's core clock multiplexer copy), top's own tree 69.0 ps | C5 |
+| flit throughput | 1,024 bits per core cycle | 1,024 | M9, S14b (workload run) |
+| bits compared | 1,088 per word cycle | 1,088 | M9, S14b (workload run) |
+| setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +23.5 ps; top +21.0 ps (mode func, SS), +75.7 ps (mode shift, WC) | M9, S14b |
+| hold at SS and FF | slack >= 0 | partition +9.8 ps; top +24.2 ps (mode func, FF), +7.7 ps (mode shift, BC, through the partition's shift-mode views) | M9, S14b |
+| flat timing across the hierarchy | slack >= 0 | mode func: setup +21.0 ps (SS), hold +15.9 ps (FF); mode shift: setup +264.1 ps (SS), hold +33.5 ps (SS) and +9.5 ps (FF) | R4 (checks) |
+| core_clk insertion / skew | <= 600 ps through the hierarchy / <= 100 ps | insertion 575.3 ps at SS; skew across partitions and top 70.7 ps at SS, 47.7 ps at FF | T27, R4 (checks) |
+| word clock insertion / skew | <= 350 ps / <= 80 ps | 266.4 ps from the partition pin; 17.9 ps at SS | R4 (checks) |
+| clock-path transition | 80 ps at every tree pin (the constraints' limit) | 0 pins over in either mode at either level, SS, TT and FF; worst 73.4 ps (mode shift, SS, at the partition's core clock multiplexer copy), top's own tree 72.9 ps | R4 (checks) |
 | Gray pointer buses | <= 700 ps, <= 250 ps spread | at most 147.7 ps delay, 90.8 ps spread at SS, flat, every partition (pass) | Gray-bus report |
-| idle power | <= 15% of full load | 2.3% (2.02 of 88.10 mW in the idle-power report, 2.00 of 87.13 mW in C5; standard cells at TT, SRAMs listed apart) | idle-power report, C5 |
-| SLVT share | <= 25% of cells | partition 9.0%, top 6.4%, block 8.4% | C5 |
-| cells | about 110,000, partition about 24,000 | 111,775 logic cells through the hierarchy; partition 23,660 (33,145 placed) | S13, M8 |
-| partition utilization, aspect | 58% +/- 5 points, about 2:1 | 61.2% after routing (cells and taps over the core); core 134.46 x 66.96 um (2.01:1) | run 25 |
-| die area (specification's goals) | partition <= 9,700 um2, block <= 116,000 um2 | partition 9,443 um2, block 113,542 um2 | M8, S13 |
-| block aspect, channels | about 4:1, <= 12 um | 673.9 x 168.5 um (4.0:1), channels within 12 um | C5 |
-| layers | partition M1-M5, top M1-M7 | partition routed on M2-M5, top on M2-M7 | M8, S13 |
-| static IR drop | 3% per rail (partition 1.0%, top 2.0%) | partition 0.08%, top 0.39% | M8, S13 |
-| DRC, LVS | clean | both levels clean | M8, S13 |
-| scan | every chain shifts | 8 partition chains (the 545 falling-edge capture flops lead chains 0 to 5), 40 top chains pass on the final netlists; the flat shift-hold proof passes at both levels | C5 |
-| four-state run | no control output unknown after reset | pass at both levels | C5 |
-| coverage | 90% lines and branches | partition: both benches 99.3% / 98.9%, the top's bench alone (what binds at a release) 99.3% / 97.8%; top 98.0% / 96.3% | M8, S13 |
-| mutants | 85% of 30, 70% of 20 control | partition 93.3% / 100% with both benches, 90.0% / 100% by the top's bench alone (what binds at a release); one survivor proved equivalent by `make mutants-equivalence`, one listed in `signoff/pending`; top 90% / 75% | M8, S13 |
+| idle power | <= 15% of full load | 2.4% (2.12 of 87.65 mW in the idle-power report, 2.11 of 86.68 mW in R4's check; standard cells at TT, SRAMs listed apart) | idle-power report, R4 (checks) |
+| SLVT share | <= 25% of cells | partition 9.0%, top 7.5%, block 8.6% | R4 (checks) |
+| cells | about 110,000, partition about 24,000 | 111,775 logic cells through the hierarchy; partition 23,660 (33,145 placed) | S14b, M9 |
+| partition utilization, aspect | 58% +/- 5 points, about 2:1 | 61.2% after routing (cells and taps over the core); core 134.46 x 66.96 um (2.01:1) | run 25, M9 |
+| die area (specification's goals) | partition <= 9,700 um2, block <= 116,000 um2 | partition 9,443 um2, block 113,542 um2 | M9, S14b |
+| block aspect, channels | about 4:1, <= 12 um | 673.9 x 168.5 um (4.0:1), channels within 12 um | R4 (checks) |
+| layers | partition M1-M5, top M1-M7 | partition routed on M2-M5, top on M2-M7 | M9, S14b |
+| static IR drop | 3% per rail (partition 1.0%, top 2.0%) | partition 0.08%, top 0.31% | M9, S14b |
+| DRC, LVS | clean | both levels clean | M9, S14b |
+| scan | every chain shifts | 8 partition chains (the 545 falling-edge capture flops lead chains 0 to 5), 40 top chains pass on the final netlists; the flat shift-hold proof passes at both levels | R4 (checks) |
+| four-state run | no control output unknown after reset | pass at both levels | R4 (checks) |
+| coverage | 90% lines and branches | partition: both benches 99.3% / 98.9%, the top's bench alone (what binds at a release) 99.3% / 97.8%; top 98.0% / 96.3% | M9, S14b |
+| mutants | 85% of 30, 70% of 20 control | partition 96.7% / 100% with both benches, 93.3% / 100% by the top's bench alone (what binds at a release); the one survivor is proved equivalent by `make mutants-equivalence`; top 90% / 75% | M9, S14b |
 
 The sign-off reports `clock_latency_ns` as the largest mean clock arrival
-at the top's own port registers over every clock, mode and corner. In S13 its
-0.747 ns is `scan_clk` in mode shift at WC (mean over the 16 scan port
+at the top's own port registers over every clock, mode and corner. In S14b
+its 0.761 ns is `scan_clk` in mode shift at WC (mean over the 16 scan port
 registers), which reaches the top's registers from its west-edge port
 through seven repeaters, the core clock multiplexer, the three delay buffers
 and the core tree; the specification sets no limit on the scan clock's
 insertion. It is not a `core_clk` figure; `core_clk`'s insertion is in the
-table. (S7 gave 0.633 ns, S10 0.680 ns and S12 0.761 ns, the same clock and
-mode.)
+table. (S13 gave 0.747 ns, the same clock and mode; the top's tree now
+starts with a balanced root.)
 
 ## What is closed and what is open
+
+Closed in release 1.3 (T27 in `runs/lmr_top.rst`, M9 and S14b in
+`runs/runs.rst`):
+
+- **Core clock skew across the levels**: 70.7 ps at SS and 47.7 ps at FF
+  (was 97.0 and 61.8 ps), insertion 575.3 ps. The top's tree builder spent
+  its skew bound of 50 ps on timing and clocked the 1,027 flit output
+  registers about 30 ps ahead of the rest of the top, from 478 ps against
+  the partitions' 555 to 575 ps. With the bound at 20 ps it builds a balanced
+  root ahead of every clock gate, and the top's registers arrive from 504.6
+  ps. The arrival spread of each group, before and after, is in the T27
+  record.
+- **The scan clock mutant**: the top's bench now ends its `ebuf` run with
+  single `scan_clk` pulses in place of every clock, with `test_mode` high and
+  `scan_en` low, and checks that each output lane moves by exactly one word
+  at each rising edge of `scan_clk` and at no other time. It catches the
+  partition mutant that inverts the scan clock at the core clock
+  multiplexer: partition mutants 96.7% with both benches (M8: 93.3%), 93.3%
+  by the top's bench alone (M8: 90.0%). It passes on the netlists of both
+  levels. `signoff/pending` is empty.
+- **Worst paths in the records**: `runs/excerpts/` gives, for each level and
+  mode, the worst path at the corner that binds setup and at each corner
+  that binds hold, and the flat timing check's worst setup and hold path in
+  each mode, with clock arrivals at both ends and the largest increments, all
+  written by `scripts/signoff_excerpt.py` from the reports.
+- **Hand-off views from a named commit**: `make views views-reports
+  VIEWS_RELEASE=1` refuses a tree whose tracked files differ from HEAD and
+  names them (seen to refuse a scratch change to this README). The views and
+  reports of this release come from a fresh clone of the release commit.
+- **The integrator's view check in mode shift**: `make views-check` compares
+  the shift-mode Liberty and SDC at SS and FF against flat timing, within
+  5 ps each way (derived in the integration notes), and fails on a
+  wrong-corner shift view.
+
+Open: nothing is listed in `signoff/pending`.
+
+Noticed and left alone: the test-mode case catches the inverted scan clock
+through the extra clock edge that the mutant gives when `test_mode` rises
+with `scan_clk` low; a partition whose core registers took the falling edge
+without that extra edge would pass it, since the top samples the partition's
+outputs on the next rising edge (see the bench's notes). The top's hold in
+mode shift at BC is now +7.7 ps (S13: +21.4 ps), on paths from the
+partitions' count outputs through the shift-mode view into the count
+engines: the top's registers take the scan clock about 25 ps later than on
+T26, and the partitions' scan clock H-tree did not move. The spread of the
+top's own registers stays about 48 ps after routing. The partition's offset
+outputs are budgeted against its registers' mean word-clock arrival, while
+the top counts the PHY's 400 ps from the edge at the block port (see "PHY
+interface timing" in the integration notes); the top's sign-off covers the
+PHY's assumption. A word clock stopped and restarted without a word reset
+during an alignment kept the link down for over 8,000 cycles in a bench
+probe; it is the next functional change, to be made as an ECO on this
+release. The hold of the paths from the top's registers into the partitions'
+pins in mode shift rests on the partition's Liberty view, whose lumped hold
+time reads some 20 ps more pessimistic than the flat timing of the same
+paths.
 
 Closed in release 1.2 (runs 24 and 25 in `runs/lmr_mod.rst`, T24 to T26 in
 `runs/lmr_top.rst`):
@@ -117,28 +174,22 @@ input (`make checks-selftest`).
 
 Open (the row of `signoff/pending`, which no check fails):
 
-- **One partition mutant that no bench catches**: the scan clock inverted at
-  the core clock multiplexer's test input. It changes the clock only with
-  `test_mode` high; no bench run toggles `scan_clk`, and the project's scan
-  shift simulation runs on the netlists, not on RTL mutants. A capture run in
-  test mode is not written yet. Both mutant bars pass without it.
 
-Noticed and left alone: the core clock skew across the levels met its
-100 ps with 3.0 ps to spare at SS on T26 (97.0 ps; 78.3 ps on T23 of release
-1.1): the top's earliest registers now arrive 478 ps after the clock port,
-against the partitions' 555 to 575 ps, after the top's repairs took other
-paths on the new partition views; a fourth delay buffer ahead of the top's
-tree was not tried. The partition's offset outputs are budgeted against
-its registers' mean word-clock arrival, while the top counts the PHY's
-400 ps from the edge at the block port (see "PHY interface timing" in the
-integration notes); the top's sign-off covers the PHY's assumption. The
-integrator check compares mode func only. A word clock stopped and
-restarted without a word reset during an alignment kept the link down for
-over 8,000 cycles in a bench probe, which was not pursued. The hold of the
-paths from the top's registers into the partitions' pins in mode shift rests
-on the partition's Liberty view, whose lumped hold time (146 ps at FF behind
-the scan clock pin) reads some 20 ps more pessimistic than the flat timing of
-the same paths.
+**Release run of 1.3 (clean checkout, R4).** On a fresh clone of commit `7e78289` with an empty build
+folder and an empty HOME, `make signoff SIGNOFF_ARGS=--release` ran to its
+end with exit status 0 in 6,033 s (101 minutes): the flows to GDS in about 6
+minutes (their final DEF equal the working checkout's byte for byte), the
+partition's sign-off at the release bars in 24 minutes (SIGNOFF PASS, the
+record check matching M9's figures), the top's in 41 minutes (SIGNOFF PASS,
+levels and the record check against S14b included), and the project's checks
+in three streams in 34 minutes (every check passes, figures in the table
+above). A second fresh clone of the same commit wrote the hand-off views and
+reports with `make views views-reports VIEWS_RELEASE=1` and passed `make
+views-check` in 47 minutes, beside it. A clean-checkout run of the landing
+checks (`.ci/run`) on the same commit passed in 23.2 minutes. An earlier
+release run R3, of commit `2350f6f`, was stopped: its partition passed, and
+its top's record check failed on the power figure of S14, which had been
+recorded before the partition's run had written its power.
 
 **Release run of 1.2 (clean checkout, R2).** On a fresh clone of commit
 `5af1998` with an empty build folder and an empty HOME, `make signoff
@@ -176,6 +227,25 @@ were still running in that checkout when release 1.1 was written; its results
 (run C4) came from the same layouts in the working checkout.
 
 ## Release notes
+
+### 1.3
+
+Release 1.3 is built from commit `7e78289`, and the commit that carries
+these notes is tagged `v1.3`; later commits on the release change records,
+documents and the committed views only. Changes since 1.2: the top's clock
+tree is built with a skew bound of 20 ps (T27), which takes the core clock
+skew across the levels from 97.0 to 70.7 ps at SS; the top's bench has a
+test-mode case that clocks the block from `scan_clk` and catches the last
+surviving partition mutant, so `signoff/pending` is empty; the excerpts in
+`runs/excerpts/` carry the worst paths of each level, mode and binding
+corner and of the flat timing check; `make views views-reports
+VIEWS_RELEASE=1` refuses a tree with local changes, and the views and
+reports of this release come from a fresh clone of `7e78289`; `make
+views-check` compares mode shift too. Sign-off: M9 and S14b, SIGNOFF PASS
+each, recorded in `runs/signoff.csv`. The specification now covers a word
+clock stopped outside idle (review row C-3), with failing bench cases kept
+as a patch in `eco/` (`make eco-cases-seen-to-fail`); the fix is the next
+release's ECO.
 
 ### 1.2
 
@@ -237,10 +307,11 @@ sign-off command's early checks on both levels. Other targets:
 | `make top-place` | the top level through placement |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own checks |
 | `make checks` | the project's own checks (flat timing, clock tree, Gray buses, idle power, SLVT share, scan shift, four-state run, clock slew, shift-hold proof, block floorplan), in three streams of four threads (`CHECKS_STREAMS`), each to its log in `build/checks/streams/` |
-| `make views` | the hand-off views of the block (GDS, LEF, Liberty, netlists, SPEF, plain SDC) |
-| `make views-check` | loads the views as an integrator would and compares them with flat timing |
+| `make views` | the hand-off views of the block (GDS, LEF, Liberty, netlists, SPEF, plain SDC); with `VIEWS_RELEASE=1` it refuses a tree with local changes |
+| `make views-check` | loads the views as an integrator would and compares them with flat timing, in modes func and shift |
 | `make views-reports` | the Gray-bus and idle-power reports in `doc/reports/` |
 | `make mutants-equivalence` | the proof that the partition's surviving mutant is equivalent |
+| `make eco-cases-on-release` | the word-clock-stop cases of `eco/` applied to a copy and run on the release RTL (`eco-cases-seen-to-fail` expects them to fail) |
 
 Tools needed: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys, Verilator,
@@ -262,3 +333,4 @@ holds everything that names them.
 | `checks/`, `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
+| `eco/` | patches of the functional changes made as ECOs on a release, with their bench cases and traces |
