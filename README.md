@@ -114,9 +114,11 @@ outputs are budgeted against its registers' mean word-clock arrival, while
 the top counts the PHY's 400 ps from the edge at the block port (see "PHY
 interface timing" in the integration notes); the top's sign-off covers the
 PHY's assumption. A word clock stopped and restarted without a word reset
-during an alignment kept the link down for over 8,000 cycles in a bench
-probe; it is the next functional change, to be made as an ECO on this
-release. The hold of the paths from the top's registers into the partitions'
+during an alignment keeps the link down until a word reset: the
+specification now bounds the recovery (review row C-3), and six bench
+cases in `eco/word_clock_stop/` fail on this release's RTL (`make
+eco-cases-seen-to-fail`); the fix is the next release's ECO, and is not in
+1.3. The hold of the paths from the top's registers into the partitions'
 pins in mode shift rests on the partition's Liberty view, whose lumped hold
 time reads some 20 ps more pessimistic than the flat timing of the same
 paths.
