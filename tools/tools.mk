@@ -46,3 +46,6 @@ SIM_RUN_RANDOM = $(SIM_EXE) sim --threads 1 --two-state=random:7 --two-state-mod
 # Four-state run of one bench for the project's checks (SIM_FILES, SIM_TOP,
 # SIM_SEED and SIM_PLUSARGS in the environment)
 SIM_FOUR_STATE = $(SIM_EXE) sim --threads 1 -f $$SIM_FILES --top $$SIM_TOP --seed $$SIM_SEED $$SIM_PLUSARGS
+
+# Edits that take a routed design to a new netlist, worked out by the layout tool
+ECO_NETLIST_DIFF = $(TOOLS_DIR)/eco/netlist_diff.tcl
