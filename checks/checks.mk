@@ -36,10 +36,13 @@ CHECKS_LEFS := $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(CHECKS_PLATFORM)/lef/fakeram_256x128.lef $(CHECKS_PLATFORM)/lef/fakeram7_256x34.lef
 
 # Sources of the four-state run and of the workload
-CHECKS_RTL_LISTS := $(CHECKS_ROOT)/rtl/common/files.f $(CHECKS_ROOT)/rtl/mod/files.f $(CHECKS_ROOT)/rtl/top/files.f
-CHECKS_MOD_RTL_LISTS := $(CHECKS_ROOT)/rtl/common/files.f $(CHECKS_ROOT)/rtl/mod/files.f
+# RTL and bench of the layouts of record: the project's own, or a patched copy
+CHECKS_SOURCE ?= $(CHECKS_ROOT)
+CHECKS_SOURCE_DONE ?=
+CHECKS_RTL_LISTS := $(CHECKS_SOURCE)/rtl/common/files.f $(CHECKS_SOURCE)/rtl/mod/files.f $(CHECKS_SOURCE)/rtl/top/files.f
+CHECKS_MOD_RTL_LISTS := $(CHECKS_SOURCE)/rtl/common/files.f $(CHECKS_SOURCE)/rtl/mod/files.f
 CHECKS_SRAM_MODELS := $(CHECKS_ROOT)/tb/models/fakeram_256x128.v $(CHECKS_ROOT)/tb/models/fakeram7_256x34.v
-CHECKS_BENCH_FILES ?= $(CHECKS_ROOT)/tb/lmr_tb_pkg.sv $(CHECKS_ROOT)/tb/lmr_tb.sv $(CHECKS_SRAM_MODELS)
+CHECKS_BENCH_FILES ?= $(CHECKS_SOURCE)/tb/lmr_tb_pkg.sv $(CHECKS_SOURCE)/tb/lmr_tb.sv $(CHECKS_SRAM_MODELS)
 CHECKS_XCHECK_SEEDS ?= 1 2 3
 
 # The specification's targets (ps, percent, um)
@@ -105,10 +108,10 @@ checks:
 # simulator's command comes from tools/tools.mk
 checks-xcheck checks-selftest: export XCHECK_SIM = $(SIM_FOUR_STATE)
 
-checks-xcheck:
+checks-xcheck: | $(CHECKS_SOURCE_DONE)
 	@mkdir -p $(CHECKS_BUILD)/xcheck
 	@ls $(CHECKS_ROOT)/tb/models/*.v > $(CHECKS_BUILD)/xcheck/models.f
-	@cd $(CHECKS_ROOT) && for seed in $(CHECKS_XCHECK_SEEDS); do \
+	@cd $(CHECKS_SOURCE) && for seed in $(CHECKS_XCHECK_SEEDS); do \
 	  for phy in unknown random; do \
 	    $(CHECKS_DIR)/xcheck.sh xcheck_top_tb $$seed $$phy $(CHECKS_BUILD)/xcheck \
 	      $(CHECKS_RTL_LISTS) $(CHECKS_BUILD)/xcheck/models.f || exit 1; \
@@ -172,7 +175,7 @@ checks-gray-bus:
 	[ $$failed -eq 0 ]
 
 # Standard-cell power in link idle against full load, from the workload
-checks-idle-power:
+checks-idle-power: | $(CHECKS_SOURCE_DONE)
 	@$(CHECKS_FLAT_ENV) CHECK_SCOPE=power_window/tb/dut CHECK_IDLE_LIMIT=$(CHECKS_IDLE_LIMIT) CHECK_ANNOTATED=95 \
 	  CHECK_BENCH_FILES="$(CHECKS_BENCH_FILES)" CHECK_SDC_FUNC=$(CHECKS_TOP_SDC_FUNC) \
 	  $(CHECKS_DIR)/idle_power.sh $(CHECKS_BUILD)/power $(CHECKS_MOD_NETLIST) $(CHECKS_TOP_NETLIST)

@@ -253,10 +253,17 @@ that covers them.
        fails the same way, and the link stays down until a word reset. After
        a loss in data mode, ``ALIGN_REQ`` also leaves before the partitions'
        reset, so attempts run while a word clock is still stopped.
-     - ECO: every alignment failure resets the core side of every partition
-       for 16 cycles, as a loss does, which restarts every elastic buffer.
-       The link leaves reset only after that reset has ended and all four
-       partitions show ``sts_running``. *Poitiers-D2D interface*, section
-       "Word clock stopped outside idle", gives the recovery bounds.
-     - wclk_stop: a stop of 250 to 410 cycles in the search, the check, the
-       wait for SDM and data mode, without a word reset and once with one
+     - ECO 1, ``eco/word_clock_stop/rtl.patch``: an alignment failure sends
+       the link to its reset state and raises the loss, which resets the
+       core side of every partition for 16 cycles and restarts every elastic
+       buffer. The link leaves reset only after that reset has ended and all
+       four partitions show ``sts_running``. *Poitiers-D2D interface*,
+       section "Word clock stopped outside idle", gives the recovery bounds.
+     - wclk_stop (``eco/word_clock_stop/bench.patch``):
+       ``word_clock_stop_in_search``, ``word_clock_stop_in_check``,
+       ``word_clock_stop_waiting_for_sdm``,
+       ``word_clock_stop_waiting_for_sdm_module_0``,
+       ``word_clock_stop_in_data_mode`` and
+       ``word_clock_stop_in_check_word_reset``, a stop of 250 to 410 cycles
+       without a word reset and once with one. All fail on the release RTL
+       and pass with the patch, with every other run, in ``make eco-cases``

@@ -246,8 +246,7 @@ Alignment
    ``dsk_found``. Cycles are taken modulo the 64-word frame.
 3. With ``c_last`` the latest of the four cycles, module K gets the offset
    ``d_K + 8 (c_last - c_K)``. If an offset exceeds ``DSK_MAX`` or a module does
-   not report within 256 cycles, the attempt fails, the status counts it, and
-   the top sends ``ALIGN_REQ`` again.
+   not report within 256 cycles, the attempt fails (see failures below).
 4. The top loads the offsets and checks that all four ``lane_start`` rise in
    the same cycle at two frame boundaries in a row. It then sends
    ``ALIGN_DONE`` with the lane maps of all four modules.
@@ -269,14 +268,20 @@ ignores the first 16 cycles after the offsets are loaded. It fails on a
 boundary that does not come exactly 64 cycles after the first, or when 272
 cycles pass without both. The wait for SDM fails on an SDM in only some
 modules, or after 4,096 cycles without one once ``ALIGN_DONE`` has left. Each
-failure is counted in ``ERRORS`` and the top sends ``ALIGN_REQ`` again.
+failure is counted in ``ERRORS`` and followed by the same reset as a loss
+(next paragraph), after which the top sends ``ALIGN_REQ`` again. A failure in
+the same cycle as a forced alignment (``CONTROL`` [0]), the start of a
+training sweep or the link's stop for ``IDLE_ENTER`` follows that request
+instead, without the reset.
 
 In data mode, ``lane_valid`` low in any module, a rising ``sts_wrst``, or AM at
 a flit boundary in only some modules lowers ``flit_valid`` in the next cycle,
 even in the middle of a flit. The top then resets the core side of every
 partition for 16 cycles, which restarts every elastic buffer, and realigns.
-The same applies during a hold. The reset waits until no drain is running, and
-a sweep discards the windows that it cuts.
+It sends ``ALIGN_REQ`` only after that reset has ended and all four
+partitions show ``sts_running``. The same applies during a hold. The reset
+waits until no drain is running, and a sweep discards the windows that it
+cuts.
 
 Word clock stopped outside idle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,12 +301,13 @@ stream.
 In data mode or a hold, the stop is a loss as described above. During an
 alignment the attempt in progress fails by the rules above, in practice by the
 search's time-out, by ``lane_valid`` low in the check, or by SDM in only some
-modules. Every failed attempt is followed by the same reset as a loss: the
-core side of every partition is reset for 16 cycles, which restarts every
-elastic buffer. The top sends the next ``ALIGN_REQ`` only after that reset has
-ended and all four partitions show ``sts_running``. A partition whose word
-clock is stopped cannot restart its buffer, so no ``ALIGN_REQ`` leaves while a
-word clock is stopped, and ``STATUS`` shows link state 0 meanwhile.
+modules. The reset that follows the loss or the failure restarts every
+elastic buffer. After that reset a partition whose word clock is stopped
+cannot restart its buffer or show ``sts_running``, so no ``ALIGN_REQ`` leaves
+while a word clock is stopped, and ``STATUS`` shows link state 0 meanwhile.
+Note that a forced alignment (``CONTROL`` [0]) resets no partition. Forced
+during a stop, it sends ``ALIGN_REQ`` at once, and that attempt fails and is
+followed by the reset.
 
 Once the clock runs again, the buffer restarts through its restart handshake
 and the link realigns. An alignment attempt takes at most 531 cycles of its

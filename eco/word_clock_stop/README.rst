@@ -7,8 +7,9 @@ interface*, section "Word clock stopped outside idle", requires the link to
 return to data mode by itself within a stated bound. The release RTL does not:
 after such a stop during an alignment the link stays down until a word reset.
 This folder holds the bench cases that show it (row C-3 of *Design review*),
-as a patch to the release bench, and the trace that found the cause. The RTL
-change of the ECO is a later step and is not here.
+as a patch to the release bench, the trace that found the cause, and the fix
+to the link's state machine as a patch to the release RTL. The fix reaches
+the layout as an ECO on the routed top.
 
 Cause
 -----
@@ -41,9 +42,22 @@ Once the clock runs, the buffer restarts through its own handshake and the
 link recovers in 275 cycles. This costs failed attempts and breaks the rule
 that ``ALIGN_REQ`` waits until every partition shows ``sts_running``.
 
-The fix that the trace points to, given in row C-3: every alignment failure
-raises the loss, and the link leaves reset only after the partitions' reset
-has ended and all four show ``sts_running``.
+Fix
+---
+
+``rtl.patch`` changes three lines of ``rtl/top/lmr_link.sv``:
+
+* A failed alignment goes to ``L_RESET`` instead of ``L_REQ``.
+* ``loss`` is also raised for a failure, unless ``CONTROL`` [0] or an idle
+  exit's restart sends the link to reset in the same cycle.
+* ``L_RESET`` moves on only while ``loss`` is low.
+
+``loss`` is high in the first cycle of ``L_RESET``, and the idle control lowers
+``partitions_ready`` one cycle later, so the wait of one cycle is enough for
+the link to see the partitions' reset start. The link then stays in reset
+until that reset has ended and all four partitions show ``sts_running``,
+which a partition with a stopped word clock cannot show. The stopped
+module's buffer restarts through its handshake once the clock runs again.
 
 Cases
 -----
@@ -93,12 +107,26 @@ target                         what it does
                                simulators, with its record in ``BUILD/eco/seen_to_fail.txt``
 ``eco-trace``                  builds the patched bench with ``trace_probe.sv`` bound into it and
                                writes ``BUILD/eco/trace/trace.log``
+``eco-source``                 copies ``rtl/`` and ``tb/`` into ``BUILD/eco/source`` and applies
+                               ``rtl.patch`` and ``bench.patch``
+``eco-cases``                  runs the top's bench on that copy in Verilator and the four-state
+                               simulator: ``wclk_stop`` and every run of the release's
+                               ``tb/runs.txt``. It prints each case's result in both simulators
+                               and the recovery of each stop, keeps the record in
+                               ``BUILD/eco/cases_on_eco.txt``, and fails unless every run passes
+                               in both
 =============================  =====================================================================
 
 Given a case that passes (``bring_up`` in ``ECO_EXPECTED_FAILURES``),
-``eco-cases-seen-to-fail`` reports it as not seen to fail and fails. The
-Verilator build takes about 4 minutes. The run itself takes about 0.5 s in
-Verilator and 1 s in the four-state simulator.
+``eco-cases-seen-to-fail`` reports it as not seen to fail and fails. Given an
+empty file as ``ECO_RTL_PATCH``, so that the copy keeps the release RTL,
+``eco-cases`` fails on ``wclk_stop`` in both simulators, with the errors of
+the release results below, and passes every other run. Pass ``ECO_BUILD`` to
+move the folder from ``BUILD/eco``.
+
+The Verilator build takes about 3 minutes. The ``wclk_stop`` run itself takes
+about 0.5 s in Verilator and 1 s in the four-state simulator, and ``eco-cases``
+takes about 3.5 minutes in all.
 
 Result on the release RTL
 -------------------------
@@ -131,11 +159,37 @@ The four alignment cases show C-3 itself. The last two fail only on the
 ``ALIGN_REQ`` sent during the stop: the loss in data mode and the word reset
 restart the buffer, so their recovery meets the bound.
 
-A trial of the fix on a copy of the link's state machine, outside the project
-(a failure goes to reset and raises the loss, and reset waits one cycle for
-the loss), passes all six cases in the four-state simulator, with recoveries
-of 230 to 305 cycles, and the ten existing runs still pass there. It was not
-run in Verilator.
+Result on the patched RTL
+-------------------------
+
+``make eco-cases`` on the same RTL and bench (``rtl/`` and ``tb/`` of commit
+b976db5, unchanged since the release) with both patches passed every case of
+the 11 runs in both simulators. The six ``wclk_stop`` cases recovered
+with the same figures in each, after one ``ALIGN_REQ``, and none was sent
+during a stop:
+
+========================================  ========================  =====
+case                                      back in data mode         bound
+========================================  ========================  =====
+word_clock_stop_in_search                 230                       1,510
+word_clock_stop_in_check                  252                       1,510
+word_clock_stop_waiting_for_sdm           304                       1,510
+word_clock_stop_waiting_for_sdm_module_0  305                       1,510
+word_clock_stop_in_data_mode              305                       1,510
+word_clock_stop_in_check_word_reset       244                       787
+========================================  ========================  =====
+
+Recovery is counted in core cycles from the first word clock edge, or from
+the end of the word reset in the last case. The data mode case takes 30
+cycles longer than on the release RTL (275), and the case with a word reset
+is unchanged (244). These figures supersede those of the earlier trial on a
+copy of the state machine, which ran in the four-state simulator only. From
+the record::
+
+    verilator: word_clock_stop_in_search: back in data mode 230 cycles after the word clock ran again, 1 ALIGN_REQ since (bound 1510)
+    four-state: word_clock_stop_in_data_mode: back in data mode 305 cycles after the word clock ran again, 1 ALIGN_REQ since (bound 1510)
+    0 failures, bench log .../cases_on_eco.log, run logs .../bench/logs
+    ECO CASES PASS
 
 Not checked
 -----------
@@ -143,7 +197,19 @@ Not checked
 * The cases run at one seed, with fixed phases and stop lengths. A stop in
   the wait for ``ALIGN_START`` or in a hold is not run.
 * No sweep runs during a stop, so the loss reset's wait for a drain is not
-  exercised.
+  exercised. With the fix, every failed attempt during a live sweep discards
+  the windows that its reset cuts in all four modules, and a fourth discard
+  at one offset takes a module out of the sweep. No case runs a sweep across
+  failed attempts.
+* A failure in the same cycle as a forced alignment, the start of a training
+  sweep or the link's stop for ``IDLE_ENTER`` raises no loss. A buffer left
+  out of step then fails one more attempt, whose failure raises it. No case
+  hits these cycles.
+* No case forces an alignment (``CONTROL`` [0]) during a stop. That resets no
+  partition, so its ``ALIGN_REQ`` leaves while the clock is stopped.
 * The old words read as valid during a stop are seen only in the trace. The
   cases see them only if one reached ``flit_data`` as a flit.
-* The cases have not been run on the netlists.
+* On netlists the cases ran only in the sign-off's gate-level check of the
+  ECO's configuration (run E1: the resynthesized netlist and the final
+  netlist, from four start states each, every run passing). The project's own
+  bench targets run them on RTL only.
