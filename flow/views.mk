@@ -257,7 +257,7 @@ views-report-gray-bus: views-release-tree
 	  --fragments $(VIEWS_REPORT_WORK)/gray_bus_SS.txt $(VIEWS_REPORT_WORK)/gray_bus_FF.txt $(VIEWS_RELEASE_FLAG) || failed=1; \
 	[ $$failed -eq 0 ]
 
-views-report-idle-power: views-release-tree
+views-report-idle-power: views-release-tree | $(CHECKS_SOURCE_DONE)
 	@mkdir -p $(VIEWS_REPORT_WORK)
 	@status=0; $(VIEWS_FLAT_ENV) CHECK_SCOPE=power_window/tb/dut CHECK_IDLE_LIMIT=$(CHECKS_IDLE_LIMIT) CHECK_ANNOTATED=95 \
 	  CHECK_BENCH_FILES="$(CHECKS_BENCH_FILES)" CHECK_SDC_FUNC=$(call VIEWS_SDC,lmr_top,func) \

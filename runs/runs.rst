@@ -123,13 +123,37 @@ S14L   levels, after M9                 pass
 S14b   whole run, T27, after M9         SIGNOFF PASS: setup +21.0 ps, hold +7.7 ps (mode shift, BC), IR 0.31%, power 59.7 mW, DRC and LVS clean; recorded
 R3     both levels, --release, clean    clone of 2350f6f, stopped: partition PASS; top record fails on S14's power figure (59.7 against 32.8 mW)
 R4     both levels, --release, clean    make signoff from a clean clone of 7e78289: both SIGNOFF PASS at the release bars, every check passes; 6,033 s
+E1     whole run, ECO 1 on T27          SIGNOFF PASS (configuration lmr_top_eco1): 6 cells added, 2 removed, 30 nets rerouted, setup +20.2 ps, hold +7.7 ps (mode shift, BC); recorded
 =====  ===============================  ===================================================================
 
 The record *Top-level runs* in this folder gives cause and fix of runs T7
-to T10.
+to T10, and the record *ECO 1 of the top level* those of E1, the fix of
+review row C-3 made on T27's routed database.
 
 Project checks
 --------------
+
+Run C6 is the project's checks of release 1.4 (``make checks``, in three
+streams of four threads, 1,867 s, beside the end of E1) on the sign-off's
+netlists and parasitics of the top with ECO 1 (E1) and the partition's run
+25 (M9), with the four-state run and the idle-power workload on the patched
+RTL and bench. Every figure equals R4's but the flat setup in mode func,
+which follows the top's worst path (+21.0 to +20.2 ps).
+
+======================  =========================================================================
+check                   result (C6)
+======================  =========================================================================
+clock-tree              core_clk insertion 575.3 ps, skew 70.7 ps (SS) and 47.7 ps (FF); word clocks 266.4 ps, 17.9 ps: pass
+flat-timing             func: setup +20.2 ps (SS), hold +15.9 ps (FF); shift: setup +264.1 ps, hold +33.5 ps (SS), +9.5 ps (FF): pass
+clock-slew              no tree pin over 80 ps in either mode at either level; worst 73.4 ps (shift, SS, the partition's core clock multiplexer copy): pass
+scan                    8 partition chains, 40 top chains: pass
+shift-hold              the flat proof of the hold cuts in mode shift: pass at both levels
+xcheck                  pass at both levels, three seeds, on the patched RTL
+gray-bus                pass at SS and FF, every partition
+slvt                    partition 9.0%, top 7.5%, block 8.6%: pass
+block-floorplan         673.92 x 168.48 um, aspect 4.00, channels 10.69 to 11.12 um: pass
+idle-power              2.11 of 86.68 mW at TT, 2.4% (limit 15%): pass
+======================  =========================================================================
 
 The project's checks of release 1.3 ran inside the clean-checkout release
 run R4 (``make checks`` at the end of ``make signoff``), on the sign-off's

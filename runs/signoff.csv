@@ -39,3 +39,23 @@ lmr_top,setup_slack_ns,0.020973
 lmr_top,synth_cells,17145
 lmr_top,timed_endpoints,27054
 lmr_top,wire_length_um,688739
+lmr_top_eco1,bench_busy_end_ns,5698.5
+lmr_top_eco1,bench_busy_start_ns,698.5
+lmr_top_eco1,bench_compared_bits_per_cycle,1088
+lmr_top_eco1,bench_cycles,25686
+lmr_top_eco1,bench_flit_bits_per_cycle,1024
+lmr_top_eco1,bench_idle_end_ns,11116.5
+lmr_top_eco1,bench_idle_start_ns,9116.5
+lmr_top_eco1,cell_area_um2,4573.73
+lmr_top_eco1,core_area_um2,111727
+lmr_top_eco1,die_area_um2,113542
+lmr_top_eco1,excepted_endpoints,8050
+lmr_top_eco1,exceptions,39
+lmr_top_eco1,hold_slack_ns,0.007729
+lmr_top_eco1,max_delays_ns,0.7
+lmr_top_eco1,period_ns,1
+lmr_top_eco1,power_mw,59.6808
+lmr_top_eco1,setup_slack_ns,0.020185
+lmr_top_eco1,synth_cells,17077
+lmr_top_eco1,timed_endpoints,27054
+lmr_top_eco1,wire_length_um,688745
