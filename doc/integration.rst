@@ -11,7 +11,9 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the final layouts of both levels into
-``build/views`` (``$(BUILD)/views``). ``doc/views/MANIFEST`` gives the size and
+``build/views`` (``$(BUILD)/views``). The top's final layout is that of its
+latest ECO, release 1.3's routed top with ECO 1 (``build/eco/lmr_top``), and
+the partition's is its own flow's. ``doc/views/MANIFEST`` gives the size and
 sha256 of each file, with the commit that it was built from (see "Release
 views" below), and ``doc/views`` holds a copy of each small text view.
 
@@ -204,7 +206,8 @@ final layouts listed in ``doc/views/MANIFEST``, in both modes, with the 5%
 OCV and the budgets above, and with ideal input transitions in place of the
 driving cell. The worst slack of each interface, in ps, from
 ``make views-check`` on the views of release 1.3 (written from a fresh clone of
-commit ``7e78289``):
+commit ``7e78289``). The views of release 1.4, from the top with ECO 1, are
+compared below by their largest differences only:
 
 ============================================================  =====  ========  =======  ========  =======
 interface                                                     mode   SS setup  SS hold  FF setup  FF hold
@@ -469,7 +472,10 @@ shift  FF      1,520   +0.7 ps (hold)   -0.3 ps          ``scan_out``, ``phyK_of
 On the views of release 1.3 the largest differences in mode ``func`` were
 -18.8 ps at SS and -9.8 ps at FF (hold at ``ring_in_data``), with the views at
 most 1.0 ps above flat, and in mode ``shift`` the views read at most 1.9 ps
-above flat at SS and 0.7 ps at FF.
+above flat at SS and 0.7 ps at FF. The views of release 1.4 (from a fresh
+clone of commit ``dcadd9c``, the top with ECO 1) gave the same figures: in mode
+``func`` -18.8 ps at SS and -9.8 ps at FF, the views at most 1.0 ps above
+flat, and in mode ``shift`` at most 1.9 ps above flat at SS and 0.7 ps at FF.
 
 In mode ``func`` every interface but ``ring_in_data``, ``sb_tx_data`` and
 ``sb_tx_ready`` agrees within 1.5 ps. The LEF matched the DEF in all
