@@ -124,6 +124,7 @@ S14b   whole run, T27, after M9         SIGNOFF PASS: setup +21.0 ps, hold +7.7 
 R3     both levels, --release, clean    clone of 2350f6f, stopped: partition PASS; top record fails on S14's power figure (59.7 against 32.8 mW)
 R4     both levels, --release, clean    make signoff from a clean clone of 7e78289: both SIGNOFF PASS at the release bars, every check passes; 6,033 s
 E1     whole run, ECO 1 on T27          SIGNOFF PASS (configuration lmr_top_eco1): 6 cells added, 2 removed, 30 nets rerouted, setup +20.2 ps, hold +7.7 ps (mode shift, BC); recorded
+R5     three runs, --release, clean     make signoff from a clean clone of dcadd9c: partition, top of 1.3 and top with ECO 1 SIGNOFF PASS at the release bars, every check passes (C6's figures); 7,985 s
 =====  ===============================  ===================================================================
 
 The record *Top-level runs* in this folder gives cause and fix of runs T7
@@ -134,7 +135,8 @@ Project checks
 --------------
 
 Run C6 is the project's checks of release 1.4 (``make checks``, in three
-streams of four threads, 1,867 s, beside the end of E1) on the sign-off's
+streams of four threads, 1,867 s, beside the end of E1; R5 repeated them
+from a clean checkout with the same figures) on the sign-off's
 netlists and parasitics of the top with ECO 1 (E1) and the partition's run
 25 (M9), with the four-state run and the idle-power workload on the patched
 RTL and bench. Every figure equals R4's but the flat setup in mode func,

@@ -24,7 +24,8 @@ level with ECO 1 (configuration `lmr_top_eco1`) pass the whole sign-off of
 the machine's `signoff` command, SIGNOFF PASS each, and every project check
 passes on the ECO's layout. The runs of record in the working checkout are
 M9 (partition) and E1 (top with ECO 1); the top of release 1.3 (S14b on
-T27), the ECO's start, still passes as it did. Their figures are in
+T27), the ECO's start, still passes as it did. All three pass at the release
+bars from a clean checkout (run R5, below). Their figures are in
 `runs/signoff.csv`. The top's sign-off times mode shift through the
 partition's shift-mode views (corners WC, TC and BC) and mode func through
 its function-mode views (SS, TT, FF). The table gives each target against
@@ -222,6 +223,22 @@ limits in every mode, and the project's checks, each seen to fail on a bad
 input (`make checks-selftest`).
 
 
+**Release run of 1.4 (clean checkout, R5).** On a fresh clone of commit
+`dcadd9c` with an empty build folder and an empty HOME, `make signoff
+SIGNOFF_ARGS=--release` ran to its end with exit status 0 in 7,985 s (133
+minutes): the flows of both levels and ECO 1 to GDS in about 7 minutes (the
+final DEF of the partition, the top and the ECO equal the working checkout's
+byte for byte, and so do the ECO's edits), the partition's sign-off at the
+release bars in about 19 minutes (SIGNOFF PASS), the top of release 1.3 in
+38 minutes (SIGNOFF PASS), the top with ECO 1 in 38 minutes (SIGNOFF PASS,
+frozen, goals, levels and the record check against E1 included), and the
+project's checks on the ECO's layout in three streams in 31 minutes (every
+check passes, with the figures of C6). A second fresh clone of the same
+commit wrote the hand-off views and reports with `make views views-reports
+VIEWS_RELEASE=1` and passed `make views-check` in 40 minutes, beside it.
+Clean-checkout runs of the landing checks (`.ci/run`, with an empty HOME)
+passed on `fce4a4f` in 19.3 minutes and on `289b0bd` in 19.8 minutes.
+
 **Release run of 1.3 (clean checkout, R4).** On a fresh clone of commit `7e78289` with an empty build
 folder and an empty HOME, `make signoff SIGNOFF_ARGS=--release` ran to its
 end with exit status 0 in 6,033 s (101 minutes): the flows to GDS in about 6
@@ -290,7 +307,10 @@ ECO's layout, and CI runs the ECO configuration's lock, design and bench
 checks. The partition and the top's RTL in `rtl/` are those of 1.3. The
 interface specification's rules for a failed alignment now name the reset
 that follows it. Sign-off: M9 and E1, SIGNOFF PASS each, recorded in
-`runs/signoff.csv`; project checks C6, every check passes.
+`runs/signoff.csv`; project checks C6, every check passes. From a clean
+checkout, `make signoff SIGNOFF_ARGS=--release` ran to its end in 133
+minutes with all three configurations at SIGNOFF PASS at the release bars
+and every project check passing (run R5, above).
 
 ### 1.3
 
