@@ -4,7 +4,7 @@
 # that gives every register, block and port the new netlist's signal. It also
 # drops the scan wiring and every repair buffer that the synthesized netlist
 # lacks, so it runs here on a copy, and only the change of logic is written
-# out, as pins and the drivers they get, for eco/lmr_top_eco1.tcl to make on
+# out, as pins and the drivers they get, for eco/apply_edits.tcl to make on
 # the routed database.
 
 define_corners slow fast
