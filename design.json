@@ -129,7 +129,8 @@
    "+test=ring",
    "+test=ebuf",
    "+test=skew",
-   "+test=phase"
+   "+test=phase",
+   "+test=wclk_stop"
   ]
  },
  "spec": "doc/plan.rst",

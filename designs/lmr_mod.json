@@ -89,7 +89,8 @@
    "+test=ring",
    "+test=ebuf",
    "+test=skew",
-   "+test=phase"
+   "+test=phase",
+   "+test=wclk_stop"
   ],
   "instance": "dut.u_mod0"
  },

@@ -253,13 +253,15 @@ that covers them.
        fails the same way, and the link stays down until a word reset. After
        a loss in data mode, ``ALIGN_REQ`` also leaves before the partitions'
        reset, so attempts run while a word clock is still stopped.
-     - ECO 1, ``eco/word_clock_stop/rtl.patch``: an alignment failure sends
+     - ECO 1 of release 1.4, ``eco/word_clock_stop/rtl.patch``, in ``rtl/``
+       from release 2.0 on: an alignment failure sends
        the link to its reset state and raises the loss, which resets the
        core side of every partition for 16 cycles and restarts every elastic
        buffer. The link leaves reset only after that reset has ended and all
        four partitions show ``sts_running``. *Poitiers-D2D interface*,
        section "Word clock stopped outside idle", gives the recovery bounds.
-     - wclk_stop (``eco/word_clock_stop/bench.patch``):
+     - wclk_stop (``eco/word_clock_stop/bench.patch``, a run of the top's
+       bench from release 2.0 on):
        ``word_clock_stop_in_search``, ``word_clock_stop_in_check``,
        ``word_clock_stop_waiting_for_sdm``,
        ``word_clock_stop_waiting_for_sdm_module_0``,

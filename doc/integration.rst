@@ -11,9 +11,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the final layouts of both levels into
-``build/views`` (``$(BUILD)/views``). The top's final layout is that of its
-latest ECO, release 1.3's routed top with ECO 1 (``build/eco/lmr_top``), and
-the partition's is its own flow's. ``doc/views/MANIFEST`` gives the size and
+``build/views`` (``$(BUILD)/views``). The final layouts are those
+of the two levels' own flows. ``doc/views/MANIFEST`` gives the size and
 sha256 of each file, with the commit that it was built from (see "Release
 views" below), and ``doc/views`` holds a copy of each small text view.
 

@@ -1,177 +1,124 @@
-# Engineering changes on copies of the frozen design
+# Engineering change on the routed top: the stages that serve any change of logic
+#
+# An ECO starts from a released top's final database (ECO_START, with its .sdc
+# beside it) and the changed RTL in rtl/. It resynthesizes the top with the
+# flow's own settings, works out the change of logic against the start with
+# the layout tool's own netlist update on a copy (tools/eco/), makes the edits
+# on the start itself with every other cell held (eco/apply_edits.tcl), and
+# runs the flow's final steps and the GDS. Each change gets its own name, its
+# own folder build/eco/ECO_NAME and its own sign-off configuration with a
+# [frozen] table on the start. No change is open: these targets are outside
+# `make signoff` and CI. The change of record, ECO 1 of release 1.4, is kept in
+# eco/word_clock_stop/ and runs/lmr_top_eco1.rst.
+#
+#   make eco-final ECO_NAME=eco2 ECO_START=path/to/6_final.odb
 
 ECO_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 ECO_ROOT := $(abspath $(ECO_DIR)/..)
+ECO_NAME ?= eco
 ECO_BUILD ?= $(abspath $(or $(BUILD),build))/eco
-ECO_CASES := $(ECO_BUILD)/cases
-ECO_TRACE := $(ECO_BUILD)/trace
+ECO_OUT := $(ECO_BUILD)/$(ECO_NAME)
+ECO_STAMPS := $(ECO_OUT)/stamps
+ECO_DONE := $(ECO_OUT)/done
+ECO_LOGS := $(ECO_OUT)/logs
+ECO_SYNTH_NETLIST := $(ECO_OUT)/synth/lmr_top.v
 
-# Word clock stopped outside idle (C-3): the bench patch, its run, and the cases that the
-# release RTL fails
-ECO_BENCH_PATCH ?= $(ECO_DIR)/word_clock_stop/bench.patch
-ECO_RUN ?= wclk_stop
-ECO_EXPECTED_FAILURES ?= word_clock_stop_in_search word_clock_stop_in_check \
-  word_clock_stop_waiting_for_sdm word_clock_stop_waiting_for_sdm_module_0 \
-  word_clock_stop_in_data_mode word_clock_stop_in_check_word_reset
+# The start: by default the top's own final database in this build folder
+ECO_START ?= $(TOP_RESULTS)/6_final.odb
+ECO_START_SDC ?= $(basename $(ECO_START)).sdc
 
-.PHONY: eco-cases-on-release eco-cases-seen-to-fail eco-trace eco-source
+.PHONY: eco-synth eco-edits eco-route eco-final eco-image
 
-# Patched copy of rtl/ and tb/ for ECO 1: the link's fix and the bench cases
-ECO_RTL_PATCH ?= $(ECO_DIR)/word_clock_stop/rtl.patch
-ECO_SOURCE := $(ECO_BUILD)/source
-ECO_SOURCE_FILES := $(sort $(shell find $(ECO_ROOT)/rtl $(ECO_ROOT)/tb -type f 2>/dev/null))
+# Synthesize rtl/ with the top's own settings
+$(eval $(call stamp_rule,$(ECO_STAMPS)/synth,$(TOP_RTL_LISTS) $(TOP_RTL) $(TOP_SDC_FUNC) \
+  $(TOOLS_DIR)/synth.tcl $(TOP_SYNTH_LIBS),$(TOP_SYNTH_DONT_USE) $(SYNTH_EXE) $(TOOL_THREADS),))
 
-$(eval $(call stamp_rule,$(ECO_BUILD)/stamps/source,$(ECO_SOURCE_FILES) $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH),,))
-
-$(ECO_BUILD)/done/source: $(ECO_BUILD)/stamps/source
-	@echo "== eco: release rtl/ and tb/ with $(notdir $(ECO_RTL_PATCH)) and $(notdir $(ECO_BENCH_PATCH)) in $(ECO_SOURCE)"
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE) $(@D)
-	cp -r $(ECO_ROOT)/rtl $(ECO_ROOT)/tb $(ECO_SOURCE)/
-	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_RTL_PATCH)
-	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_BENCH_PATCH)
+$(ECO_DONE)/synth: $(ECO_STAMPS)/synth
+	@mkdir -p $(ECO_OUT)/synth $(ECO_LOGS) $(@D)
+	@echo "$(ECO_NAME): synthesis of rtl/"
+	cd $(TOP_ROOT) && SYNTH_TOP=lmr_top SYNTH_SOURCES="$(TOP_RTL)" \
+	  SYNTH_LIBS="$(TOP_SYNTH_LIBS)" SYNTH_BLACKBOXES=lmr_mod \
+	  SYNTH_DONT_USE='$(TOP_SYNTH_DONT_USE)' SYNTH_SDC=$(TOP_SDC_FUNC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	  SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) SYNTH_REPORTS=$(ECO_OUT)/synth \
+	  SYNTH_STAGES=$(ECO_OUT)/synth/stages SYNTH_HELD_INSTANCES='*.u_mux *.u_icg' \
+	  SYNTH_THREADS=$(TOOL_THREADS) $(SYNTHESIZE) > $(ECO_LOGS)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
+	@cat $(ECO_OUT)/synth/synth_stats
 	@touch $@
 
-eco-source: $(ECO_BUILD)/done/source
+eco-synth: $(ECO_DONE)/synth
 
-# Copy the release RTL and bench into a folder, and apply only the bench patch
-define eco_copy
-	@echo "== eco: release rtl/ and tb/ with $(notdir $(ECO_BENCH_PATCH)) in $(1)"
-	rm -rf $(1)
-	mkdir -p $(1)
-	cp -r $(ECO_ROOT)/rtl $(ECO_ROOT)/tb $(1)/
-	patch -p1 -s -d $(1) < $(ECO_BENCH_PATCH)
+# The stock flow's steps on the change's own copy of the results
+ECO_RESULTS := $(ECO_OUT)/orfs/results/asap7/lmr_top/$(ECO_NAME)
+ECO_ORFS = $(subst WORK_HOME=$(TOP_BUILD)/orfs FLOW_VARIANT=base,WORK_HOME=$(ECO_OUT)/orfs FLOW_VARIANT=$(ECO_NAME),$(TOP_ORFS))
+ECO_EDITS := $(ECO_OUT)/edits.tsv
+ECO_CHANGES := $(ECO_OUT)/changes.tsv
+ECO_SCRIPT := $(ECO_DIR)/apply_edits.tcl
+
+define eco_timed
+	@start=$$(date +%s); echo "$(ECO_NAME): $(1)"; $(2); \
+	  echo "$(ECO_NAME): $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
 endef
 
-# Run the new cases on the release RTL in both simulators, and name each failed case
-eco-cases-on-release:
-	$(call eco_copy,$(ECO_CASES))
-	@status=0; \
-	$(MAKE) --no-print-directory -C $(ECO_CASES) -I $(ECO_ROOT) -f tb/bench.mk bench \
-	  RUNS='$(ECO_RUN)' BUILD=$(ECO_CASES)/build || status=$$?; \
-	echo "== eco: failed cases and their errors"; \
-	grep -E "^(CASE .* FAILED|ERROR)" $(ECO_CASES)/build/logs/*-test-$(ECO_RUN).log \
-	  | sed "s|^$(ECO_CASES)/build/logs/||" || echo "none"; \
-	exit $$status
+# Work out the change of logic on a copy of the start. Scan pins and scan
+# outputs are left as they are, since the synthesized netlist has no scan.
+$(eval $(call stamp_rule,$(ECO_STAMPS)/edits,$(ECO_SYNTH_NETLIST) $(ECO_START) $(ECO_NETLIST_DIFF) \
+  $(TOP_MOD_VIEWS),$(ORFS_TOOL_VARS),$(ECO_DONE)/synth))
 
-# Expect every listed case to fail on the release RTL in both simulators, and keep the record
-eco-cases-seen-to-fail:
-	@mkdir -p $(ECO_BUILD)
-	@{ \
-	status=0; \
-	$(MAKE) --no-print-directory eco-cases-on-release > $(ECO_BUILD)/cases_on_release.log 2>&1 || status=$$?; \
-	missed=0; \
-	if [ $$status -eq 0 ]; then echo "NOT seen to fail: the run passed"; missed=1; fi; \
-	for simulator in verilator four-state; do \
-	  log=$(ECO_CASES)/build/logs/$$simulator-test-$(ECO_RUN).log; \
-	  for name in $(ECO_EXPECTED_FAILURES); do \
-	    if grep -q "^CASE $$name \.\.\. FAILED" $$log 2>/dev/null; then \
-	      echo "seen to fail: $$simulator $$name"; \
-	    else \
-	      echo "NOT seen to fail: $$simulator $$name"; \
-	      missed=$$((missed + 1)); \
-	    fi; \
-	  done; \
-	done; \
-	grep -E "^(ERROR|BENCH)" $(ECO_CASES)/build/logs/verilator-test-$(ECO_RUN).log | sed 's/^/  verilator: /' || true; \
-	echo "$$missed expected failures not seen, log $(ECO_BUILD)/cases_on_release.log"; \
-	[ $$missed -eq 0 ]; \
-	} 2>&1 | tee $(ECO_BUILD)/seen_to_fail.txt
+$(ECO_DONE)/edits: $(ECO_STAMPS)/edits
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_OUT)/orfs/logs/asap7/lmr_top/$(ECO_NAME) $(@D)
+	$(call eco_timed,change of logic,$(ECO_ORFS) run RUN_SCRIPT=$(ECO_NETLIST_DIFF) RUN_LOG_NAME_STEM=$(ECO_NAME)_edits \
+	  ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_SYNTH_NETLIST) ECO_EDITS=$(ECO_EDITS) \
+	  ECO_SKIP_PINS='SI SE' ECO_SKIP_PORTS='scan_out*' > $(ECO_LOGS)/edits.log 2>&1 \
+	  || { tail -30 $(ECO_LOGS)/edits.log; exit 1; })
+	@grep '^eco:' $(ECO_LOGS)/edits.log
+	@cat $(ECO_EDITS)
+	@touch $@
 
-# Run the top's bench on the patched copy in both simulators: the new run and every run of the
-# release's tb/runs.txt, each of which must pass in both. The record keeps each case's result and
-# the recovery of each word clock stop.
-ECO_BENCH := $(ECO_BUILD)/bench
+eco-edits: $(ECO_DONE)/edits
 
-.PHONY: eco-cases
+# Make the edits on the routed database: new cells placed with every other cell
+# held, touched nets routed again, fill
+$(eval $(call stamp_rule,$(ECO_STAMPS)/route,$(ECO_EDITS) $(ECO_START) $(ECO_START_SDC) \
+  $(ECO_SCRIPT) $(TOP_FLOW_DIR)/modes.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT),$(ECO_NAME) $(TOP_DONT_USE) $(ORFS_TOOL_VARS),$(ECO_DONE)/edits))
 
-eco-cases: $(ECO_BUILD)/done/source
-	@rm -rf $(ECO_BENCH)/logs
-	@mkdir -p $(ECO_BENCH)
-	@{ \
-	echo "== eco: top bench on $(ECO_SOURCE) ($(notdir $(ECO_RTL_PATCH)), $(notdir $(ECO_BENCH_PATCH)))"; \
-	status=0; \
-	start=$$(date +%s); \
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -I $(ECO_ROOT) -f tb/bench.mk bench \
-	  RUNS= BUILD=$(ECO_BENCH) 2>&1 | tee $(ECO_BUILD)/cases_on_eco.log || status=$$?; \
-	echo "bench took $$(( $$(date +%s) - start )) s, exit status $$status"; \
-	missed=0; \
-	[ $$status -eq 0 ] || missed=1; \
-	\
-	echo "== eco: runs expected in both simulators"; \
-	if ! grep -qx "+test=$(ECO_RUN)" $(ECO_SOURCE)/tb/runs.txt; then \
-	  echo "MISSING: +test=$(ECO_RUN) is not in the patched tb/runs.txt"; missed=$$((missed + 1)); \
-	fi; \
-	while read -r line; do \
-	  [ -n "$$line" ] || continue; \
-	  grep -qxF -- "$$line" $(ECO_SOURCE)/tb/runs.txt \
-	    || { echo "MISSING: release run '$$line' is not in the patched tb/runs.txt"; missed=$$((missed + 1)); }; \
-	done < $(ECO_ROOT)/tb/runs.txt; \
-	runs=""; \
-	while read -r line; do \
-	  [ -n "$$line" ] || continue; \
-	  name=$$(echo "$$line" | tr -d '+' | tr ' =' '_-'); \
-	  runs="$$runs $$name"; \
-	  for simulator in verilator four-state; do \
-	    if grep -qE "^$$simulator +$$name +PASS " $(ECO_BUILD)/cases_on_eco.log; then \
-	      echo "pass: $$simulator $$name"; \
-	    else \
-	      echo "FAIL: $$simulator $$name"; missed=$$((missed + 1)); \
-	    fi; \
-	  done; \
-	done < $(ECO_SOURCE)/tb/runs.txt; \
-	\
-	echo "== eco: cases"; \
-	printf '%-16s %-66s %-10s %s\n' run case verilator four-state; \
-	for name in $$runs; do \
-	  awk -v run=$$name ' \
-	    FNR == 1 { simulator = (FILENAME ~ /verilator-test/) ? 1 : 2 } \
-	    /^CASE .* \.\.\. (ok|FAILED)/ { \
-	      if (!($$2 in seen)) { seen[$$2] = 1; order[++count] = $$2 } \
-	      result[$$2, simulator] = ($$4 == "ok") ? "ok" : "FAILED" \
-	    } \
-	    END { \
-	      bad = 0; \
-	      for (i = 1; i <= count; i++) { \
-	        c = order[i]; v = result[c, 1]; f = result[c, 2]; \
-	        if (v == "") v = "missing"; \
-	        if (f == "") f = "missing"; \
-	        if (v != "ok" || f != "ok") bad++; \
-	        printf "%-16s %-66s %-10s %s\n", run, c, v, f \
-	      } \
-	      if (count == 0) { printf "%-16s %-66s %-10s %s\n", run, "(no case found)", "missing", "missing"; bad++ } \
-	      exit (bad > 0 ? 1 : 0) \
-	    }' $(ECO_BENCH)/logs/verilator-$$name.log $(ECO_BENCH)/logs/four-state-$$name.log \
-	    || missed=$$((missed + 1)); \
-	done; \
-	\
-	echo "== eco: recovery after each word clock stop (core cycles from the clock's restart, or from the word reset's end)"; \
-	for simulator in verilator four-state; do \
-	  awk -v simulator=$$simulator ' \
-	    /^CASE .* started/ { current = $$2 } \
-	    /back in data mode/ { \
-	      if (!match($$0, /link not back in data mode.*/)) match($$0, /back in data mode.*/); \
-	      print "  " simulator ": " current ": " substr($$0, RSTART) \
-	    }' \
-	    $(ECO_BENCH)/logs/$$simulator-test-$(ECO_RUN).log 2>/dev/null || true; \
-	done; \
-	grep -E "^(ERROR|BENCH FAIL)" $(ECO_BENCH)/logs/*-test-*.log 2>/dev/null \
-	  | sed "s|^$(ECO_BENCH)/logs/|  |" | head -40 || true; \
-	\
-	echo "$$missed failures, bench log $(ECO_BUILD)/cases_on_eco.log, run logs $(ECO_BENCH)/logs"; \
-	if [ $$missed -eq 0 ]; then echo "ECO CASES PASS"; else echo "ECO CASES FAIL"; fi; \
-	[ $$missed -eq 0 ]; \
-	} 2>&1 | tee $(ECO_BUILD)/cases_on_eco.txt
+$(ECO_DONE)/route: $(ECO_STAMPS)/route
+	@mkdir -p $(@D)
+	cp $(ECO_START_SDC) $(ECO_RESULTS)/5_route.sdc
+	$(call eco_timed,edits and routing,$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=$(ECO_NAME)_route \
+	  ECO_NAME=$(ECO_NAME) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS) ECO_REPORT=$(ECO_CHANGES) \
+	  > $(ECO_LOGS)/route.log 2>&1 || { tail -30 $(ECO_LOGS)/route.log; exit 1; })
+	@grep '^eco:' $(ECO_LOGS)/route.log
+	@touch $@
 
-# Trace the stops on the release RTL with a probe of the link state and the elastic buffers
-eco-trace:
-	$(call eco_copy,$(ECO_TRACE)/copy)
-	@echo "== eco: building the traced bench in $(ECO_TRACE)/verilator"
-	cd $(ECO_TRACE)/copy && verilator --binary --timing -j 4 -Wno-fatal -Mdir $(ECO_TRACE)/verilator \
-	  -f rtl/common/files.f -f rtl/mod/files.f -f rtl/top/files.f -f tb/files.f \
-	  $(ECO_DIR)/word_clock_stop/trace_probe.sv --top-module lmr_tb > $(ECO_TRACE)/build.log 2>&1
-	$(ECO_TRACE)/verilator/Vlmr_tb +test=$(ECO_RUN) +period_ns=1 > $(ECO_TRACE)/trace.log 2>&1 || true
-	@grep -q "^BENCH" $(ECO_TRACE)/trace.log || { echo "the traced run did not finish, see $(ECO_TRACE)/trace.log"; exit 1; }
-	@echo "== eco: $$(grep -c '^TRACE' $(ECO_TRACE)/trace.log) trace lines in $(ECO_TRACE)/trace.log"
+eco-route: $(ECO_DONE)/route
 
-include $(ECO_DIR)/lmr_top_eco1.mk
+# Final database, report, DEF and GDS, by the flow's own last steps
+$(eval $(call stamp_rule,$(ECO_STAMPS)/final,$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc \
+  $(TOP_CONFIG) $(TOP_MOD_GDS),$(TOP_DONT_USE) $(ORFS_TOOL_VARS),$(ECO_DONE)/route))
+
+$(ECO_DONE)/final: $(ECO_STAMPS)/final
+	@mkdir -p $(@D)
+	$(call eco_timed,final,$(ECO_ORFS) do-finish do-gds > $(ECO_LOGS)/final.log 2>&1 \
+	  || { tail -30 $(ECO_LOGS)/final.log; exit 1; })
+	LMR_ODB=$(ECO_RESULTS)/6_final.odb LMR_DEF=$(ECO_OUT)/final.def \
+	  $(PNR_RUN) $(TOP_ROOT)/flow/common/write_def.tcl > $(ECO_LOGS)/final_def.log 2>&1
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_OUT)/final.odb
+	mkdir -p $(ECO_OUT)/final
+	cp $(ECO_OUT)/final.def $(ECO_OUT)/final/lmr_top.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/final/lmr_top.gds
+	$(ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/report.tcl RUN_LOG_NAME_STEM=report_final \
+	  LMR_STAGE=6_final LMR_REPORT=$(ECO_OUT)/final.rpt > $(ECO_LOGS)/final_report.log 2>&1 \
+	  || { tail -30 $(ECO_LOGS)/final_report.log; exit 1; }
+	@grep -E '^(setup|hold|cells|area)' $(ECO_OUT)/final.rpt
+	@touch $@
+
+eco-final: $(ECO_DONE)/final
+
+# Picture of the final layout
+eco-image: $(ECO_DONE)/final
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LMR_DEF=$(ECO_OUT)/final.def \
+	  LMR_LEFS="$(TOP_MOD_LEF)" LMR_IMAGE=$(ECO_OUT)/final.png \
+	  openroad -no_init -threads $(TOOL_THREADS) -exit $(TOP_FLOW_DIR)/image.tcl > $(ECO_LOGS)/image.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/image.log; exit 1; }
+	@echo "$(ECO_NAME): picture $(ECO_OUT)/final.png"

@@ -7,7 +7,10 @@ ECO 1 brings the fix of review row C-3 to the routed top of release 1.3
 ``eco/lmr_top_eco1.tcl``, and its sign-off configuration is
 ``signoff/lmr_top_eco1.toml``. The figures below come from the ECO flow
 run E1 in the working checkout (commit fce4a4f) and its sign-off run of the
-same name.
+same name. Those files, and the targets named below, are those of the commit
+tagged ``v1.4``, from which release 1.4 is rebuilt. From release 2.0 on the
+patches are applied to ``rtl/`` and ``tb/``, and the scripts that serve any
+change are ``eco/eco.mk`` and ``eco/apply_edits.tcl``.
 
 Cause
 -----

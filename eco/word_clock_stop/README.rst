@@ -7,14 +7,14 @@ interface*, section "Word clock stopped outside idle", requires the link to
 return to data mode by itself within a stated bound. The release RTL does not:
 after such a stop during an alignment the link stays down until a word reset.
 This folder holds the bench cases that show it (row C-3 of *Design review*),
-as a patch to the release bench, the trace that found the cause, and the fix
-to the link's state machine as a patch to the release RTL. The fix reaches
-the layout as an ECO on the routed top.
+as a patch to the bench of release 1.3, the trace that found the cause, and
+the fix to the link's state machine as a patch to that release's RTL. Both
+patches are applied to ``rtl/`` and ``tb/`` from release 2.0 on.
 
 Cause
 -----
 
-The trace (``trace.txt``, from ``make eco-trace``) confirms the cause read from
+The trace (``trace.txt``, made with a probe bound into the bench of release 1.3) confirms the cause read from
 the link's state machine. While module 1's word clock is stopped in the search,
 its reader runs on over the 8 entries, which read in turn as stale,
 overwritten and, once in every 32 reads, valid again for 8 reads (old words
@@ -93,40 +93,20 @@ added, 192 cycles per attempt (see ``tb/README.rst``). The stop lengths avoid
 multiples of 32 cycles, after which a buffer could come back in step by
 chance.
 
-Running
--------
+Where it stands
+---------------
 
-=============================  =====================================================================
-target                         what it does
-=============================  =====================================================================
-``eco-cases-on-release``       copies ``rtl/`` and ``tb/`` into ``BUILD/eco/cases``, applies only
-                               ``bench.patch``, runs ``wclk_stop`` in Verilator and the four-state
-                               simulator through ``tb/bench.mk``, lists each failed case with its
-                               errors, and fails when a case fails
-``eco-cases-seen-to-fail``     runs the same and passes only when every case fails in both
-                               simulators, with its record in ``BUILD/eco/seen_to_fail.txt``
-``eco-trace``                  builds the patched bench with ``trace_probe.sv`` bound into it and
-                               writes ``BUILD/eco/trace/trace.log``
-``eco-source``                 copies ``rtl/`` and ``tb/`` into ``BUILD/eco/source`` and applies
-                               ``rtl.patch`` and ``bench.patch``
-``eco-cases``                  runs the top's bench on that copy in Verilator and the four-state
-                               simulator: ``wclk_stop`` and every run of the release's
-                               ``tb/runs.txt``. It prints each case's result in both simulators
-                               and the recovery of each stop, keeps the record in
-                               ``BUILD/eco/cases_on_eco.txt``, and fails unless every run passes
-                               in both
-=============================  =====================================================================
-
-Given a case that passes (``bring_up`` in ``ECO_EXPECTED_FAILURES``),
-``eco-cases-seen-to-fail`` reports it as not seen to fail and fails. Given an
-empty file as ``ECO_RTL_PATCH``, so that the copy keeps the release RTL,
-``eco-cases`` fails on ``wclk_stop`` in both simulators, with the errors of
-the release results below, and passes every other run. Pass ``ECO_BUILD`` to
-move the folder from ``BUILD/eco``.
-
-The Verilator build takes about 3 minutes. The ``wclk_stop`` run itself takes
-about 0.5 s in Verilator and 1 s in the four-state simulator, and ``eco-cases``
-takes about 3.5 minutes in all.
+Release 1.4 carried the fix as ``rtl.patch`` on a copy of release 1.3's RTL,
+made as an ECO on the routed top (run record *ECO 1 of the top level*). From
+release 2.0 on, both patches are applied to ``rtl/`` and ``tb/``, so the
+``wclk_stop`` cases are a run of the top's bench at every level and in CI, and
+the layouts are built from that RTL. The two patches and ``trace.txt`` stay
+here as the record. The targets that copied and patched the release sources
+(``eco-cases``, ``eco-cases-seen-to-fail``, ``eco-trace``), the probe that
+made the trace, and the configuration ``lmr_top_eco1`` are those of the
+commit tagged ``v1.4``, from which release 1.4 is rebuilt. The scripts that
+serve any change of logic on a routed top are ``eco/eco.mk`` and
+``eco/apply_edits.tcl``.
 
 Result on the release RTL
 -------------------------

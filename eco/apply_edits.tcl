@@ -1,4 +1,10 @@
-# lmr_top ECO 1 on the routed database
+# An ECO's edits on a routed database: the cells and pins of ECO_EDITS
+# (worked out by the layout tool's netlist update against the resynthesized
+# RTL), made with every cell of the start held in place. New cells are named
+# ECO_NAME_cell_N, start at the mean place of the cells they join and are
+# legalized alone; cells left driving nothing are swept; the touched nets are
+# routed again incrementally; fill is placed again. Writes 5_route.odb for the
+# flow's final steps, and a report of every change in ECO_REPORT.
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -69,9 +75,9 @@ foreach {name master_name} $cells {
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
   }
-  set inst [odb::dbInst_create $block $master "eco1_cell_$count"]
+  set inst [odb::dbInst_create $block $master "$::env(ECO_NAME)_cell_$count"]
   dict set new_names $name $inst
-  puts $report "added\teco1_cell_$count\t$master_name"
+  puts $report "added\t$::env(ECO_NAME)_cell_$count\t$master_name"
 }
 
 proc eco_inst {name} {
@@ -101,7 +107,7 @@ foreach {pin driver} $pins {
   set net [$driver_iterm getNet]
   if {$net eq "NULL"} {
     incr count
-    set net [odb::dbNet_create $block "eco1_net_$count"]
+    set net [odb::dbNet_create $block "$::env(ECO_NAME)_net_$count"]
     $driver_iterm connect $net
   }
   set old [$iterm getNet]
@@ -241,7 +247,7 @@ foreach name [lsort [dict keys $touched]] {
   puts $report "rerouted\t$name"
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_route_drc.rpt -verbose 1
 puts "eco: $rerouted nets routed again"
 
 # Fill and check
@@ -253,7 +259,7 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 
 # Time both modes on extracted wires
 extract_parasitics -ext_model_file $::env(LMR_RCX_RULES)
-set extracted $::env(RESULTS_DIR)/eco1_extracted.spef
+set extracted $::env(RESULTS_DIR)/$::env(ECO_NAME)_extracted.spef
 write_spef $extracted
 read_spef $extracted
 source $::env(TOP_FLOW_DIR)/modes.tcl

@@ -1,158 +1,0 @@
-{
- "top": "lmr_top",
- "files": [
-  "build/eco/source/rtl/common/lmr_pkg.sv",
-  "build/eco/source/rtl/common/lmr_sync.sv",
-  "build/eco/source/rtl/common/lmr_sync_areset.sv",
-  "build/eco/source/rtl/common/lmr_reset_sync.sv",
-  "build/eco/source/rtl/common/lmr_clock_gate.sv",
-  "build/eco/source/rtl/common/lmr_clock_mux.sv",
-  "build/eco/source/rtl/mod/lmr_prbs_check.sv",
-  "build/eco/source/rtl/mod/lmr_lane_check.sv",
-  "build/eco/source/rtl/mod/lmr_accumulator.sv",
-  "build/eco/source/rtl/mod/lmr_window.sv",
-  "build/eco/source/rtl/mod/lmr_offset_codes.sv",
-  "build/eco/source/rtl/mod/lmr_elastic_buffer.sv",
-  "build/eco/source/rtl/mod/lmr_deskew.sv",
-  "build/eco/source/rtl/mod/lmr_remap.sv",
-  "build/eco/source/rtl/mod/lmr_drain.sv",
-  "build/eco/source/rtl/mod/lmr_mod.sv",
-  "build/eco/source/rtl/top/lmr_top_pkg.sv",
-  "build/eco/source/rtl/top/lmr_count_ram.sv",
-  "build/eco/source/rtl/top/lmr_hist_ram.sv",
-  "build/eco/source/rtl/top/lmr_root_gate.sv",
-  "build/eco/source/rtl/top/lmr_remap_select.sv",
-  "build/eco/source/rtl/top/lmr_cfg_slice.sv",
-  "build/eco/source/rtl/top/lmr_status_slice.sv",
-  "build/eco/source/rtl/top/lmr_hist_slice.sv",
-  "build/eco/source/rtl/top/lmr_count_engine.sv",
-  "build/eco/source/rtl/top/lmr_history.sv",
-  "build/eco/source/rtl/top/lmr_flit_out.sv",
-  "build/eco/source/rtl/top/lmr_link.sv",
-  "build/eco/source/rtl/top/lmr_scheduler.sv",
-  "build/eco/source/rtl/top/lmr_repair.sv",
-  "build/eco/source/rtl/top/lmr_idle.sv",
-  "build/eco/source/rtl/top/lmr_sb_rx.sv",
-  "build/eco/source/rtl/top/lmr_sb_tx.sv",
-  "build/eco/source/rtl/top/lmr_ring_node.sv",
-  "build/eco/source/rtl/top/lmr_regs.sv",
-  "build/eco/source/rtl/top/lmr_top.sv"
- ],
- "inc": [],
- "clocks": [
-  {
-   "port": "core_clk",
-   "period_ns": 1.0,
-   "target_ns": 1.0
-  },
-  {
-   "port": "wclk0",
-   "period_ns": 1.0,
-   "target_ns": 1.0
-  },
-  {
-   "port": "wclk1",
-   "period_ns": 1.0,
-   "target_ns": 1.0
-  },
-  {
-   "port": "wclk2",
-   "period_ns": 1.0,
-   "target_ns": 1.0
-  },
-  {
-   "port": "wclk3",
-   "period_ns": 1.0,
-   "target_ns": 1.0
-  },
-  {
-   "port": "ring_clk",
-   "period_ns": 5.0,
-   "target_ns": 5.0
-  },
-  {
-   "port": "scan_clk",
-   "period_ns": 10.0,
-   "target_ns": 10.0
-  }
- ],
- "reset": {
-  "port": "core_rst_n",
-  "active": "low",
-  "sync": false
- },
- "more_resets": [
-  {
-   "port": "wrst0_n",
-   "active": "low",
-   "sync": false
-  },
-  {
-   "port": "wrst1_n",
-   "active": "low",
-   "sync": false
-  },
-  {
-   "port": "wrst2_n",
-   "active": "low",
-   "sync": false
-  },
-  {
-   "port": "wrst3_n",
-   "active": "low",
-   "sync": false
-  },
-  {
-   "port": "ring_rst_n",
-   "active": "low",
-   "sync": false
-  }
- ],
- "bench": {
-  "top": "lmr_tb",
-  "files": [
-   "build/eco/source/tb/models/fakeram_256x128.v",
-   "build/eco/source/tb/models/fakeram7_256x34.v",
-   "build/eco/source/tb/lmr_tb_pkg.sv",
-   "build/eco/source/tb/lmr_tb.sv"
-  ],
-  "inc": [],
-  "data": [],
-  "seconds": 40,
-  "plusargs": [
-   "+test=workload",
-   "+test=sweep",
-   "+test=training",
-   "+test=repair",
-   "+test=resets",
-   "+test=idle",
-   "+test=ring",
-   "+test=ebuf",
-   "+test=skew",
-   "+test=phase",
-   "+test=wclk_stop"
-  ]
- },
- "spec": "doc/plan.rst",
- "model": "build/eco/source/tb/lmr_tb_pkg.sv",
- "macros": [
-  "fakeram_256x128",
-  "fakeram7_256x34",
-  "lmr_mod"
- ],
- "platform": "asap7",
- "flow": {
-  "config": "flow/lmr_top/config.mk",
-  "sdc": [
-   "constraints/lmr_top_func.sdc"
-  ]
- },
- "goal": {
-  "figure": null,
-  "claimed": null
- },
- "lineage": {
-  "kind": "own",
-  "documents": []
- }
-}

@@ -13,6 +13,13 @@ and one partition `lmr_mod`, hardened once and placed four times.
 
 The pictures in `doc/img/` are written by the flows' picture scripts (`flow/lmr_top/image.tcl`, `flow/lmr_mod/image.tcl`).
 
+**Work toward release 2.0.** `rtl/` and `tb/` now hold release 1.4's
+function: ECO 1's patches are applied to them, and its six cases are the run
+`wclk_stop` of the top's bench. The flows therefore build a new base, which
+has not been signed off yet; the figures below are those of release 1.4,
+rebuilt from its own commit (tag `v1.4`), where `make signoff` also built and
+signed off the ECO configuration `lmr_top_eco1`.
+
 **Status (release 1.4).** Release 1.4 is release 1.3 with ECO 1, which
 fixes a fault found after 1.3 (review row C-3: a word clock stopped and
 restarted without a word reset during an alignment kept the link down). The
@@ -389,15 +396,13 @@ sign-off command's early checks on both levels. Other targets:
 | `make model` | the two protocol models (Murphi, outside CI) |
 | `make mod-final mod-views` | the partition to GDS, LEF and Liberty at SS and FF |
 | `make top-place` | the top level through placement |
-| `make signoff` | every level from a clean checkout to GDS, ECO 1 included, then sign-off of the partition, the top of release 1.3 and the top with ECO 1, and the project's own checks on the ECO's layout |
+| `make signoff` | every level from a clean checkout to GDS, then sign-off of the partition and the top, and the project's own checks on their layouts |
 | `make checks` | the project's own checks (flat timing, clock tree, Gray buses, idle power, SLVT share, scan shift, four-state run, clock slew, shift-hold proof, block floorplan), in three streams of four threads (`CHECKS_STREAMS`), each to its log in `build/checks/streams/` |
 | `make views` | the hand-off views of the block (GDS, LEF, Liberty, netlists, SPEF, plain SDC); with `VIEWS_RELEASE=1` it refuses a tree with local changes |
 | `make views-check` | loads the views as an integrator would and compares them with flat timing, in modes func and shift |
 | `make views-reports` | the Gray-bus and idle-power reports in `doc/reports/` |
 | `make mutants-equivalence` | the proof that the partition's surviving mutant is equivalent |
-| `make eco-source eco-cases` | the release RTL and bench with the patches of `eco/word_clock_stop/` in `build/eco/source`, and every bench run on that copy in both simulators |
-| `make eco1-final` | ECO 1 on the routed top: resynthesis, change of logic, edits, routing, final database and GDS in `build/eco/lmr_top/` |
-| `make eco-cases-on-release` | the word-clock-stop cases of `eco/` applied to a copy and run on the release RTL (`eco-cases-seen-to-fail` expects them to fail) |
+| `make eco-final ECO_NAME=N ECO_START=F` | an engineering change of `rtl/` on a routed top database F: resynthesis, change of logic, edits, routing, final database and GDS in `build/eco/N/` |
 
 Tools needed: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys, Verilator,
@@ -419,4 +424,4 @@ holds everything that names them.
 | `checks/`, `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
-| `eco/` | the ECOs on a release: the RTL and bench patches with their cases and traces, the ECO's flow and script, and its design file for sign-off |
+| `eco/` | the stages of an engineering change on a routed top (`eco.mk`, `apply_edits.tcl`), and the record of ECO 1 (`word_clock_stop/`) |
