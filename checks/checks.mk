@@ -237,6 +237,8 @@ checks-selftest:
 	    "$(CHECKS_DIR)/scan_shift.sh lmr_mod 8 $(CHECKS_SELFTEST)/scan_enable $(CHECKS_CASES)/scan_enable_low/lmr_mod.v" \
 	  "scan, a chain input left open" "chain 6: scan_in.6. drives no chain" \
 	    "$(CHECKS_DIR)/scan_shift.sh lmr_mod 8 $(CHECKS_SELFTEST)/scan_open $(CHECKS_CASES)/scan_input_open/lmr_mod.v" \
+	  "scan, a spare flop put on the scan clock and on no chain" "scan trace: 1 scan flops are on no chain" \
+	    "$(CHECKS_DIR)/scan_shift.sh lmr_mod 8 $(CHECKS_SELFTEST)/scan_spare $(CHECKS_CASES)/scan_spare_clocked/lmr_mod.v" \
 	  "flat timing, a long path inside each copy" "flat timing: FAIL func SS" \
 	    "$(CHECKS_CASE_ENV) CHECK_REPORT=$(CHECKS_SELFTEST)/timing/paths.rpt $(CHECKS_DIR)/timing_run.sh \
 	       $(CHECKS_DIR)/flat_timing.tcl $(CHECKS_SELFTEST)/timing/flat_timing.log SS func $(CHECKS_CASE_SDC)" \
@@ -276,6 +278,13 @@ checks-selftest:
 	       CHECK_COPY_SPEF_PATTERN= CHECK_COPY_SDC= CHECK_MACRO_LIBS= CHECK_REPORT=$(CHECKS_SELFTEST)/shift_gate/paths.rpt \
 	       $(CHECKS_DIR)/timing_run.sh $(CHECKS_DIR)/flat_timing.tcl $(CHECKS_SELFTEST)/shift_gate/flat_timing.log SS shift \
 	       $(CHECKS_CASES)/shift_gate_held/lmr_mod_shift.sdc" \
+	  "shift timing, a spare flop put on the scan clock with its scan input tied" "timing session: FAIL, 1 of 2 scan inputs have no hold check" \
+	    "python3 $(CHECKS_CASES)/shift_spare_clocked/shift_spare_case.py $(CHECKS_SELFTEST)/shift_spare && \
+	     CHECK_THREADS=$(CHECKS_THREADS) FLOW_HOME=$(FLOW_HOME) CHECK_NETLISTS=$(CHECKS_SELFTEST)/shift_spare/lmr_mod.v \
+	       CHECK_TOP=lmr_mod CHECK_TOP_SPEF_PATTERN=$(CHECKS_SELFTEST)/shift_spare/lmr_mod.spef CHECK_COPIES= \
+	       CHECK_COPY_SPEF_PATTERN= CHECK_COPY_SDC= CHECK_MACRO_LIBS= CHECK_REPORT=$(CHECKS_SELFTEST)/shift_spare/paths.rpt \
+	       $(CHECKS_DIR)/timing_run.sh $(CHECKS_DIR)/flat_timing.tcl $(CHECKS_SELFTEST)/shift_spare/flat_timing.log SS shift \
+	       $(CHECKS_CASES)/shift_spare_clocked/lmr_mod_shift.sdc" \
 	  "block floorplan, a 2:1 die with 20 um channels" "MISSES channel u_mod0 to u_mod1 20.00" \
 	    "CHECK_LEFS='$(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECKS_CASES)/floorplan_wide/lmr_mod.lef' \
 	       CHECK_DEF=$(CHECKS_CASES)/floorplan_wide/lmr_top.def CHECK_PARTITION=lmr_mod CHECK_COPIES=4 \

@@ -42,14 +42,35 @@ proc chain_loads {net inversions} {
   return $found
 }
 
+# A spare flip-flop whose clock a tie cell holds is no register of the design
+proc is_tied_spare {inst} {
+  if {![string match "spare_*" [$inst getName]]} {
+    return 0
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Count the scan flops, to find any left off every chain
 set scan_flops 0
+set tied_spares 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] eq "NULL"} continue
+  if {[is_tied_spare $inst]} {
+    incr tied_spares
+  } else {
     incr scan_flops
   }
 }
-puts "scan trace: $scan_flops scan flops in $::env(CHECK_TOP)"
+puts "scan trace: $scan_flops scan flops in $::env(CHECK_TOP), and $tied_spares spare flops with a tied clock, which join no chain"
 
 set table [open $::env(CHECK_TABLE) w]
 set errors 0

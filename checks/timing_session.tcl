@@ -308,14 +308,27 @@ printed_by {report_tns -max; report_tns -min}
 if {$mode eq "shift"} {
   set scan_inputs 0
   set unheld {}
+  set tied_spares 0
   foreach pin [all_registers -data_pins] {
     if {[get_property $pin lib_pin_name] ne "SI"} continue
+
+    # Leave out spare flops whose clock a tie cell holds: nothing clocks them
+    set inst [get_property $pin full_name]
+    set inst [string range $inst 0 [expr {[string last "/" $inst] - 1}]]
+    if {[string match "spare_*" [lindex [split $inst "/"] end]]} {
+      set clock_net [get_nets -quiet -of_objects [get_pins $inst/CLK]]
+      set tie_drivers [get_pins -quiet -of_objects $clock_net -filter "direction == output"]
+      if {[llength $tie_drivers] == 1 && [regexp {^TIE(LO|HI)} [get_property [get_cells -of_objects $tie_drivers] ref_name]]} {
+        incr tied_spares
+        continue
+      }
+    }
     incr scan_inputs
     if {[get_property $pin slack_min] eq "INF"} {
       lappend unheld [get_full_name $pin]
     }
   }
-  progress "[expr {$scan_inputs - [llength $unheld]}] of $scan_inputs scan inputs (SI) with a hold check, [llength $unheld] without"
+  progress "[expr {$scan_inputs - [llength $unheld]}] of $scan_inputs scan inputs (SI) with a hold check, [llength $unheld] without; $tied_spares spare flops with a tied clock left out"
   foreach name [lrange $unheld 0 9] {
     puts "timing session: no hold check on $name"
   }
