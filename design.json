@@ -130,7 +130,8 @@
    "+test=ebuf",
    "+test=skew",
    "+test=phase",
-   "+test=wclk_stop"
+   "+test=wclk_stop",
+   "+test=align_fail"
   ]
  },
  "spec": "doc/plan.rst",

@@ -90,7 +90,8 @@
    "+test=ebuf",
    "+test=skew",
    "+test=phase",
-   "+test=wclk_stop"
+   "+test=wclk_stop",
+   "+test=align_fail"
   ],
   "instance": "dut.u_mod0"
  },

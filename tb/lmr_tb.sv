@@ -2031,7 +2031,8 @@ module lmr_tb;
       "ebuf",
       "skew",
       "phase",
-      "wclk_stop": run_go = 1'b1;
+      "wclk_stop",
+      "align_fail": run_go = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2124,6 +2125,14 @@ module lmr_tb;
     wait (run_go);
     if (test_name == "wclk_stop") begin
       run_word_clock_stop();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "align_fail") begin
+      run_align_fail();
       finish_run();
     end
   end
@@ -4645,6 +4654,492 @@ module lmr_tb;
     if (sb_epoch != tx_epoch)
       fail($sformatf("module %0d: the link realigned again after the recovery", k));
     check_errors(32'h0, 32'h00F0_00FF, "after the recovery");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Run: align_fail
+  // ---------------------------------------------------------------------------------------------
+
+  // Bench model of the top's timing in core cycles, for events that must meet an alignment
+  // failure in its cycle. A search that never sees the marker in one module fails
+  // FAIL_AFTER_START cycles after sb_rx takes ALIGN_START. A CONTROL write acts in the link
+  // FORCE_AFTER_LAUNCH cycles after the ring edge that puts it on ring_in, and IDLE_ENTER and
+  // SWEEP_REQ act MESSAGE_TO_LINK cycles after sb_rx takes them. The bench does not reach inside
+  // the design, so these were measured once on the RTL with a probe outside the project. Each
+  // event is also run one cycle before and one cycle after the failure, and the outcomes of those
+  // two at the ports show that the model still holds.
+  localparam int FAIL_AFTER_START = 260;
+  localparam int FORCE_AFTER_LAUNCH = 10;
+  localparam int MESSAGE_TO_LINK = 4;
+
+  // An ALIGN_REQ or IDLE_ACK that follows a failure without the loss reset comes within this many
+  // cycles of the failure, and one after the reset later
+  localparam int NO_RESET_CYCLES = 16;
+
+  // Stop lengths of the stale buffers, away from multiples of 32 cycles
+  localparam int STALE_STOP = 300;
+
+  // Sideband and ring events at the ports, stamped between edges with the cycle that takes them
+  longint start_taken_cycle;
+  longint request_cycle;
+  longint idle_ack_cycle;
+  longint control_launch_cycle;
+  bit request_seen;
+
+  always @(negedge core_clk) begin
+    if (sb_rx_valid === 1'b1 && sb_rx_ready === 1'b1 && sb_rx_data[63:56] == OP_ALIGN_START)
+      start_taken_cycle = core_cycle;
+    if (sb_tx_valid === 1'b1 && sb_tx_ready === 1'b1 && sb_tx_data[63:56] == OP_ALIGN_REQ)
+      request_cycle = core_cycle;
+    if (sb_tx_valid === 1'b1 && sb_tx_ready === 1'b1 && sb_tx_data[63:56] == OP_IDLE_ACK)
+      idle_ack_cycle = core_cycle;
+  end
+
+  // The ring edge that drove a CONTROL write onto ring_in was one ring cycle ago
+  always @(posedge ring_clk)
+    if (ring_in_valid && ring_in_data[63:62] == 2'(KIND_WRITE) && ring_in_data[53:32] == REG_CONTROL)
+      control_launch_cycle = core_cycle - 5;
+
+  task automatic wait_negedge_at(input longint cycle);
+    if (core_cycle > cycle)
+      fail($sformatf("bench: cycle %0d already passed at %0d", cycle, core_cycle));
+    while (core_cycle < cycle)
+      @(negedge core_clk);
+  endtask
+
+  // Answer the pending ALIGN_REQ in a chosen cycle: ALIGN_START is taken in cycle taken
+  task automatic align_start_at(input longint taken);
+    wait_negedge_at(taken - 1);
+    p_align_start_pending = 1'b0;
+    p_align_start_hold = 1'b0;
+    sb_rx_q.push_back(message(OP_ALIGN_START, '0));
+    wait_negedge_at(taken + 1);
+    if (start_taken_cycle != taken)
+      fail($sformatf("bench: ALIGN_START taken in cycle %0d, meant %0d", start_taken_cycle, taken));
+  endtask
+
+  // Force an alignment from data mode and hold back its ALIGN_START
+  task automatic force_and_hold(input string what);
+    int requests;
+    p_align_start_hold = 1'b1;
+    requests = msg_count[OP_ALIGN_REQ];
+    ring_write(REG_CONTROL, 32'h1);
+    expect_message(OP_ALIGN_REQ, requests, 200, {"ALIGN_REQ of the forced alignment ", what});
+    wait_cycles(2 * FRAME_WORDS);
+  endtask
+
+  // Stop module k's word clock while the top waits for ALIGN_START and run it again, which leaves
+  // its buffer out of step: from then on the reader finds every entry stale or overwritten
+  task automatic stale_buffer(input int k, input real phase, output longint restarted);
+    int requests;
+    requests = msg_count[OP_ALIGN_REQ];
+    wclk_stop(k);
+    wait_cycles(STALE_STOP);
+    if (msg_count[OP_ALIGN_REQ] != requests)
+      fail($sformatf("module %0d: ALIGN_REQ sent while its word clock was stopped and no alignment was forced", k));
+    wclk_start(k, phase);
+    restarted = core_cycle;
+  endtask
+
+  // Wait for flit 0 of a new alignment within bound cycles of the cycle from, after at most
+  // max_requests ALIGN_REQ since the count requests. ERRORS must then show exactly failures
+  // alignment failures and the word resets seen, and 64 flits must follow in the same alignment
+  // with ERRORS [7:0] and [23:20] clear. A miss restarts module k's buffer with a word reset.
+  task automatic expect_recovery(input longint from, input int bound, input int requests, input int max_requests,
+                                 input int failures, input logic [3:0] word_resets, input int k, input string what);
+    bit back;
+    logic [31:0] errors;
+    back = 1'b0;
+    while (!back && core_cycle - from < bound) begin
+      @(posedge core_clk);
+      back = sb_epoch == tx_epoch && sb_epoch > link_mark && sb_in_epoch >= 1;
+    end
+    if (!back) begin
+      ring_read(REG_ERRORS, errors);
+      fail($sformatf("%s: link not back in data mode %0d cycles after %s (bound %0d): %0d ALIGN_REQ since, ERRORS %08h",
+                     case_label, core_cycle - from, what, bound, msg_count[OP_ALIGN_REQ] - requests, errors));
+      mark_link();
+      word_reset_pulse(k, 8.0);
+      wait_link(8, 6000, "word reset after a missed recovery");
+      return;
+    end
+    $display("  back in data mode %0d cycles after %s, %0d ALIGN_REQ since (bound %0d cycles, %0d ALIGN_REQ)",
+             core_cycle - from, what, msg_count[OP_ALIGN_REQ] - requests, bound, max_requests);
+    if (msg_count[OP_ALIGN_REQ] - requests > max_requests)
+      fail($sformatf("%0d ALIGN_REQ after %s before data mode, at most %0d allowed", msg_count[OP_ALIGN_REQ] - requests,
+                     what, max_requests));
+    ring_read(REG_ERRORS, errors);
+    $display("  ERRORS %08h: %0d alignment failures, word resets seen %b", errors, errors[23:20], errors[15:12]);
+    if (int'(errors[23:20]) != failures)
+      fail($sformatf("ERRORS counts %0d alignment failures, expected %0d", errors[23:20], failures));
+    if (errors[15:12] != word_resets)
+      fail($sformatf("ERRORS word resets seen %b, expected %b", errors[15:12], word_resets));
+    clear_errors();
+    wait_flits(64, 400);
+    if (sb_epoch != tx_epoch)
+      fail("the link realigned again after the recovery");
+    check_errors(32'h0, 32'h00F0_00FF, "64 flits after the recovery");
+  endtask
+
+  // Name the side in branches, since one simulator pads the strings of a conditional operator
+  // to one length
+  function automatic string side_name(input int d);
+    if (d < 0)
+      return "before";
+    if (d == 0)
+      return "same";
+    return "after";
+  endfunction
+
+  task automatic run_align_fail();
+    bring_up(0.2, 0.45, 0.7, 0.95);
+
+    case_begin("align_fail_sweep_fourth_discard", "C-3");
+    sweep_across_failures();
+    case_end();
+
+    case_begin("align_fail_force_while_stopped_waiting", "C-3");
+    force_while_stopped(1, 1'b0);
+    case_end();
+
+    case_begin("align_fail_force_while_stopped_search", "C-3");
+    force_while_stopped(2, 1'b1);
+    case_end();
+
+    for (int d = -1; d <= 1; d++) begin
+      /*verilator unroll_disable*/
+      case_begin({"align_fail_same_cycle_force_", side_name(d)}, "C-3");
+      failure_with_force(d);
+      case_end();
+    end
+
+    case_begin("align_fail_same_cycle_training_sweep", "C-3");
+    failure_with_training_sweep();
+    case_end();
+
+    for (int d = -1; d <= 1; d++) begin
+      /*verilator unroll_disable*/
+      case_begin({"align_fail_same_cycle_idle_enter_", side_name(d)}, "C-3");
+      failure_with_idle_enter(d);
+      case_end();
+    end
+  endtask
+
+  // A live sweep of lane 17 in modules 0 and 1, with module 3's word clock stopped in two searches.
+  // Each search fails and its loss reset discards the windows in flight. At offset 4 the first
+  // failure discards the windows of both modules, two word resets of module 1 discard its window
+  // twice more, and the second failure discards it a fourth time, so module 1 leaves the sweep
+  // there. The link waits for ALIGN_START between the failures, so that the word resets reset no
+  // other partition. Each lane gets exactly one window per offset on top of the counts written
+  // before.
+  task automatic sweep_across_failures();
+    logic [55:0] payload;
+    logic [33:0] lanes;
+    longint unsigned preset [2][30];
+    longint restarted;
+    int requests;
+    bit seen;
+
+    lanes = '0;
+    lanes[17] = 1'b1;
+    ring_write(REG_SETTLE, 32'd64);
+    ring_write(REG_HOME_CODE, 32'd15);
+    home_code = 15;
+    for (int k = 0; k < 2; k++) begin
+      /*verilator unroll_disable*/
+      for (int c = 0; c < 30; c++) begin
+        /*verilator unroll_disable*/
+        preset[k][c] = 64'(32'h0010_0000 + 32'(4096 * k + 97 * c));
+        write_count(k, 17, c, 32'(preset[k][c]));
+      end
+    end
+    clear_errors();
+    mark_link();
+    sweep_start(lanes, 4'b0011, 1'b0, 8, 1, 1'b0, 1'b0);
+    wait_code(0, 17, 2, 4000, seen);
+    if (!seen)
+      fail("offset code 2 not loaded");
+    force_and_hold("in the sweep");
+
+    // First failure: both windows of offset 4 discarded
+    wait_code(0, 17, 4, 4000, seen);
+    if (!seen)
+      fail("offset code 4 not loaded");
+    if (lane_code(1, 17) != 4)
+      fail($sformatf("module 1 lane 17 at code %0d when module 0 loaded 4", lane_code(1, 17)));
+    $display("  offset 4 loaded at %0.1f ns, ALIGN_START sent", $realtime);
+    align_start_at(core_cycle + 2);
+    p_align_start_hold = 1'b1;
+    wait_cycles(8);
+    requests = msg_count[OP_ALIGN_REQ];
+    wclk_stop(3);
+    wait_cycles(STALE_STOP);
+    if (msg_count[OP_ALIGN_REQ] != requests)
+      fail("module 3: ALIGN_REQ sent while its word clock was stopped");
+    wclk_start(3, 0.3);
+
+    // Two word resets of module 1 in its repeated windows
+    wait_cycles(150);
+    word_reset_pulse(1, 6.0);
+    wait_code(1, 17, 4, 2000, seen);
+    if (!seen)
+      fail("module 1 did not reload offset code 4 after the first word reset");
+    wait_cycles(30);
+    word_reset_pulse(1, 6.0);
+    wait_code(1, 17, 4, 2000, seen);
+    if (!seen)
+      fail("module 1 did not reload offset code 4 after the second word reset");
+
+    // Second failure: the fourth discard of module 1 at offset 4
+    $display("  module 1 reloaded offset 4 at %0.1f ns, ALIGN_START sent", $realtime);
+    align_start_at(core_cycle + 2);
+    wait_cycles(8);
+    requests = msg_count[OP_ALIGN_REQ];
+    wclk_stop(3);
+    wait_cycles(STALE_STOP);
+    if (msg_count[OP_ALIGN_REQ] != requests)
+      fail("module 3: ALIGN_REQ sent while its word clock was stopped");
+    requests = msg_count[OP_ALIGN_REQ];
+    wclk_start(3, 0.8);
+    restarted = core_cycle;
+    expect_recovery(restarted, RECOVERY_BOUND, requests, 2, 2, 4'b0010, 3, "module 3's word clock ran again");
+
+    // Module 1 left the sweep at offset 4: no count from there on, and no HOME_CODE
+    sweep_timeout_offset[1] = 4;
+    sweep_finish(40000, 4'h0, payload);
+    counts.set(1, 17, 4, preset[1][4]);
+    if (lane_code(0, 17) != 15)
+      fail($sformatf("module 0 lane 17 at code %0d after the sweep, not HOME_CODE", lane_code(0, 17)));
+    if (lane_code(1, 17) != 4)
+      fail($sformatf("module 1 lane 17 at code %0d after the sweep, expected 4 where it left", lane_code(1, 17)));
+    check_lane_counts(0, 17, 1, "module that stayed in the sweep");
+    check_lane_counts(1, 17, 1, "module that left the sweep at offset 4");
+    check_errors(32'h0, 32'h0000_0F00, "after the sweep");
+  endtask
+
+  // Force an alignment while module k's word clock is stopped. In the waiting case the top waits
+  // for ALIGN_START when the clock stops, and the clock runs again after the forced attempt has
+  // failed. In the search case the clock stops in the search and runs again during the forced
+  // attempt's search. The forced ALIGN_REQ leaves at once, that attempt fails, and no other
+  // ALIGN_REQ may leave while the clock is stopped.
+  task automatic force_while_stopped(input int k, input bit in_search);
+    longint stopped;
+    longint restarted;
+    longint replied;
+    int requests;
+    int starts;
+    int stop_cycles;
+
+    clear_errors();
+    wait_flits(16, 400);
+    mark_link();
+    starts = align_starts_taken;
+    if (in_search) begin
+      stop_cycles = 250;
+      requests = msg_count[OP_ALIGN_REQ];
+      ring_write(REG_CONTROL, 32'h1);
+      expect_message(OP_ALIGN_REQ, requests, 200, "ALIGN_REQ of the first forced alignment");
+      while (align_starts_taken == starts)
+        @(posedge core_clk);
+      wait_cycles(SEARCH_STOP_DELAY);
+    end else begin
+      stop_cycles = 410;
+      force_and_hold("before the stop");
+    end
+    requests = msg_count[OP_ALIGN_REQ];
+    wclk_stop(k);
+    stopped = core_cycle;
+    $display("  module %0d word clock stopped at %0.1f ns for %0d cycles", k, $realtime, stop_cycles);
+    wait_cycles(20);
+
+    // The forced ALIGN_REQ leaves before the CONTROL write's reply
+    ring_write(REG_CONTROL, 32'h1);
+    replied = core_cycle;
+    if (msg_count[OP_ALIGN_REQ] == requests)
+      fail("no ALIGN_REQ between the forced alignment and its CONTROL reply");
+    else
+      $display("  forced ALIGN_REQ taken %0d cycles after the CONTROL write entered the ring, %0d before its reply",
+               request_cycle - control_launch_cycle, replied - request_cycle);
+    p_align_start_hold = 1'b0;
+
+    // The stop goes on past the forced attempt's failure, or ends in its search
+    if (!in_search) begin
+      wait_cycles(stop_cycles - int'(core_cycle - stopped) - 40);
+      check_link_state(LINK_RESET, "forced attempt failed while the word clock is stopped");
+      check_errors(32'h0010_0000, 32'h00F0_0000, "forced attempt failed while the word clock is stopped");
+    end
+    wait_cycles(stop_cycles - int'(core_cycle - stopped));
+    if (msg_count[OP_ALIGN_REQ] - requests != 1)
+      fail($sformatf("module %0d: %0d ALIGN_REQ sent while its word clock was stopped, only the forced one allowed",
+                     k, msg_count[OP_ALIGN_REQ] - requests));
+    requests = msg_count[OP_ALIGN_REQ];
+    wclk_start(k, 0.35);
+    restarted = core_cycle;
+    expect_recovery(restarted, RECOVERY_BOUND, requests, 2, 1, 4'h0, k, "the word clock ran again");
+  endtask
+
+  // An alignment whose search fails because module 2's buffer was left out of step by a stopped
+  // word clock, with a CONTROL write that acts in the link d cycles after the failure. The
+  // ALIGN_START is timed from the ring edge that launches the write.
+  task automatic failure_with_force(input int d);
+    longint restarted;
+    longint launch;
+    longint taken;
+    longint failure;
+    int requests;
+    int expected_failures;
+
+    clear_errors();
+    wait_flits(16, 400);
+    mark_link();
+    force_and_hold("before the stale buffer");
+    stale_buffer(2, 0.6, restarted);
+    requests = msg_count[OP_ALIGN_REQ];
+
+    // Pick the launch edge, then time ALIGN_START so that the failure falls d cycles before the force
+    @(posedge ring_clk);
+    launch = core_cycle + 5 * ((FAIL_AFTER_START + 20) / 5);
+    failure = launch + FORCE_AFTER_LAUNCH - d;
+    taken = failure - FAIL_AFTER_START;
+    align_start_at(taken);
+    while (core_cycle < launch - 5)
+      @(posedge ring_clk);
+    @(negedge core_clk);
+    ring_write(REG_CONTROL, 32'h1);
+    if (control_launch_cycle != launch)
+      fail($sformatf("bench: CONTROL write launched in cycle %0d, meant %0d", control_launch_cycle, launch));
+    wait_message(OP_ALIGN_REQ, requests, 200, request_seen);
+    if (msg_count[OP_ALIGN_REQ] == requests)
+      fail("no ALIGN_REQ after the failed search");
+    $display("  failure in cycle %0d, force in cycle %0d, next ALIGN_REQ taken in cycle %0d", failure,
+             failure + d, request_cycle);
+
+    // Before and in the failure's cycle the force sends ALIGN_REQ without the reset, and the
+    // buffer still out of step fails that attempt too. After it, the force meets the reset and
+    // does nothing.
+    if (d <= 0 && request_cycle > failure + NO_RESET_CYCLES)
+      fail($sformatf("ALIGN_REQ %0d cycles after a failure in the forced alignment's cycle, as after the loss reset",
+                     request_cycle - failure));
+    if (d > 0 && request_cycle <= failure + NO_RESET_CYCLES)
+      fail($sformatf("ALIGN_REQ %0d cycles after a failure before the forced alignment, without the loss reset",
+                     request_cycle - failure));
+    expected_failures = (d < 0) ? 1 : ((d == 0) ? 2 : 1);
+    expect_recovery(restarted, RECOVERY_BOUND, requests, 2, expected_failures, 4'h0, 2, "module 2's word clock ran again");
+  endtask
+
+  // A training sweep requested so that, were it taken, it would start in the cycle of a failed
+  // search. The top is still searching when it decides, so it must refuse the request, and takes
+  // it again once it is in the failure's reset.
+  task automatic failure_with_training_sweep();
+    logic [55:0] payload;
+    logic [33:0] lanes;
+    longint restarted;
+    longint taken;
+    longint failure;
+    longint ended;
+    int requests;
+    int waited;
+    int refusals;
+
+    lanes = '0;
+    lanes[0] = 1'b1;
+    lanes[17] = 1'b1;
+    lanes[33] = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      train_errors[k][0] = 3 + k;
+      train_errors[k][17] = 11;
+      train_errors[k][33] = 40 - k;
+    end
+    clear_errors();
+    wait_flits(16, 400);
+    mark_link();
+    force_and_hold("before the stale buffer");
+    stale_buffer(2, 0.15, restarted);
+    requests = msg_count[OP_ALIGN_REQ];
+    taken = core_cycle + 10;
+    failure = taken + FAIL_AFTER_START;
+    align_start_at(taken);
+    refusals = refused_expected[OP_SWEEP_REQ];
+    refused_expected[OP_SWEEP_REQ]++;
+    wait_negedge_at(failure - MESSAGE_TO_LINK - 1);
+    sweep_start(lanes, 4'hF, 1'b1, 7, 1, 1'b1, 1'b0);
+    waited = 0;
+    while (refused_expected[OP_SWEEP_REQ] != refusals && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (refused_expected[OP_SWEEP_REQ] != refusals) begin
+      fail("SWEEP_REQ decided while the top was still searching was not refused");
+      refused_expected[OP_SWEEP_REQ] = refusals;
+    end else begin
+      $display("  SWEEP_REQ refused, sent again at %0.1f ns", $realtime);
+      sb_send_wait(sweep_request(lanes, 4'hF, 1'b1, 7, 1, 1'b1, 1'b0));
+    end
+    sweep_finish(40000, 4'h0, payload);
+    ended = core_cycle;
+
+    // The failure's reset restarted the buffer, so the realignment at the sweep's end needs one
+    // ALIGN_REQ
+    expect_recovery(ended, RESET_RECOVERY_BOUND, requests, 1, 1, 4'h0, 2, "SWEEP_DONE");
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      check_lane_counts(k, 0, 1, "training sweep after a failed search");
+      check_lane_counts(k, 17, 7, "training sweep after a failed search");
+      check_lane_counts(k, 33, 7, "training sweep after a failed search");
+      train_errors[k][0] = 0;
+      train_errors[k][17] = 0;
+      train_errors[k][33] = 0;
+    end
+  endtask
+
+  // An alignment whose search fails because module 1's buffer was left out of step, with an
+  // IDLE_ENTER that acts in the link d cycles after the failure. Before the failure the idle stop
+  // ends the search, which does not fail. In the failure's cycle the failure is counted and the top
+  // goes to idle without the reset. After it, the reset comes first. IDLE_EXIT resets the core side
+  // of every partition, so the alignment after it needs one ALIGN_REQ.
+  task automatic failure_with_idle_enter(input int d);
+    longint restarted;
+    longint taken;
+    longint failure;
+    longint exit_taken;
+    int requests;
+    int acks;
+    logic [31:0] errors;
+
+    clear_errors();
+    wait_flits(16, 400);
+    mark_link();
+    force_and_hold("before the stale buffer");
+    stale_buffer(1, 0.85, restarted);
+    requests = msg_count[OP_ALIGN_REQ];
+    acks = msg_count[OP_IDLE_ACK];
+    taken = core_cycle + 10;
+    failure = taken + FAIL_AFTER_START;
+    align_start_at(taken);
+    wait_negedge_at(failure + d - MESSAGE_TO_LINK - 1);
+    sb_rx_q.push_back(message(OP_IDLE_ENTER, 56'(16'd0)));
+    expect_message(OP_IDLE_ACK, acks, 400, "IDLE_ACK");
+    $display("  failure in cycle %0d, idle stop in cycle %0d, IDLE_ACK taken in cycle %0d", failure, failure + d,
+             idle_ack_cycle);
+    if (d <= 0 && idle_ack_cycle > failure + NO_RESET_CYCLES)
+      fail($sformatf("IDLE_ACK %0d cycles after the failure, as after the loss reset", idle_ack_cycle - failure));
+    if (d > 0 && idle_ack_cycle <= failure + NO_RESET_CYCLES)
+      fail($sformatf("IDLE_ACK %0d cycles after a failure before the idle stop, without the loss reset",
+                     idle_ack_cycle - failure));
+    if (msg_count[OP_ALIGN_REQ] != requests)
+      fail("ALIGN_REQ sent between the failure and idle");
+    check_link_state(LINK_IDLE, "idle after the failed search");
+    ring_read(REG_ERRORS, errors);
+    if (int'(errors[23:20]) != ((d < 0) ? 0 : 1))
+      fail($sformatf("idle stop %0d cycles after the failure: ERRORS counts %0d alignment failures, expected %0d", d,
+                     errors[23:20], (d < 0) ? 0 : 1));
+    clear_errors();
+
+    // Leave idle: every buffer restarts
+    sb_send_wait(message(OP_IDLE_EXIT, '0));
+    exit_taken = core_cycle;
+    expect_recovery(exit_taken, RESET_RECOVERY_BOUND, requests, 1, 0, 4'h0, 1, "IDLE_EXIT");
   endtask
 
 endmodule
