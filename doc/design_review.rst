@@ -5,7 +5,8 @@ Before design work the plan was reviewed by reviewers who had no part in it.
 They worked concrete cases through it and reported each fault with its
 failing case. The rows DR and L are faults and lesser points found in the
 plan, and the rows R2 come from a second review of it. The rows C are faults
-found in the design after both levels first passed sign-off. Testbench runs
+found in the design after both levels first passed sign-off, and the rows S
+from a review of the plan's spare cells before their layout. Testbench runs
 are named by their plusarg (``+test=NAME``), and timing items by the report
 that covers them.
 
@@ -267,5 +268,120 @@ that covers them.
        ``word_clock_stop_waiting_for_sdm_module_0``,
        ``word_clock_stop_in_data_mode`` and
        ``word_clock_stop_in_check_word_reset``, a stop of 250 to 410 cycles
-       without a word reset and once with one. All fail on the release RTL
-       and pass with the patch, with every other run, in ``make eco-cases``
+       without a word reset and once with one. All fail on the RTL of
+       release 1.3 and pass on that of release 1.4 and later. align_fail
+       runs the three cases that ECO 1 left open: a live sweep across failed
+       searches, with the fourth discard that takes a module out of the sweep
+       (``align_fail_sweep_fourth_discard``), a forced alignment during a
+       stop (``align_fail_force_while_stopped_waiting``,
+       ``align_fail_force_while_stopped_search``), and a failure in the cycle
+       of a forced alignment, a training sweep's request or the stop for
+       ``IDLE_ENTER`` (``align_fail_same_cycle_*``)
+   * - C-4
+     - medium
+     - A search fails in the cycle in which a forced alignment
+       (``CONTROL`` [0]) acts. The link restarts without the reset, as
+       specified, but the failure is not counted in ``ERRORS`` [23:20]: one
+       failure is counted after the recovery, where the interface
+       specification's "each failure is counted" gives two (a 300-cycle stop
+       of module 2's word clock). The link recovers in 864 cycles, within the
+       bench's 1,510. The same failure in the cycle of the stop for
+       ``IDLE_ENTER`` is counted.
+     - Open in release 2.0, listed in ``signoff/pending``. The link's count
+       leaves out a failure whenever a realignment acts in its cycle. The fix
+       counts it unless a word reset or an idle exit's restart abandons the
+       attempt, and is a change of the next release in metal on the spare
+       cells. ``rtl/`` is the locked RTL.
+     - align_fail: ``align_fail_same_cycle_force_same`` (listed miss), with
+       ``align_fail_same_cycle_force_before`` and ``_after``
+   * - C-5
+     - low
+     - *Poitiers-D2D interface*, section "Alignment", named a failure in the
+       same cycle as the start of a training sweep. That cycle cannot occur:
+       ``SWEEP_REQ`` is taken only in data mode, in the link's reset and
+       before ``ALIGN_START``, and a request timed for the failure cycle is
+       refused. The earliest sweep after a failure starts 9 cycles after it,
+       in the failure's reset.
+     - The specification's sentence names only the forced alignment and the
+       stop for ``IDLE_ENTER``, and says why a sweep cannot start then.
+     - align_fail: ``align_fail_same_cycle_training_sweep``
+   * - C-6
+     - low
+     - The bounds of "Word clock stopped outside idle" allow the attempt in
+       progress and one more. A forced alignment written during the stop
+       adds its own attempt, which fails on the stale buffer: three attempts,
+       though still two ``ALIGN_REQ`` after the restart (864 cycles, within
+       the bench's 1,510).
+     - The specification says that a forced alignment during a stop adds one
+       attempt, and 531 cycles plus the partner's answers, to the bounds.
+     - align_fail: ``align_fail_same_cycle_force_before``,
+       ``align_fail_force_while_stopped_waiting``
+   * - S-1
+     - high
+     - The first plan of spare cells put 32 partition clusters on a grid of
+       8 x 3 and about 40 top clusters on fixed strips, with a straight-line
+       reach of 12 and 30 um. Measured on release 1.4's layouts, 370
+       partition registers lay beyond 12 um and the worst 19.3 um along x
+       plus y, and 552 top registers beyond 30 um along x plus y (the link
+       and the flit output registers lie between the SRAMs, not in the west
+       region). The placement script would have stopped the flow.
+     - Reach along x plus y from a cluster to every register, 15 um in the
+       partition and 30 um at the top, with clusters added after global
+       placement where the grid leaves registers out of reach (about 40 in
+       each level).
+     - the placement script's reach check in every flow run (``spares:``
+       line of the placement log)
+   * - S-2
+     - high
+     - The plan put a spare's cost at 10 to 25 ps over 30 um. The spare
+       gates of xp33 and xp5 drive add 27 to 49 ps per 15 um of wire at SS,
+       and a NOR2xp33 driving 60 um breaks the 320 ps transition limit.
+     - x1 gates (about 19 ps per 15 um), the cost of a spare stated with its
+       input and output wires, and the cluster's BUFx4 for a long wire.
+     - ``scripts/spare_wire_delay.sh`` (estimate at SS)
+   * - S-3
+     - high
+     - ECO 1's change of logic, rebuilt from inverting gates to keep the
+       unchanged logic's polarity, takes 3 NOR2, 2 NAND2, 2 INV, 2 AO22 and
+       an OAI21: more than the first cluster held (2 NOR2, 1 AO22).
+     - A cluster of 20 cells: 3 NOR2, 2 NAND2, 3 INV, 2 AO22, an AOI21, an
+       OAI21, two buffers, an XOR, two flip-flops, a tie-low and a tie-high.
+     - the plan's kinds, section "Spare cells"
+   * - S-4
+     - high
+     - Holding every spare under ``dont_touch`` would hold the spare
+       flip-flops too, and a flip-flop under ``dont_touch`` stops the tree
+       builder.
+     - ``dont_touch`` on the gates and ties only. The flip-flops are held in
+       place, and their clock stays on the tie net.
+     - the clock tree stage of both flows; the scan check's count of spare
+       flops with a tied clock
+   * - S-5
+     - high
+     - The project's scan trace counts every scan flop off the chains as a
+       fault, and its shift-mode timing counts every scan input without a
+       hold check. Unused spare flip-flops would fail both, and with them the
+       flat timing, shift-hold and clock-slew checks in mode shift.
+     - Both leave out spare flops whose clock a tie cell holds, and count
+       them apart. A spare that a change clocks must join a chain.
+     - ``make checks-selftest``: a spare put on the scan clock and left off
+       every chain, and one with its scan input still tied, fail
+   * - S-6
+     - medium
+     - The plan gave a used spare flip-flop's clock load as 0.6 fF. With its
+       wire it is 2 to 5 fF, which delays the leaf's other sinks by 4 to 9 ps
+       at SS, against hold margins of 8 to 10 ps in mode shift.
+     - The nearest leaf of the same clock and root gate, within about 10 um,
+       and the change's timing run at every corner. Scan join rules for a
+       used spare stated in the plan and the integration notes.
+     - a change's own sign-off configuration (integration notes, "Metal-only
+       changes")
+   * - S-7
+     - low
+     - A changed reset value of a ring register: the registers reset
+       synchronously, so the change is in the D logic, an inverter and a
+       NAND with the ring domain's synchronized reset. A gate on the raw
+       reset pin would fail the crossings check.
+     - The plan states that no spare needs an asynchronous reset and that a
+       changed reset uses the domain's synchronized reset.
+     - the sign-off's crossings check on a change's layout

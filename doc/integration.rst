@@ -404,6 +404,44 @@ order of each chain. The stitching settings are ``LMR_SCAN_CHAINS`` in
 ``flow/lmr_top/config.mk`` (seven on ``core_clk``, one on ``ring_clk``,
 numbered from 32).
 
+Metal-only changes
+------------------
+
+Both levels carry spare cells for a change after tape-out that keeps the base
+layers. *Poitiers-D2D specification*, section "Spare cells", gives their kinds,
+number and spread. Each spare is named ``spare_cNN_KIND`` (for example
+``spare_c07_nand2_1``), its inputs are tied to its cluster's
+``spare_cNN_tielo`` and its outputs are open.
+
+A change is worked out as for ECO 1 of release 1.4: synthesize the changed
+RTL, and let the stages of ``eco/eco.mk`` find the change of logic against
+the released final database as new cells and moved pins. Then map each new
+cell onto the nearest unused spare of its kind in the level where it lies,
+and the moved pins onto the spares' pins:
+
+* A gate that a cluster lacks is built from its kinds: an AND or OR from a
+  NAND or NOR and an inverter, a two-input multiplexer from the AO22 with an
+  inverter on its select, an OA211 from an OAI21 and a NOR, and so on.
+* A new register takes a spare flip-flop. Connect its clock pin to the
+  nearest leaf net of the register's clock, and its scan data and scan enable
+  into a chain of the same tree, or leave it out of the chain and list it in
+  the scan check.
+* Disconnect a used spare's inputs from the tie net. Leave gates that the
+  change leaves driving nothing where they are, since removing a cell changes
+  the base layers.
+* A path with little slack takes the nearest cluster, and a spare buffer
+  where the wire is long.
+
+Only the wires then change, and the change routes the touched nets again.
+Its own sign-off configuration has the level's limits and a ``[frozen]``
+table on the released final layout that keeps ``base_layers`` (with
+``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``), with
+``except`` naming exactly the spares that it uses and the reason. Its goals
+bound ``cells_added`` and ``cells_removed`` at 0 and ``nets_rerouted`` at the
+touched nets with some room for the neighbours that the router moves (ECO 1
+moved 8 beside its 22). There is no script for the mapping yet. It comes
+with the first change that needs it.
+
 SRAM models
 -----------
 

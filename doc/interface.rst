@@ -270,9 +270,10 @@ cycles pass without both. The wait for SDM fails on an SDM in only some
 modules, or after 4,096 cycles without one once ``ALIGN_DONE`` has left. Each
 failure is counted in ``ERRORS`` and followed by the same reset as a loss
 (next paragraph), after which the top sends ``ALIGN_REQ`` again. A failure in
-the same cycle as a forced alignment (``CONTROL`` [0]), the start of a
-training sweep or the link's stop for ``IDLE_ENTER`` follows that request
-instead, without the reset.
+the same cycle as a forced alignment (``CONTROL`` [0]) or the link's stop for
+``IDLE_ENTER`` follows that request instead, without the reset. A training
+sweep cannot start in such a cycle, because ``SWEEP_REQ`` is taken only in
+data mode, in the link's reset and before ``ALIGN_START``.
 
 In data mode, ``lane_valid`` low in any module, a rising ``sts_wrst``, or AM at
 a flit boundary in only some modules lowers ``flit_valid`` in the next cycle,
@@ -307,7 +308,8 @@ cannot restart its buffer or show ``sts_running``, so no ``ALIGN_REQ`` leaves
 while a word clock is stopped, and ``STATUS`` shows link state 0 meanwhile.
 Note that a forced alignment (``CONTROL`` [0]) resets no partition. Forced
 during a stop, it sends ``ALIGN_REQ`` at once, and that attempt fails and is
-followed by the reset.
+followed by the reset. It thus adds one attempt, and 531 cycles plus the
+partner's answers to the bounds below.
 
 Once the clock runs again, the buffer restarts through its restart handshake
 and the link realigns. An alignment attempt takes at most 531 cycles of its

@@ -601,6 +601,135 @@ partition    south        PHY buses, ``wclk``, ``wrst_n``                       
 partition    north        every other port                                        486
 ===========  ===========  ======================================================  ==============
 
+Spare cells
+-----------
+
+A fault found after tape-out is fixed in metal on spare cells that the base
+layers already hold. Both levels carry clusters of spares, tied off and
+placed with the design.
+
+Kinds
+~~~~~
+
+The changes that this block is most likely to need are small ones in its
+control: a state or condition of the link's, the scheduler's or the ring
+node's state machine, the repair select, and the enable or clear of a count
+or of the history. ECO 1 of release 1.4 (review row C-3) is the yardstick.
+Its change of logic was an OR of two terms and two OA211 functions feeding
+the link's state register, whose polarity the unchanged logic fixes. Built
+from inverting gates, it takes 3 NOR2, 2 NAND2, 2 INV, 2 AO22 and an OAI21.
+One cluster holds such a change:
+
+==========================  =========  ======  ======================================================
+kind                        cell       count   for
+==========================  =========  ======  ======================================================
+two-input NAND              NAND2x1    2       conditions, and an AND or OR with an inverter
+two-input NOR               NOR2x1     3       conditions, a clear or reset term
+AND-OR-invert               AOI21x1    1       a next-state term with a hold (``a & b | c``)
+OR-AND-invert               OAI21x1    1       the same in the other polarity
+inverter                    INVx1      3       polarity, and the select of a multiplexer
+buffer                      BUFx2      1       a moved input with a short wire
+buffer                      BUFx4      1       a moved net with a long wire or several loads
+two-input multiplexer       AO22x1     2       the kit has no multiplexer cell, so an AO22 with
+                                               an inverter on the select makes one
+exclusive OR                XOR2xp5    1       a compare or parity bit, a count's carry
+flip-flop                   SDFHx1     2       a new state bit or a delayed condition
+tie-low, tie-high           TIELOx1,   1 each  tie-low holds every input of the cluster's spares,
+                            TIEHIx1            tie-high gives a constant 1 to a change
+==========================  =========  ======  ======================================================
+
+A cluster is 20 cells on 8.10 um of row, 2.19 um2. The cells are RVT, the
+level's main threshold voltage (about 85% of the cell area), at x1 drive,
+since a metal change cannot change a cell's threshold but can use its drive
+on a longer wire. The design's registers reset synchronously, and only the
+reset synchronizers have an asynchronous reset. A changed reset value is
+therefore a change of the D logic (for a reset to 1, an inverter and a NAND
+with the domain's synchronized reset), and no spare needs an asynchronous
+reset. The partitions' falling-edge capture registers only take the PHY's
+data, so no falling-edge spare is kept.
+
+Every input of a cluster's spares, the flip-flops' clock, data, scan data and
+scan enable included, is tied to the cluster's tie-low cell, and every output
+is left open. A spare flip-flop is therefore not on a clock tree. It loads no
+leaf, adds no clock power and takes no part in the tree's balancing.
+Hanging the spares on the tree instead would add 2 clock pins per cluster to
+the leaves, and clock power for every unused spare.
+
+A change that uses a spare flip-flop connects its clock pin to the nearest
+leaf net of the same clock, behind the same root gate, within about 10 um.
+The leaf then carries one more pin and its wire, 2 to 5 fF, which delays that
+leaf's sinks by about 4 to 9 ps at SS, and the change's timing run checks hold
+at every corner. The spare is a scan flop, and a register that a change adds
+must join a scan chain of the same tree in the same metal change. Its scan
+data input takes the ``QN`` of the chain's previous flop and its ``QN`` feeds
+the next one, which adds a flop and an inversion to the chain. Its scan
+enable comes from a scan-enable buffer of the same tree. The project's scan
+and shift-mode checks leave out only spares whose clock a tie cell still
+holds, so a spare that is clocked but left off its chain fails them.
+
+Number and spread
+~~~~~~~~~~~~~~~~~
+
+About 1% of a level's cell area in spares is usual. Here the number follows
+from the distance that a change must bridge between the logic that it changes
+and the nearest cluster, the reach, taken along x plus y as the router runs.
+
+A spare's delay grows with the wire that it drives. From the kit's wire
+resistance and capacitance and the SS Liberty (``scripts/spare_wire_delay.sh``,
+an estimate), the x1 gates add about 19 ps per 15 um of wire to their own 20
+to 26 ps, the XOR 34 ps, and the BUFx4 6 ps. A spare gate 15 um from the
+logic that it joins therefore costs about 60 to 80 ps at SS on its path, with
+its input and output wires, and at 30 um about 100 to 120 ps. A change on a
+path with less slack drives the long wire with the cluster's BUFx4.
+
+=================================  ==================  ===================
+                                   partition           top
+=================================  ==================  ===================
+cell area (release 1.4, no fill,   5,474 um2           4,574 um2
+taps or spares)
+registers                          8,491               4,090
+reach (x plus y, every register)   15 um               30 um
+clusters                           about 40            about 40
+spare area                         about 88 um2, 1.6%  about 88 um2, 1.9%
+=================================  ==================  ===================
+
+The partition's cells are dense and its registers cover the core, so the
+reach sets the number: a cover of its registers at 15 um takes about 40
+clusters, more than the 1% of its area (25 clusters) would give. The core-side
+logic along the north edge (deskew, remap and drain) and the offset codes
+along the south edge hold most of its control.
+
+The top's cells lie at low density in its west region (scheduler, repair,
+ring node, sideband and idle control), between each module's SRAMs (the
+count and history engines, the flit output registers and the link), in the
+strip between the partitions and the SRAMs (the repair-select slices) and
+in the rows along the die's edges. A cover of its registers at 30 um takes
+about 36 clusters.
+
+The block then holds about 440 um2 of spares, 1.7% of its cells.
+
+Placement
+~~~~~~~~~
+
+The clusters are placed by ``flow/common/spares.tcl`` after global
+placement. It finds the standard-cell rows by query of the core, the macros,
+the hardened partitions and their halos, lays a grid over them, adds
+clusters where the registers of the global placement lie beyond the reach of
+the grid, and places each cluster's cells on free legal sites at its point.
+The gates and ties are then held in place with ``dont_touch``, so that the
+design's cells legalize around them and no repair resizes or removes them.
+The flip-flops are only held in place, since a flip-flop under ``dont_touch``
+stops the tree builder. They take no part in scan stitching, which runs
+before them. Each spare is named ``spare_cNN_KIND`` (for example
+``spare_c07_nand2_1``), so that the ``[frozen]`` table of a metal change can
+except exactly the spares that it uses. The script prints the worst distance
+from a register to its nearest cluster and stops the flow if it exceeds the
+level's reach.
+
+With 40 clusters the partition's utilization rises by about 1.0 point, from
+61.2% to about 62.2%, within 58% +/- 5, and its die is unchanged. The top's
+spares sit in rows placed at low density, and the block's die is unchanged.
+
 Budgets
 -------
 
