@@ -26,9 +26,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
 export LMR_PIN_LAYERS = M3 M5
 
-# Scan swap after the floorplan, stitch after the first global placement
+# Scan swap after the floorplan, stitch and spare cells after the first
+# global placement
 export POST_FLOORPLAN_TCL = $(LMR_COMMON)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(LMR_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LMR_MOD_DIR)/place_post.tcl
 export LMR_SCAN_CHAINS = wclk:6 core_clk:2
 export LMR_SCAN_ENABLE = scan_en
 export LMR_SCAN_IN = scan_in
@@ -47,6 +48,22 @@ export LMR_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 # within the clock-path transition limit
 export LMR_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export LMR_PORT_BUFFER_SKIP = wclk core_clk
+
+# Spare cells: one cluster a tile, in the flops' flavour, with a tie cell on
+# every input. Tiles of about 18 um hold a cluster within about 13 um of any
+# register, and the reach is set at 0.8 of the pitch. Tiles of about 14 um
+# over the core-clock logic (deskew, remap, drain and the elastic buffer's
+# read side) give the changes there more choice. The whole comes to about 1%
+# of the cell area
+export LMR_SPARE_FLAVOUR = _ASAP7_75t_R
+export LMR_SPARE_CELLS = nand2:NAND2xp5:2 nor2:NOR2xp33:2 aoi21:AOI21xp5:1 oai21:OAI21xp5:1 \
+  inv:INVx1:2 buf2:BUFx2:1 buf4:BUFx4:1 ao22:AO22x1:1 xor2:XOR2xp5:1 sdfh:SDFHx1:2
+export LMR_SPARE_TIE = tielo:TIELOx1
+export LMR_SPARE_ROWS = 3
+export LMR_SPARE_PITCH = 18
+export LMR_SPARE_DENSE_CELLS = u_deskew.* u_remap.* u_drain.* u_elastic_buffer.read_*
+export LMR_SPARE_DENSE_PITCH = 14
+export LMR_SPARE_REACH = 15
 
 # Placement
 export PLACE_DENSITY = 0.66

@@ -117,9 +117,10 @@ $(MOD_DONE)/floorplan: $(MOD_STAMPS)/floorplan
 
 mod-floorplan: $(MOD_DONE)/floorplan
 
-# Global placement, with the scan chains stitched after it
+# Global placement, with the scan chains stitched and the spare cells placed after it
 $(eval $(call stamp_rule,$(MOD_STAMPS)/global,$(MOD_RESULTS)/2_floorplan.odb $(MOD_RESULTS)/2_floorplan.sdc \
-  $(MOD_CONFIG) $(MOD_ROOT)/flow/common/scan_stitch.tcl,$(MOD_DONT_USE) $(ORFS_TOOL_VARS),$(MOD_DONE)/floorplan))
+  $(MOD_CONFIG) $(MOD_FLOW_DIR)/place_post.tcl $(MOD_ROOT)/flow/common/scan_stitch.tcl \
+  $(MOD_ROOT)/flow/common/spares.tcl,$(MOD_DONT_USE) $(ORFS_TOOL_VARS),$(MOD_DONE)/floorplan))
 
 $(MOD_DONE)/global: $(MOD_STAMPS)/global
 	$(call mod_stage,global placement,$(MOD_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,global)

@@ -67,6 +67,23 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export DONT_BUFFER_PORTS = 1
 
+# Spare cells: one cluster in each tile of about 55 um that holds a register, in the flops'
+# flavour, with a tie cell on every input. The top's cells are spread thin over the rows beside
+# the macros, so this pitch already comes to about 1% of the cell area. The cluster goes to the
+# free spot nearest the middle of the tile's registers, and the reach is set at 0.8 of the pitch.
+# The west region, with the scheduler, repair, ring and sideband control, takes tiles of about
+# 40 um
+export LMR_SPARE_FLAVOUR = _ASAP7_75t_R
+export LMR_SPARE_CELLS = nand2:NAND2xp5:2 nor2:NOR2xp33:2 aoi21:AOI21xp5:1 oai21:OAI21xp5:1 \
+  inv:INVx1:2 buf2:BUFx2:1 buf4:BUFx4:1 ao22:AO22x1:1 xor2:XOR2xp5:1 sdfh:SDFHx1:2
+export LMR_SPARE_TIE = tielo:TIELOx1
+export LMR_SPARE_ROWS = 3
+export LMR_SPARE_PITCH = 55
+export LMR_SPARE_DENSE_REGION = west
+export LMR_SPARE_DENSE_PITCH = 40
+export LMR_SPARE_REACH = 45
+export LMR_SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X)
+
 # Clock tree
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/repair.tcl

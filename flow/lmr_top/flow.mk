@@ -123,10 +123,10 @@ $(TOP_DONE)/floorplan: $(TOP_STAMPS)/floorplan
 
 top-floorplan: $(TOP_DONE)/floorplan
 
-# Placement: regions, port buffers, global placement, repair, detailed placement
+# Placement: regions, port buffers, global placement, spare cells, repair, detailed placement
 $(eval $(call stamp_rule,$(TOP_STAMPS)/place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
   $(TOP_CONFIG) $(addprefix $(TOP_FLOW_DIR)/,geometry.tcl place.tcl place_post.tcl place_repair.tcl \
-  report.tcl) $(TOP_COMMON_DIR)/scan_stitch.tcl,$(TOP_DONT_USE) $(ORFS_TOOL_VARS),$(TOP_DONE)/floorplan))
+  report.tcl) $(TOP_COMMON_DIR)/scan_stitch.tcl $(TOP_COMMON_DIR)/spares.tcl,$(TOP_DONT_USE) $(ORFS_TOOL_VARS),$(TOP_DONE)/floorplan))
 
 $(TOP_DONE)/place: $(TOP_STAMPS)/place
 	@mkdir -p $(@D)
