@@ -7,6 +7,10 @@ foreach vt {R L SL} {
 }
 read_def $::env(LMR_DEF)
 
+# Mark the spare clusters
+source [file join [file dirname [info script]] .. common image_spares.tcl]
+mark_spare_clusters 1.0
+
 set width [expr {[info exists ::env(LMR_IMAGE_WIDTH)] ? $::env(LMR_IMAGE_WIDTH) : 1600}]
 
 # Show cells and pins, with the power grid hidden

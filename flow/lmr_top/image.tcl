@@ -12,6 +12,10 @@ foreach lef $::env(LMR_LEFS) {
 }
 read_def $::env(LMR_DEF)
 
+# Mark the spare clusters
+source [file join [file dirname [info script]] .. common image_spares.tcl]
+mark_spare_clusters 3.0
+
 set width [expr {[info exists ::env(LMR_IMAGE_WIDTH)] ? $::env(LMR_IMAGE_WIDTH) : 2400}]
 
 # Show cells, macros and pins, with the power grid hidden
