@@ -1,8 +1,9 @@
-# Spare cluster marks for layout pictures
+# Picture of the spare clusters
 
 # Draw each spare cluster as a placement blockage around its cells, which the
-# viewer hatches. The blockages live in the picture's session alone.
-proc mark_spare_clusters {margin} {
+# viewer hatches, and save a picture with the nets and other cells hidden.
+# The blockages live in the picture's session alone.
+proc save_spare_picture {path width margin} {
   set block [ord::get_db_block]
   set margin [expr {round($margin * [$block getDbUnitsPerMicron])}]
   set boxes [dict create]
@@ -22,5 +23,18 @@ proc mark_spare_clusters {margin} {
     odb::dbBlockage_create $block [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
       [expr {$x1 + $margin}] [expr {$y1 + $margin}]
   }
-  puts "Picture: [dict size $boxes] spare clusters marked"
+
+  set options {}
+  foreach item {
+    {Nets/Signal} {Nets/Power} {Nets/Ground} {Nets/Clock}
+    {Instances/StdCells/Buffers/Inverters/Timing opt.} {Instances/StdCells/Buffers/Inverters/Netlist}
+    {Instances/StdCells/Combinational} {Instances/StdCells/Sequential}
+    {Instances/StdCells/Clock tree/Buffer/Inverter} {Instances/StdCells/Clock tree/Clock gate}
+    {Instances/StdCells/Level shifter} {Instances/Physical/Fill cell} {Instances/Physical/Welltap}
+    {Instances/Physical/Tie high/low} {Instances/Physical/Endcap} {Instances/Physical/Antenna}
+  } {
+    lappend options -display_option [list $item false]
+  }
+  save_image -width $width {*}$options $path
+  puts "Picture: [dict size $boxes] spare clusters in $path"
 }

@@ -335,3 +335,4 @@ mod-image:
 	  openroad -no_init -threads $(TOOL_THREADS) -exit $(MOD_FLOW_DIR)/image.tcl > $(MOD_LOGS)/image.log 2>&1 \
 	  || { tail -20 $(MOD_LOGS)/image.log; exit 1; }
 	@echo "lmr_mod: picture $(MOD_BUILD)/$(MOD_IMAGE_STAGE).png"
+	@echo "lmr_mod: spare clusters $(MOD_BUILD)/$(MOD_IMAGE_STAGE)_spares.png"

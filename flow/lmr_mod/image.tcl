@@ -7,11 +7,11 @@ foreach vt {R L SL} {
 }
 read_def $::env(LMR_DEF)
 
-# Mark the spare clusters
-source [file join [file dirname [info script]] .. common image_spares.tcl]
-mark_spare_clusters 1.0
-
 set width [expr {[info exists ::env(LMR_IMAGE_WIDTH)] ? $::env(LMR_IMAGE_WIDTH) : 1600}]
 
 # Show cells and pins, with the power grid hidden
 save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LMR_IMAGE)
+
+# Show the spare clusters alone, beside the macros and pins
+source [file join [file dirname [info script]] .. common image_spares.tcl]
+save_spare_picture [file rootname $::env(LMR_IMAGE)]_spares.png $width 1.0

@@ -202,3 +202,4 @@ top-image:
 	  openroad -no_init -threads $(TOOL_THREADS) -exit $(TOP_FLOW_DIR)/image.tcl > $(TOP_LOGS)/image.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/image.log; exit 1; }
 	@echo "lmr_top: picture $(TOP_BUILD)/$(TOP_IMAGE_STAGE).png"
+	@echo "lmr_top: spare clusters $(TOP_BUILD)/$(TOP_IMAGE_STAGE)_spares.png"

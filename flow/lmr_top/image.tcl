@@ -12,11 +12,11 @@ foreach lef $::env(LMR_LEFS) {
 }
 read_def $::env(LMR_DEF)
 
-# Mark the spare clusters
-source [file join [file dirname [info script]] .. common image_spares.tcl]
-mark_spare_clusters 3.0
-
 set width [expr {[info exists ::env(LMR_IMAGE_WIDTH)] ? $::env(LMR_IMAGE_WIDTH) : 2400}]
 
 # Show cells, macros and pins, with the power grid hidden
 save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {{Misc/Detailed view} true} $::env(LMR_IMAGE)
+
+# Show the spare clusters alone, beside the macros and pins
+source [file join [file dirname [info script]] .. common image_spares.tcl]
+save_spare_picture [file rootname $::env(LMR_IMAGE)]_spares.png $width 6.0
