@@ -11,3 +11,7 @@ set width [expr {[info exists ::env(LMR_IMAGE_WIDTH)] ? $::env(LMR_IMAGE_WIDTH) 
 
 # Show cells and pins, with the power grid hidden
 save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LMR_IMAGE)
+
+# Show the spare clusters alone, beside the macros and pins
+source [file join [file dirname [info script]] .. common image_spares.tcl]
+save_spare_picture [file rootname $::env(LMR_IMAGE)]_spares.png $width 1.0
