@@ -638,7 +638,7 @@ tie-low, tie-high           TIELOx1,   1 each  tie-low holds every input of the 
                             TIEHIx1            tie-high gives a constant 1 to a change
 ==========================  =========  ======  ======================================================
 
-A cluster is 20 cells on 8.10 um of row, 2.19 um2. The cells are RVT, the
+A cluster is 19 cells on 8.10 um of row, 2.19 um2. The cells are RVT, the
 level's main threshold voltage (about 85% of the cell area), at x1 drive,
 since a metal change cannot change a cell's threshold but can use its drive
 on a longer wire. The design's registers reset synchronously, and only the
@@ -689,24 +689,29 @@ cell area (release 1.4, no fill,   5,474 um2           4,574 um2
 taps or spares)
 registers                          8,491               4,090
 reach (x plus y, every register)   15 um               30 um
-clusters                           about 40            about 40
-spare area                         about 88 um2, 1.6%  about 88 um2, 1.9%
+clusters (run 26, T30)             49                  49
+spare area                         107 um2, 2.0%       107 um2, 2.3%
 =================================  ==================  ===================
 
 The partition's cells are dense and its registers cover the core, so the
-reach sets the number: a cover of its registers at 15 um takes about 40
-clusters, more than the 1% of its area (25 clusters) would give. The core-side
-logic along the north edge (deskew, remap and drain) and the offset codes
-along the south edge hold most of its control.
+reach sets the number, about twice what 1% of its area (25 clusters) would
+give. A grid of tiles of about 18 um, and of 14 um over the core-side logic
+along the north edge (deskew, remap and drain), takes 34 clusters, and 15 more
+go beside the registers that it leaves out of reach, most of them in the PHY
+capture along the south edge and in the elastic buffer.
 
 The top's cells lie at low density in its west region (scheduler, repair,
 ring node, sideband and idle control), between each module's SRAMs (the
 count and history engines, the flit output registers and the link), in the
 strip between the partitions and the SRAMs (the repair-select slices) and
 in the rows along the die's edges. A cover of its registers at 30 um takes
-about 36 clusters.
+about 36 clusters. A grid of tiles of about 55 um, and of 40 um over the west
+region, takes 29, and 20 more go beside the registers that it leaves out of
+reach, mostly flit output registers and the engines' operands. The clusters
+keep 6 um off the macros, since the rows along an SRAM's pin edge carry its
+engine's last gates and its input hold buffers.
 
-The block then holds about 440 um2 of spares, 1.7% of its cells.
+The block then holds 536 um2 of spares, 2.0% of its cells.
 
 Placement
 ~~~~~~~~~
@@ -726,8 +731,8 @@ except exactly the spares that it uses. The script prints the worst distance
 from a register to its nearest cluster and stops the flow if it exceeds the
 level's reach.
 
-With 40 clusters the partition's utilization rises by about 1.0 point, from
-61.2% to about 62.2%, within 58% +/- 5, and its die is unchanged. The top's
+With 49 clusters the partition's routed utilization rises by 1.1 points,
+from 61.2% to 62.3% (run 26), within 58% +/- 5, and its die is unchanged. The top's
 spares sit in rows placed at low density, and the block's die is unchanged.
 
 Budgets

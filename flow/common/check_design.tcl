@@ -27,6 +27,45 @@ check_setup -verbose > $setup_report
 set report [open $setup_report]
 set findings [string trim [read $report]]
 close $report
+
+# Leave out the clock pins of spare flops that a tie cell holds: nothing
+# clocks them until a metal change uses one
+proc tied_spare_clock {pin_name} {
+  if {![regexp {^(spare_[^/]*)/CLK$} $pin_name -> inst_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set kept {}
+set tied_spares 0
+set section ""
+set section_pins {}
+foreach line [concat [split $findings \n] [list "end"]] {
+  if {[regexp {^\s+(\S+)$} $line -> pin_name]} {
+    if {[string match "*unclocked register/latch pins*" $section] && [tied_spare_clock $pin_name]} {
+      incr tied_spares
+    } else {
+      lappend section_pins $line
+    }
+    continue
+  }
+  if {$section ne "" && ([llength $section_pins] || ![string match "*unclocked register/latch pins*" $section])} {
+    lappend kept $section {*}$section_pins
+  }
+  set section $line
+  set section_pins {}
+}
+puts "check: $tied_spares clock pins of spare flops held by a tie cell left out of check_setup's unclocked pins"
+set findings [string trim [join $kept \n]]
 if {$findings ne ""} {
   fail "check_setup in mode $mode: [lindex [split $findings \n] 0] (see $setup_report)"
 } else {

@@ -314,8 +314,40 @@ set clusters {}
 set joined [dict create]
 set no_register 0
 set no_room 0
-set digits [expr {[llength $tiles] > 99 ? 3 : 2}]
-foreach tile $tiles {
+set added 0
+set digits 2
+set queue $tiles
+while {1} {
+  if {![llength $queue]} {
+
+    # Add a cluster around the register farthest from every cluster, until
+    # each lies within the reach along x plus y
+    set far ""
+    set far_distance 0
+    foreach register $registers {
+      lassign $register name x y
+      set nearest ""
+      foreach cluster $clusters {
+        set distance [expr {abs($x - [lindex $cluster 1]) + abs($y - [lindex $cluster 2])}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest eq "" || $nearest > $far_distance} {
+        set far_distance [expr {$nearest eq "" ? 1e12 : $nearest}]
+        set far $register
+      }
+    }
+    if {$far_distance <= [::spares::dbu $reach] || $added >= 200} break
+    lassign $far name x y
+    set half [::spares::dbu [expr {$reach / 2.0}]]
+    set queue [list [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]]
+    incr added
+    puts [format "Spare cells: %s lies %.1f um from the nearest cluster, one more cluster beside it" \
+            $name [::spares::microns $far_distance]]
+  }
+  set tile [lindex $queue 0]
+  set queue [lrange $queue 1 end]
   lassign $tile x0 y0 x1 y1
   set xs {}
   set ys {}
@@ -433,7 +465,7 @@ foreach tile $tiles {
   lappend clusters [list $name [expr {$x + $cluster_width / 2}] [expr {$origin_y + $index * $row_height + $cluster_rows * $row_height / 2}]]
 }
 global_connect
-puts "Spare cells: [llength $clusters] clusters placed, $no_register tiles without registers left empty, $no_room tiles without room"
+puts "Spare cells: [llength $clusters] clusters placed, $added of them beside a register out of reach, $no_register tiles without registers left empty, $no_room tiles without room"
 dict for {region count} $joined {
   puts "Spare cells: $count cells in region $region join its group"
 }
@@ -441,14 +473,14 @@ if {![llength $clusters]} {
   error "spares: no cluster was placed"
 }
 
-# Measure each register's distance to the nearest cluster
+# Measure each register's distance along x plus y to the nearest cluster's centre
 set worst 0.0
 set worst_register ""
 foreach register $registers {
   lassign $register name x y
   set nearest ""
   foreach cluster $clusters {
-    set distance [expr {hypot($x - [lindex $cluster 1], $y - [lindex $cluster 2])}]
+    set distance [expr {abs($x - [lindex $cluster 1]) + abs($y - [lindex $cluster 2])}]
     if {$nearest eq "" || $distance < $nearest} {
       set nearest $distance
     }
@@ -459,7 +491,7 @@ foreach register $registers {
   }
 }
 set worst [::spares::microns $worst]
-puts [format "Spare cells: farthest register %s, %.1f um from a cluster (reach %.1f um)" $worst_register $worst $reach]
+puts [format "Spare cells: farthest register %s, %.1f um from a cluster along x plus y (reach %.1f um)" $worst_register $worst $reach]
 
 # Report the level's spares
 set kinds {}

@@ -49,15 +49,15 @@ export LMR_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 export LMR_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export LMR_PORT_BUFFER_SKIP = wclk core_clk
 
-# Spare cells: one cluster a tile, in the flops' flavour, with a tie cell on
-# every input. Tiles of about 18 um hold a cluster within about 13 um of any
-# register, and the reach is set at 0.8 of the pitch. Tiles of about 14 um
-# over the core-clock logic (deskew, remap, drain and the elastic buffer's
-# read side) give the changes there more choice. The whole comes to about 1%
-# of the cell area
+# Spare cells: the kinds and reach of the specification's section "Spare
+# cells", in the flops' flavour, with a tie cell on every input. A cluster
+# goes in each tile of about 18 um that holds a register, in tiles of about
+# 14 um over the core-clock logic (deskew, remap, drain and the elastic
+# buffer's read side), and beside any register that the tiles leave farther
+# than the reach along x plus y
 export LMR_SPARE_FLAVOUR = _ASAP7_75t_R
-export LMR_SPARE_CELLS = nand2:NAND2xp5:2 nor2:NOR2xp33:2 aoi21:AOI21xp5:1 oai21:OAI21xp5:1 \
-  inv:INVx1:2 buf2:BUFx2:1 buf4:BUFx4:1 ao22:AO22x1:1 xor2:XOR2xp5:1 sdfh:SDFHx1:2
+export LMR_SPARE_CELLS = nand2:NAND2x1:2 nor2:NOR2x1:3 aoi21:AOI21x1:1 oai21:OAI21x1:1 \
+  inv:INVx1:3 buf2:BUFx2:1 buf4:BUFx4:1 ao22:AO22x1:2 xor2:XOR2xp5:1 sdfh:SDFHx1:2 tiehi:TIEHIx1:1
 export LMR_SPARE_TIE = tielo:TIELOx1
 export LMR_SPARE_ROWS = 3
 export LMR_SPARE_PITCH = 18

@@ -67,22 +67,24 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export DONT_BUFFER_PORTS = 1
 
-# Spare cells: one cluster in each tile of about 55 um that holds a register, in the flops'
-# flavour, with a tie cell on every input. The top's cells are spread thin over the rows beside
-# the macros, so this pitch already comes to about 1% of the cell area. The cluster goes to the
-# free spot nearest the middle of the tile's registers, and the reach is set at 0.8 of the pitch.
-# The west region, with the scheduler, repair, ring and sideband control, takes tiles of about
-# 40 um
+# Spare cells: the kinds and reach of the specification's section "Spare cells", in the flops'
+# flavour, with a tie cell on every input. A cluster goes in each tile of about 55 um that holds
+# a register, near the middle of the tile's registers, in tiles of about 40 um over the west
+# region (scheduler, repair, ring and sideband control), and beside any register that the tiles
+# leave farther than the reach along x plus y
 export LMR_SPARE_FLAVOUR = _ASAP7_75t_R
-export LMR_SPARE_CELLS = nand2:NAND2xp5:2 nor2:NOR2xp33:2 aoi21:AOI21xp5:1 oai21:OAI21xp5:1 \
-  inv:INVx1:2 buf2:BUFx2:1 buf4:BUFx4:1 ao22:AO22x1:1 xor2:XOR2xp5:1 sdfh:SDFHx1:2
+export LMR_SPARE_CELLS = nand2:NAND2x1:2 nor2:NOR2x1:3 aoi21:AOI21x1:1 oai21:OAI21x1:1 \
+  inv:INVx1:3 buf2:BUFx2:1 buf4:BUFx4:1 ao22:AO22x1:2 xor2:XOR2xp5:1 sdfh:SDFHx1:2 tiehi:TIEHIx1:1
 export LMR_SPARE_TIE = tielo:TIELOx1
 export LMR_SPARE_ROWS = 3
 export LMR_SPARE_PITCH = 55
 export LMR_SPARE_DENSE_REGION = west
 export LMR_SPARE_DENSE_PITCH = 40
-export LMR_SPARE_REACH = 45
-export LMR_SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X)
+export LMR_SPARE_REACH = 30
+# Keep the clusters 6 um off the macros: the rows along an SRAM's pin edge carry its engine's
+# last gates and the hold buffers of its inputs. Clusters there (T29) left three hold buffers in
+# series on u_engine1's write data into u_count1 and the path at +10.1 ps at SS
+export LMR_SPARE_MACRO_HALO = 6
 
 # Clock tree
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
@@ -103,8 +105,12 @@ export LMR_CTS_MAX_SKEW ?= 20
 # registers into the window of the partitions' registers behind their H-tree
 export TOP_CORE_DELAY_BUFFERS ?= 3
 # Buffers ahead of the partitions' scan clock H-tree, for the hold of the paths from the
-# partitions into the top's registers in mode shift
-export TOP_SCAN_DELAY_BUFFERS ?= 2
+# partitions into the top's registers in mode shift. The shift hold repair leaves those D pins
+# alone, since buffers there cost the same paths' setup in mode func. With two, the top rebuilt
+# for release 2.0 read +0.1 ps of hold at BC, u_mod0/dsk_phase[1] to the status slice (T28);
+# with three, +15.7 ps, and +5.4 ps once the partition carried its spare cells, whose shift
+# view at BC gives 5 ps less clock-to-output (T29); with four, one buffer more of about 10 ps
+export TOP_SCAN_DELAY_BUFFERS ?= 4
 
 # Repair
 export HOLD_SLACK_MARGIN = 10
