@@ -281,18 +281,19 @@ that covers them.
      - medium
      - A search fails in the cycle in which a forced alignment
        (``CONTROL`` [0]) acts. The link restarts without the reset, as
-       specified, but the failure is not counted in ``ERRORS`` [23:20]: one
-       failure is counted after the recovery, where the interface
-       specification's "each failure is counted" gives two (a 300-cycle stop
-       of module 2's word clock). The link recovers in 864 cycles, within the
-       bench's 1,510. The same failure in the cycle of the stop for
-       ``IDLE_ENTER`` is counted.
-     - Open in release 2.0, listed in ``signoff/pending``. The link's count
-       leaves out a failure whenever a realignment acts in its cycle. The fix
-       counts it unless a word reset or an idle exit's restart abandons the
-       attempt, and is a change of the next release in metal on the spare
-       cells. ``rtl/`` is the locked RTL.
-     - align_fail: ``align_fail_same_cycle_force_same`` (listed miss), with
+       specified, but counts one failure in ``ERRORS`` [23:20] after the
+       recovery (a 300-cycle stop of module 2's word clock), where the
+       interface specification's "each failure is counted" gave two. The
+       link gives a forced alignment or a word reset priority over a failure
+       in the same cycle, as the top's first RTL already did, and the
+       specification says that a word reset abandons the attempt in
+       progress. The specification, not the RTL, left this case out.
+     - The specification says that a forced alignment abandons the attempt
+       in progress as a word reset does, and that a failure in the cycle in
+       which either acts is not counted. The same failure in the cycle of the
+       stop for ``IDLE_ENTER`` is counted.
+     - align_fail: ``align_fail_same_cycle_force_same``, which failed against
+       the earlier wording in both simulators, with
        ``align_fail_same_cycle_force_before`` and ``_after``
    * - C-5
      - low

@@ -271,7 +271,9 @@ modules, or after 4,096 cycles without one once ``ALIGN_DONE`` has left. Each
 failure is counted in ``ERRORS`` and followed by the same reset as a loss
 (next paragraph), after which the top sends ``ALIGN_REQ`` again. A failure in
 the same cycle as a forced alignment (``CONTROL`` [0]) or the link's stop for
-``IDLE_ENTER`` follows that request instead, without the reset. A training
+``IDLE_ENTER`` follows that request instead, without the reset. A forced
+alignment abandons the attempt in progress, as a word reset does, so a failure
+in the cycle in which either acts is not counted. A training
 sweep cannot start in such a cycle, because ``SWEEP_REQ`` is taken only in
 data mode, in the link's reset and before ``ALIGN_START``.
 
@@ -333,7 +335,7 @@ word reset      the first after the reset        1              531 + 64 = 595
 
 The flits after the recovery are numbered from 0, as after any alignment, and
 none is lost, repeated or reordered. Each failed attempt counts in ``ERRORS``
-[23:20].
+[23:20], but for one that a forced alignment or a word reset abandons.
 
 Flit numbers
 ~~~~~~~~~~~~

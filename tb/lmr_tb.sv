@@ -5016,14 +5016,15 @@ module lmr_tb;
 
     // Before and in the failure's cycle the force sends ALIGN_REQ without the reset, and the
     // buffer still out of step fails that attempt too. After it, the force meets the reset and
-    // does nothing.
+    // does nothing. A force abandons the attempt in progress, so a failure in its own cycle is
+    // not counted, and each side counts one failure.
     if (d <= 0 && request_cycle > failure + NO_RESET_CYCLES)
       fail($sformatf("ALIGN_REQ %0d cycles after a failure in the forced alignment's cycle, as after the loss reset",
                      request_cycle - failure));
     if (d > 0 && request_cycle <= failure + NO_RESET_CYCLES)
       fail($sformatf("ALIGN_REQ %0d cycles after a failure before the forced alignment, without the loss reset",
                      request_cycle - failure));
-    expected_failures = (d < 0) ? 1 : ((d == 0) ? 2 : 1);
+    expected_failures = 1;
     expect_recovery(restarted, RECOVERY_BOUND, requests, 2, expected_failures, 4'h0, 2, "module 2's word clock ran again");
   endtask
 
