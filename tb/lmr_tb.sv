@@ -2519,6 +2519,8 @@ module lmr_tb;
     wait_link(8, 6000, "after the word resets in the sweep");
     check_errors(32'h0000_3000, 32'h00FF_FF00, "after the discarded windows");
     case_end();
+
+    sweep_word_reset_in_drain();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3179,6 +3181,8 @@ module lmr_tb;
     wait_link(8, 4000, "all resets");
     case_end();
 
+    invalid_word_each_module();
+
     // Core reset of minimum length at an offset load ends the sweep
     case_begin("reset_core_min_in_sweep");
     prior = msg_count[OP_SWEEP_DONE];
@@ -3205,6 +3209,118 @@ module lmr_tb;
     wait_code(0, 0, 2, 3000, seen);
     if (!seen)
       fail("no sweep after a core reset ended the previous one");
+    case_end();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Losses and discarded drains in mid-traffic
+  // ---------------------------------------------------------------------------------------------
+
+  // One word without phy_valid in data mode, in each module in turn. lane_valid falls for that
+  // word, so flit_valid must fall before the word reaches flit_data, and the link realigns with a
+  // single ALIGN_REQ. The word carries filler data, which the scoreboard would find in a flit.
+  task automatic invalid_word_each_module();
+    int prior;
+    int waited;
+    longint word_cycle;
+
+    case_begin("reset_invalid_word_in_data_mode");
+    clear_errors();
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      wait_flits(20, 400);
+      prior = msg_count[OP_ALIGN_REQ];
+      mark_link();
+
+      // Replace one word of module k's stream by an invalid one
+      disturbed_until = $realtime + 200.0;
+      @(negedge wclk[k]);
+      phy_gap_period[k] = 1;
+      phy_gaps_left[k] = 1;
+      phy_resync[k] = 1'b1;
+      @(posedge wclk[k]);
+      word_cycle = core_cycle;
+      @(negedge wclk[k]);
+      phy_gap_period[k] = 0;
+
+      // Check that the stream ends, then realigns at once
+      waited = 0;
+      while (flit_valid === 1'b1 && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (flit_valid === 1'b1)
+        fail($sformatf("module %0d: flit_valid still high %0d cycles after an invalid word", k, waited));
+      else
+        $display("  module %0d: flit_valid low %0d cycles after the invalid word", k, core_cycle - word_cycle);
+      expect_message(OP_ALIGN_REQ, prior, 2000, $sformatf("ALIGN_REQ after an invalid word in module %0d", k));
+      wait_link(8, 4000, $sformatf("invalid word in module %0d", k));
+      if (msg_count[OP_ALIGN_REQ] != prior + 1)
+        fail($sformatf("module %0d: %0d ALIGN_REQ after an invalid word, expected 1", k, msg_count[OP_ALIGN_REQ] - prior));
+    end
+    check_errors(32'h0, 32'h00F0_00FF, "after the invalid words");
+    case_end();
+  endtask
+
+  // Word resets of module 0 stepped across the drain of one offset after another, in a sweep that
+  // accumulates. A drain that meets a word reset keeps the lanes already written, and the repeated
+  // window drains only the rest, so every lane must hold its start value plus exactly one window
+  // at every offset, whichever lane the reset stopped at.
+  task automatic sweep_word_reset_in_drain();
+    logic [55:0] payload;
+    logic [33:0] lanes;
+    bit seen;
+    int resets;
+
+    case_begin("sweep_word_reset_in_drain", "R2-4");
+    lanes = '0;
+    lanes[0] = 1'b1;
+    lanes[1] = 1'b1;
+    lanes[17] = 1'b1;
+    lanes[33] = 1'b1;
+    for (int l = 0; l < 34; l++) begin
+      /*verilator unroll_disable*/
+      if (!lanes[l])
+        continue;
+      set_flat(0, l, 16);
+      for (int c = 0; c < 30; c++) begin
+        /*verilator unroll_disable*/
+        write_count(0, l, c, 32'(1000 * l + c));
+      end
+    end
+    ring_write(REG_SETTLE, 32'd16);
+    mark_link();
+    sweep_start(lanes, 4'b0001, 1'b0, 7, 1, 1'b0, 1'b0);
+
+    // Step the reset 8 cycles later at each offset, from before the snapshot to after the drain
+    resets = 0;
+    for (int c = 1; c <= 24; c++) begin
+      /*verilator unroll_disable*/
+      wait_code(0, 0, c, 8000, seen);
+      if (!seen) begin
+        fail($sformatf("offset code %0d not loaded in module 0", c));
+        break;
+      end
+      wait_cycles(120 + 8 * (c - 1));
+      word_reset_pulse(0, 6.0);
+      resets++;
+    end
+    sweep_finish(80000, 4'h0, payload);
+    $display("  %0d word resets in the sweep", resets);
+    for (int l = 0; l < 34; l++) begin
+      /*verilator unroll_disable*/
+      if (!lanes[l])
+        continue;
+      for (int c = 0; c < 30; c++) begin
+        /*verilator unroll_disable*/
+        if (!counts.is_known(0, l, c))
+          fail($sformatf("bench: count[%0d][%0d] of module 0 unknown after the sweep", l, c));
+        check_count(0, l, c, "drain met by a word reset");
+      end
+      set_eye(0, l, 8, 21);
+    end
+    wait_link(8, 6000, "after the word resets in the drains");
+    check_errors(32'h0, 32'h0000_0F00, "no timeout after the word resets in the drains");
     case_end();
   endtask
 
