@@ -26,7 +26,7 @@ help:
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
 	@echo "make views     hand-off views of both levels"
 	@echo "make views views-reports VIEWS_RELEASE=1   views and reports stamped from a commit without local changes"
-	@echo "make mutants-equivalence   proof that the surviving partition mutant is equivalent"
+	@echo "make mutants-equivalence   proofs that the surviving mutants listed in tb/README.rst are equivalent"
 	@echo "make eco-final ECO_NAME=N ECO_START=F   an engineering change of rtl/ on a routed top database (eco/eco.mk)"
 
 # Checks on every landing

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Prove one mutant of the elastic buffer equal to the design at every output
+# Prove that one mutant of the design changes no output, through the miter that its variant names
 # Usage: checks/mutants/equivalence.sh VARIANT WORK [SECONDS]
 
 set -uo pipefail
@@ -18,21 +18,22 @@ rm -rf "$work"
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 
-# Write the mutant beside the proof
+# Write the mutant beside the proof, and take the sources and miter that it names
 echo "mutant equivalence: $variant, in $work"
-python3 "$here/mutate.py" "$variant" "$root/rtl/mod/lmr_elastic_buffer.sv" "$work/lmr_elastic_buffer_mutant.sv" \
+python3 "$here/mutate.py" "$variant" "$root" "$work" > "$work/variant.txt" \
   || { echo "mutant equivalence: FAIL, the mutant $variant could not be written"; exit 1; }
-
-sources=(
-  "$root/rtl/common/lmr_sync.sv"
-  "$root/rtl/common/lmr_sync_areset.sv"
-  "$root/rtl/common/lmr_reset_sync.sv"
-  "$root/tb/models/ICGx1_ASAP7_75t_R.v"
-  "$root/rtl/common/lmr_clock_gate.sv"
-  "$root/rtl/mod/lmr_elastic_buffer.sv"
-  "$work/lmr_elastic_buffer_mutant.sv"
-  "$here/ebuf_write_count_miter.sv"
-)
+sources=()
+parameters=""
+top=""
+engine=sequential
+while read -r kind name value; do
+  case $kind in
+    source) sources+=("$name") ;;
+    top) top=$name ;;
+    engine) engine=$name ;;
+    parameter) parameters+=" -G $name=$value" ;;
+  esac
+done < "$work/variant.txt"
 for source in "${sources[@]}"; do
   [ -f "$source" ] || { echo "mutant equivalence: FAIL, $source is missing"; exit 1; }
 done
@@ -40,9 +41,10 @@ done
 # Start every register of both copies at zero. Each clock becomes an input sampled in every step, so
 # any phase and frequency of either is covered.
 cat > "$work/miter.ys" <<YOSYS
-read_verilog -sv ${sources[*]}
-hierarchy -check -top ebuf_write_count_miter
-prep -top ebuf_write_count_miter
+read_slang --top $top${parameters} --ignore-timing --ignore-assertions ${sources[*]}
+hierarchy -check -top $top
+prep -top $top
+memory_map
 flatten
 setundef -zero -init
 clk2fflogic
@@ -62,20 +64,32 @@ if ! timeout "$seconds" yosys -q -l "$work/miter.log" "$work/miter.ys" > /dev/nu
 fi
 echo "mutant equivalence: miter $(head -1 "$work/miter.aig")"
 
-# Prove the miter's one output constant with ABC's sequential equivalence (signal correspondence,
-# induction, then property directed reachability). Only "Networks are equivalent" passes: a
-# counterexample, an undecided proof, a time-out or a crash fails.
-echo "mutant equivalence: proving, limit $seconds s"
+# Prove the miter's one output constant. A miter of two copies takes ABC's sequential equivalence
+# (signal correspondence, induction, then property directed reachability). A miter that flags the
+# condition under which a mutant could differ is first cut to the registers that the property needs
+# (gate-level abstraction, whose cut points become free inputs, so a proof of the abstraction holds for
+# the whole miter), then proved by property directed reachability. Only "Networks are equivalent" or
+# "Property proved" passes: a counterexample, an undecided proof, a time-out or a crash fails.
+echo "mutant equivalence: proving ($engine), limit $seconds s"
 start=$(date +%s)
-timeout "$seconds" yosys-abc -c "read_aiger $work/miter.aig; print_stats; dprove -v" > "$work/proof.log" 2>&1
+if [ "$engine" = abstract ]; then
+  abstraction=$(( seconds / 3 ))
+  script="read_aiger $work/miter.aig; print_stats; scorr; &get; &gla -T $abstraction; &gla_derive; &put; print_stats; pdr -T $seconds"
+else
+  script="read_aiger $work/miter.aig; print_stats; dprove -v -T $seconds"
+fi
+# Run it inside the work folder, where the prover may leave files of its own
+(cd "$work" && timeout $(( seconds * 2 )) yosys-abc -c "$script") > "$work/proof.log" 2>&1
 status=$?
 elapsed=$(( $(date +%s) - start ))
 
-if [ $status -eq 0 ] && grep -q '^Networks are equivalent' "$work/proof.log"; then
+if [ $status -eq 0 ] && grep -qE '^(Networks are equivalent|Property proved)' "$work/proof.log"; then
   echo "mutant equivalence: PROVED, $variant changes no output ($elapsed s)"
   exit 0
 fi
-if grep -qiE 'not equivalent|output .* (failed|asserted)|counter-?example' "$work/proof.log"; then
+if [ "$engine" = abstract ] && grep -qiE 'output .* asserted' "$work/proof.log"; then
+  echo "mutant equivalence: UNDECIDED, $variant, a counterexample of the abstraction only ($elapsed s), log $work/proof.log"
+elif grep -qiE 'not equivalent|output .* (failed|asserted)|counter-?example' "$work/proof.log"; then
   echo "mutant equivalence: NOT EQUIVALENT, $variant changes an output ($elapsed s), log $work/proof.log"
 else
   echo "mutant equivalence: UNDECIDED, $variant, exit $status ($elapsed s), log $work/proof.log"

@@ -401,7 +401,7 @@ sign-off command's early checks on both levels. Other targets:
 | `make views` | the hand-off views of the block (GDS, LEF, Liberty, netlists, SPEF, plain SDC); with `VIEWS_RELEASE=1` it refuses a tree with local changes |
 | `make views-check` | loads the views as an integrator would and compares them with flat timing, in modes func and shift |
 | `make views-reports` | the Gray-bus and idle-power reports in `doc/reports/` |
-| `make mutants-equivalence` | the proof that the partition's surviving mutant is equivalent |
+| `make mutants-equivalence` | proofs that surviving mutants of the partition and the top change no output |
 | `make eco-final ECO_NAME=N ECO_START=F` | an engineering change of `rtl/` on a routed top database F: resynthesis, change of logic, edits, routing, final database and GDS in `build/eco/N/` |
 
 Tools needed: the installed `signoff` command (the project's sign-off),
