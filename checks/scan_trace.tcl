@@ -44,7 +44,7 @@ proc chain_loads {net inversions} {
 
 # A spare flip-flop whose clock a tie cell holds is no register of the design
 proc is_tied_spare {inst} {
-  if {![string match "spare_*" [$inst getName]]} {
+  if {![string match "spare_*" [lindex [split [$inst getName] "/"] end]]} {
     return 0
   }
   set clock [$inst findITerm CLK]

@@ -398,7 +398,9 @@ chains             level                        tree in mode func    flops as st
 =================  ===========================  ===================  =================  ==============================
 
 The counts are those of the stitch step in the layout logs of the final
-layouts. The longest chain takes 1,249 shift cycles. The netlist gives the
+layouts. The spare flip-flops (``spare_*``, 98 in each partition and 98 at
+the top) join no chain, and their clock, scan input and scan enable are tied
+low. The longest chain takes 1,249 shift cycles. The netlist gives the
 order of each chain. The stitching settings are ``LMR_SCAN_CHAINS`` in
 ``flow/lmr_mod/config.mk`` (six chains on ``wclk``, two on ``core_clk``) and
 ``flow/lmr_top/config.mk`` (seven on ``core_clk``, one on ``ring_clk``,

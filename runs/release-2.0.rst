@@ -1,0 +1,94 @@
+Release 2.0 of both levels
+==========================
+
+Release 2.0 lays both levels out again from the RTL of release 1.4, which now
+holds ECO 1, with spare cells for metal-only changes. The partition's rows
+are run 26 and the top's T28 to T30. The sign-off runs of record are M11
+(partition) and S15 (top, after M11), and the project's checks C7.
+
+The top rebuilt from the new RTL
+--------------------------------
+
+ECO 1 changed only the link, so the partition's netlist and run 25's layout
+stood. T28 laid the top out again from the new RTL with release 1.4's
+settings. Sign-off's timing of T28 (``--only timing``) gave setup +23.1 ps at
+SS and hold +0.1 ps in mode shift at BC::
+
+    Startpoint: u_mod0 (rising edge-triggered flip-flop clocked by scan_clk)
+    Endpoint: u_status_slice0.dsk_phase_q[1]$_SDFF_PP0_
+    u_mod0/scan_clk 0.3155, u_mod0/dsk_phase[1] 0.4796 (clock-to-output 164.1 ps)
+    capture u_status_slice0.dsk_phase_q[1]/CLK 0.5082
+
+In mode shift the top's registers take the scan clock through the core clock
+multiplexer and the top's own tree, and the partitions take it through their
+H-tree, which two delay buffers start. The hold repair in mode shift leaves
+the top's D pins alone, since buffers there cost the same paths' setup in
+mode func (104 ps at one D pin in T22), so the hold of the paths from the
+partitions into the top's D pins rests on those delay buffers. Release 1.3's
+balanced root (T27) had brought the top's registers about 25 ps later, which
+took this hold from +21.4 to +7.7 ps, and the new placement took the rest.
+The cause is the number of delay buffers, a setting of the tree, not of the
+repair.
+
+T28a (a scratch copy, not kept) ran three delay buffers and a setup margin
+of 45 ps in the repair on extracted wires. Hold in mode shift rose to +15.7
+ps at BC, +33.2 ps at TC and +53.5 ps at WC; setup stayed at +23.1 ps, set by
+the PHY offset outputs' budget through the partition's view, and the repair
+on extracted wires could not hold 45 ps on 25 endpoints. The margin went back
+to 30 ps.
+
+Release 1.4's worst setup path, ``u_sched.ofs_mask_q[11]`` to
+``u_cfg_slice3.cfg_ofs_mask[11]`` (+20.2 ps in E1), crosses the die from the
+west region to partition 3 through repeaters that the timing repair put in:
+two BUFx2, seven inverters of x1 to x3, the slowest an INVx1 of 119 ps
+driving 15.5 fF. The repair stops once a path has its 30 ps margin on the
+router's extraction, which reads these long wires 6 to 8% lighter than the
+sign-off's (T24), so the path ended near +20 ps with weak repeaters left in
+place. That is the repair margin at work, and the setting already allows for
+the extraction's difference. In T30 the same path has +108.8 ps (sign-off's
+extraction at SS, a report on the same session), still through x1 and x2
+inverters, and the top's worst setup path is elsewhere (below).
+
+Spare cells
+-----------
+
+T29 added the spare clusters of the specification's section "Spare cells"
+(49 in the partition's run 26 and 49 at the top) with three delay buffers.
+Sign-off's timing gave setup +10.1 ps at SS, on ``u_engine1.operand_q[5]``
+into ``u_count1.u_ram/wd_in[48]`` through a carry chain and three hold
+buffers in series (126 ps). Two clusters stood against the count SRAM's pin
+edge, in the rows that carry the engine's last gates and the SRAM's input
+hold buffers. Hold in mode shift at BC fell to +5.4 ps: the partition's
+shift-mode view at BC gives 5 ps less clock-to-output with its spares (158.5
+against 164.1 ps).
+
+T30 keeps the clusters 6 um off every macro and puts a fourth delay buffer
+ahead of the partitions' scan clock tree. Sign-off's timing: setup +21.0 ps
+at SS (``u_link.offset_q[3][3]`` to ``u_mod3/dsk_offset[3]``, the long path
+to partition 3), hold +24.1 ps in mode func at FF and +16.8 ps in mode shift
+at BC (``u_mod0/sts_eb_overflow`` into the status slice).
+
+=====  ==========================================  =============  ==================  ===============
+run    change                                      setup SS (ps)  hold shift BC (ps)  hold func FF
+=====  ==========================================  =============  ==================  ===============
+T27    release 1.3 (E1 with ECO 1)                 +21.0 (+20.2)  +7.7                +24.2
+T28    RTL of 1.4, settings of 1.4                 +23.1          +0.1                +28.1
+T28a   three delay buffers, setup margin 45 ps     +23.1          +15.7               +27.0
+T29    spares, three delay buffers                 +10.1          +5.4                +23.8
+T30    spares 6 um off the macros, four buffers    +21.0          +16.8               +24.1
+=====  ==========================================  =============  ==================  ===============
+
+The figures are sign-off's timing groups alone (``--only timing``) on each
+run's final layout, with partition run 25's views for T28 and T28a and run
+26's for T29 and T30.
+
+The partition's run 26 placed 49 clusters: 34 in tiles of 18 um (14 um over
+the core-side logic) and 15 beside registers that the tiles left more than
+15 um away along x plus y. Its routed utilization rose from 61.2% to 62.3%,
+its die is unchanged, and its flow reports setup +28.9 ps and hold +12.2 ps
+at FF after routing (run 25: +22.2 and +13.7 ps).
+
+Release 1.4 and release 2.0
+---------------------------
+
+To be completed from M11, S15 and C7.
