@@ -91,4 +91,51 @@ at FF after routing (run 25: +22.2 and +13.7 ps).
 Release 1.4 and release 2.0
 ---------------------------
 
-To be completed from M11, S15 and C7.
+Release 1.4's figures are those of M9, E1 and C6; release 2.0's those of
+M11, S15 and C7, all in the working checkout.
+
+==================================  =====================  =====================  ===================================================
+figure                              1.4                    2.0                    cause of the change
+==================================  =====================  =====================  ===================================================
+partition setup, SS                 +23.5 ps               +30.9 ps               placement around the spare clusters (run 26)
+partition hold (shift, FF)          +9.8 ps                +9.6 ps                small
+top setup, func SS                  +20.2 ps               +21.0 ps               new placement; the path is now to partition 3's
+                                                                                  ``dsk_offset`` (above)
+top setup, shift WC                 +75.7 ps               +82.4 ps               small
+top hold, func FF                   +24.2 ps               +24.1 ps               small
+top hold, shift BC                  +7.7 ps                +16.8 ps               a fourth delay buffer ahead of the partitions'
+                                                                                  scan clock tree (above)
+flat func setup SS / hold FF        +20.2 / +15.9 ps       +21.3 / +16.0 ps       small
+flat shift setup SS                 +264.1 ps              +232.7 ps              not traced to its path in this record
+flat shift hold SS / FF             +33.5 / +9.5 ps        +30.1 / +7.5 ps        the partition's own shift hold inside each copy
+                                                                                  (run 26: +9.6 ps alone), 2 ps thinner in the flat
+                                                                                  session, within the 4 to 6 ps that flat timing
+                                                                                  reads below a block alone
+core_clk insertion, SS              575.3 ps               589.4 ps               the partitions' core trees about 12 ps longer
+                                                                                  around the spare clusters (arrivals 566 to 589 ps,
+                                                                                  1.4: 555 to 575 ps)
+core_clk skew, SS / FF              70.7 / 47.7 ps         81.2 / 58.7 ps         the same: the top's registers arrive from 508 ps
+                                                                                  as before, the partitions' latest 14 ps later
+word clock insertion / skew         266.4 / 17.9 ps        261.9 / 17.8 ps        small
+clock-path transition, worst        73.4 ps                93.4 ps (missed)       three nets whose placement the spares moved
+                                                                                  (``signoff/pending``, row clock-slew)
+power, top with partitions (TT)     59.68 mW               59.63 mW               small
+partition power                     6.71 mW                6.69 mW                small
+IR drop, partition / top            0.08% / 0.31%          0.07% / 0.40%          the top's spares and repeaters near the west
+                                                                                  region's rails
+cell area, partition / top          5,474 / 4,574 um2      5,574 / 4,802 um2      spares, 107 um2 in each level, and repair
+placed cells, partition / top       33,145 / 39,692        33,851 / 41,636        931 spare cells in each level; at the top also
+                                                                                  the fourth delay buffer and more repair buffers
+logic cells through the hierarchy   111,707                111,735                the resynthesized top (17,095 against 17,067)
+utilization, partition              61.2%                  62.3%                  spares
+die, partition / block              9,443 / 113,542 um2    9,443 / 113,542 um2    unchanged
+SLVT share, partition / top         9.0% / 7.5%            9.4% / 6.6%            small
+idle power                          2.4%                   2.4%                   small (2.06 of 86.66 mW)
+top mutants, all / control          90% / 75%              93.3% / 80%            two new cases (survivors 16 and 97 caught)
+top coverage, lines / branches      98.3% / 96.6%          98.4% / 96.7%          new cases
+==================================  =====================  =====================  ===================================================
+
+What went unchecked: the partition's mutants at the release bars (the top's
+bench alone) come from the clean-checkout run R6; the top's own proof of
+survivor 25 rests on three rules about the clocks that are read from the RTL
+and not proved (``tb/README.rst``).

@@ -40,6 +40,7 @@ S1-S4  synthesis               see sizing record   n/a        n/a       n/a     
 23     GDS, not kept           -11.5 / -11.5       +13.8      0         0        n/a             scan clock buffered to the multiplexer copies
 24     GDS, not kept           n/a                 n/a        0         0        n/a             scan clock drivers at the groups' centres: port net 170.8 ps
 25     GDS, clean              +22.2 / 0           +13.7      0         0        61.2%           two scan clock drivers at the port: slew 72.9 ps
+26     GDS, clean              +28.9 / 0           +12.2      0         0        33,851 / 62.3%  49 spare clusters (931 cells); see *Release 2.0 of both levels*
 =====  ======================  ==================  =========  ========  =======  ==============  =====================================================
 
 The records *Partition runs* and *Sizing of DESKEW_WORDS* in this folder give
@@ -58,6 +59,8 @@ M6     whole run, partition (run 21)  power and IR fail: the bench ran the parti
 M7     whole run, partition (run 21)  SIGNOFF PASS: setup +23.2 ps, hold +9.8 ps, utilization 61.2%, mutants 93.3% and 100%; recorded
 M8     whole run, partition (run 25)  SIGNOFF PASS: setup +23.5 ps, hold +9.8 ps, utilization 61.2%, mutants 93.3% and 100% (the top's bench alone 90% and 100%); recorded
 M9     whole run, partition (run 25)  SIGNOFF PASS with the top bench's test-mode case: setup +23.5 ps, hold +9.8 ps, mutants 96.7% and 100% (the top's bench alone 93.3%); recorded
+M10    whole run, partition (run 26)  bench, gatesim, coverage and mutants fail on align_fail_same_cycle_force_same (review row C-4, before the specification's correction); every other group passes; not kept
+M11    whole run, partition (run 26)  SIGNOFF PASS with spare cells: setup +30.9 ps, hold +9.6 ps, utilization 62.3%, mutants 96.7% and 100%; recorded
 =====  =============================  ===================================================================
 
 Top level ``lmr_top``
@@ -92,6 +95,10 @@ T24    GDS                     -0.6 (sign-off)     +22.6        0         n/a   
 T25    GDS                     +1.5 (sign-off)     +22.4        0         n/a      39,664          setup margin 30 ps in the repair on extracted wires
 T26    GDS                     +23.2 (sign-off)    +21.4        0         see S13  41,908          and 30 ps in the repair after the tree
 T27    GDS                     +21.0 (sign-off)    +7.7         0         see S14  39,688          tree skew bound 20 ps: core_clk skew 70.7 ps at SS
+T28    GDS                     +23.1 (sign-off)    +0.1 shift   0         n/a      40,073          RTL of release 1.4 (ECO 1 in rtl/); settings of 1.4
+T28a   GDS, not kept           +23.1 (sign-off)    +15.7 shift  0         n/a      n/a             three scan clock delay buffers, setup margin 45 ps
+T29    GDS, not kept           +10.1 (sign-off)    +5.4 shift   0         n/a      41,751          spare clusters (49), three delay buffers
+T30    GDS                     +21.0 (sign-off)    +16.8 shift  0         see S15  41,636          clusters 6 um off the macros, four delay buffers
 =====  ======================  ==================  ===========  ========  =======  ==============  =====================================================
 
 Runs S1 to S7 are the top's sign-off runs. The flow's own figures of T7 to
@@ -124,15 +131,43 @@ S14b   whole run, T27, after M9         SIGNOFF PASS: setup +21.0 ps, hold +7.7 
 R3     both levels, --release, clean    clone of 2350f6f, stopped: partition PASS; top record fails on S14's power figure (59.7 against 32.8 mW)
 R4     both levels, --release, clean    make signoff from a clean clone of 7e78289: both SIGNOFF PASS at the release bars, every check passes; 6,033 s
 E1     whole run, ECO 1 on T27          SIGNOFF PASS (configuration lmr_top_eco1): 6 cells added, 2 removed, 30 nets rerouted, setup +20.2 ps, hold +7.7 ps (mode shift, BC); recorded
+S15    whole run, T30, after M11        SIGNOFF PASS with spare cells: setup +21.0 ps, hold +16.8 ps (mode shift, BC), IR 0.40%, power 59.6 mW, DRC and LVS clean, mutants 93.3% and 80%; recorded
+R6     both levels, --release, clean    make signoff from a clean clone of 6b611f3: see the README's paragraph on R6
 R5     three runs, --release, clean     make signoff from a clean clone of dcadd9c: partition, top of 1.3 and top with ECO 1 SIGNOFF PASS at the release bars, every check passes (C6's figures); 7,985 s
 =====  ===============================  ===================================================================
 
 The record *Top-level runs* in this folder gives cause and fix of runs T7
-to T10, and the record *ECO 1 of the top level* those of E1, the fix of
-review row C-3 made on T27's routed database.
+to T10, the record *ECO 1 of the top level* those of E1, the fix of
+review row C-3 made on T27's routed database, and the record *Release 2.0 of
+both levels* those of T28 to T30 and partition run 26. The hold column of
+T28 to T30 is mode shift at BC, the binding corner there.
 
 Project checks
 --------------
+
+Run C7 is the project's checks of release 2.0 (``make checks``, in three
+streams of four threads, 1,723 s, beside the end of S15) on the sign-off's
+netlists and parasitics of S15 and M11. Every check passes but clock-slew
+(``signoff/pending``). Its scan check failed at first on the partitions'
+spare flops, which the trace did not find by their hierarchical names in the
+flat netlist; with the trace fixed (commit 6b611f3) ``make checks-scan``
+passed on the same netlists: 8 and 40 chains, 490 spare flops with a tied
+clock outside them.
+
+======================  =========================================================================
+check                   result (C7)
+======================  =========================================================================
+clock-tree              core_clk insertion 589.4 ps, skew 81.2 ps (SS) and 58.7 ps (FF); word clocks 261.9 ps, 17.8 ps: pass
+flat-timing             func: setup +21.3 ps (SS), hold +16.0 ps (FF); shift: setup +232.7 ps, hold +30.1 ps (SS), +7.5 ps (FF): pass
+clock-slew              FAIL: top scan_clock_root_1/A 93.4 ps (shift, SS), 88.8 ps (TT); clkbuf_6_0__f__06057_/A 83.3 ps, clkbuf_6_1__f__06057_/A 82.5 ps (func and shift, SS); partition u_core_clock_mux.u_mux/B1 80.7 ps alone and 80.1 ps in the flat session (shift, SS)
+scan                    8 partition chains, 40 top chains: pass (after the trace's fix)
+shift-hold              the flat proof of the hold cuts in mode shift: pass at both levels
+xcheck                  pass at both levels, three seeds
+gray-bus                pass at SS and FF, every partition: at most 146.9 ps, spread 92.8 ps (SS)
+slvt                    partition 9.4%, top 6.6%, block 8.8%: pass
+block-floorplan         673.92 x 168.48 um, aspect 4.00, channels 10.69 to 11.12 um: pass
+idle-power              2.06 of 86.66 mW at TT, 2.4% (limit 15%): pass
+======================  =========================================================================
 
 Run C6 is the project's checks of release 1.4 (``make checks``, in three
 streams of four threads, 1,867 s, beside the end of E1; R5 repeated them

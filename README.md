@@ -11,78 +11,135 @@ and one partition `lmr_mod`, hardened once and placed four times.
 
 ![The top level after routing: four partitions on the south edge, each module's SRAMs above it, the control region at the west end](doc/img/lmr_top.png)
 
-The pictures in `doc/img/` are written by the flows' picture scripts (`flow/lmr_top/image.tcl`, `flow/lmr_mod/image.tcl`).
+![The spare clusters of the top level, hatched, with the partitions and SRAMs as outlines](doc/img/lmr_top_spares.png)
 
-**Work toward release 2.0.** `rtl/` and `tb/` now hold release 1.4's
-function: ECO 1's patches are applied to them, and its six cases are the run
-`wclk_stop` of the top's bench. The flows therefore build a new base, which
-has not been signed off yet; the figures below are those of release 1.4,
-rebuilt from its own commit (tag `v1.4`), where `make signoff` also built and
-signed off the ECO configuration `lmr_top_eco1`.
+The pictures in `doc/img/` are written by the flows' picture scripts (`flow/lmr_top/image.tcl`, `flow/lmr_mod/image.tcl`) from the final layouts of release 2.0 (T30 and partition run 26); `lmr_top_spares.png` and `lmr_mod_spares.png` show each level's 49 spare clusters alone.
 
-**Status (release 1.4).** Release 1.4 is release 1.3 with ECO 1, which
-fixes a fault found after 1.3 (review row C-3: a word clock stopped and
-restarted without a word reset during an alignment kept the link down). The
-fix is a patch to the link's state machine in `eco/word_clock_stop/`, made
-as a scripted ECO on the routed top database of release 1.3: 6 cells added,
-2 removed, 30 nets rerouted, every other cell and the clock tree unchanged
-(run record `runs/lmr_top_eco1.rst`). The partition `lmr_mod` and the top
-level with ECO 1 (configuration `lmr_top_eco1`) pass the whole sign-off of
-the machine's `signoff` command, SIGNOFF PASS each, and every project check
-passes on the ECO's layout. The runs of record in the working checkout are
-M9 (partition) and E1 (top with ECO 1); the top of release 1.3 (S14b on
-T27), the ECO's start, still passes as it did. All three pass at the release
-bars from a clean checkout (run R5, below). Their figures are in
-`runs/signoff.csv`. The top's sign-off times mode shift through the
-partition's shift-mode views (corners WC, TC and BC) and mode func through
-its function-mode views (SS, TT, FF). The table gives each target against
-its measured figure with the run that measured it; every figure comes from
-the layouts that the flows and the ECO build from the design files of
-commit `fce4a4f` (partition run 25, top T27 with ECO 1). The project's
-checks on those layouts are run C6. The runs are recorded in `runs/`, with
+**Status (release 2.0).** Release 2.0 is a new base with the function of
+release 1.4: ECO 1 is now in `rtl/` and its six cases are the run
+`wclk_stop` of the top's bench. Both levels are laid out again from the RTL
+and carry spare cells for metal-only changes (49 clusters of 19 cells in each
+level, the specification's section "Spare cells"). The partition `lmr_mod`
+and the top level `lmr_top` pass the whole sign-off of the machine's
+`signoff` command, SIGNOFF PASS each, in the working checkout (M11 and S15,
+recorded in `runs/signoff.csv`) and at the release bars from a clean
+checkout (run R6, below). The project's checks (run C7) pass but one: the
+clock-slew check finds three nets over the constraints' 80 ps clock-path
+limit on the new layouts, listed in `signoff/pending` and under "Open"
+below, so release 2.0 is not signed off in full. The top's sign-off times
+mode shift through the partition's shift-mode views (corners WC, TC and BC)
+and mode func through its function-mode views (SS, TT, FF). The table gives
+each target against its measured figure with the run that measured it; every
+figure comes from the layouts that the flows build from the design files of
+commit `6b611f3` (partition run 26, top T30). The runs are recorded in
+`runs/` (`runs/release-2.0.rst` compares each figure with release 1.4's), with
 short excerpts of the sign-off reports and the worst paths of each level,
-mode and binding corner in `runs/excerpts/`. `signoff/pending` is empty.
+mode and binding corner in `runs/excerpts/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| flit throughput | 1,024 bits per core cycle | 1,024 | M9, E1 (workload run) |
-| bits compared | 1,088 per word cycle | 1,088 | M9, E1 (workload run) |
-| setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +23.5 ps; top +20.2 ps (mode func, SS), +75.7 ps (mode shift, WC) | M9, E1 |
-| hold at SS and FF | slack >= 0 | partition +9.8 ps; top +24.2 ps (mode func, FF), +7.7 ps (mode shift, BC, through the partition's shift-mode views) | M9, E1 |
-| flat timing across the hierarchy | slack >= 0 | mode func: setup +20.2 ps (SS), hold +15.9 ps (FF); mode shift: setup +264.1 ps (SS), hold +33.5 ps (SS) and +9.5 ps (FF) | C6 |
-| core_clk insertion / skew | <= 600 ps through the hierarchy / <= 100 ps | insertion 575.3 ps at SS; skew across partitions and top 70.7 ps at SS, 47.7 ps at FF | C6 |
-| word clock insertion / skew | <= 350 ps / <= 80 ps | 266.4 ps from the partition pin; 17.9 ps at SS | C6 |
-| clock-path transition | 80 ps at every tree pin (the constraints' limit) | 0 pins over in either mode at either level, SS, TT and FF; worst 73.4 ps (mode shift, SS, at the partition's core clock multiplexer copy), top's own tree 72.9 ps | C6 |
-| word clock stopped outside idle (the interface specification's bound) | flit 0 within 2 x 531 + 64 = 1,126 cycles without a word reset, 595 with one, plus the partner's answers (the bench allows 1,510 and 787) | 230 to 305 cycles in six cases, after one ALIGN_REQ each; the cases pass on the ECO's netlists too | `make eco-cases`, E1 (gate-level runs) |
-| Gray pointer buses | <= 700 ps, <= 250 ps spread | at most 147.7 ps delay, 90.8 ps spread at SS, flat, every partition (pass) | Gray-bus report |
-| idle power | <= 15% of full load | 2.4% (2.11 of 86.68 mW in C6; standard cells at TT, SRAMs listed apart) | C6, idle-power report |
-| SLVT share | <= 25% of cells | partition 9.0%, top 7.5%, block 8.6% | C6 |
-| cells | about 110,000, partition about 24,000 | 111,707 logic cells through the hierarchy; partition 23,660 (33,145 placed); top 39,692 placed | E1, M9 |
-| partition utilization, aspect | 58% +/- 5 points, about 2:1 | 61.2% after routing (cells and taps over the core); core 134.46 x 66.96 um (2.01:1) | run 25, M9 |
-| die area (specification's goals) | partition <= 9,700 um2, block <= 116,000 um2 | partition 9,443 um2, block 113,542 um2 | M9, E1 |
-| block aspect, channels | about 4:1, <= 12 um | 673.9 x 168.5 um (4.0:1), channels within 12 um | C6 |
-| layers | partition M1-M5, top M1-M7 | partition routed on M2-M5, top on M2-M7 | M9, E1 |
-| static IR drop | 3% per rail (partition 1.0%, top 2.0%) | partition 0.08%, top 0.31% | M9, E1 |
-| DRC, LVS | clean | both levels clean | M9, E1 |
-| scan | every chain shifts | 8 partition chains (the 545 falling-edge capture flops lead chains 0 to 5), 40 top chains pass on the final netlists; the flat shift-hold proof passes at both levels | C6 |
-| four-state run | no control output unknown after reset | pass at both levels, on the patched RTL | C6 |
-| coverage | 90% lines and branches | partition: both benches 99.3% / 98.9%, the top's bench alone (what binds at a release) 99.3% / 97.8%; top 98.3% / 96.6% | M9, E1 |
-| mutants | 85% of 30, 70% of 20 control | partition 96.7% / 100% with both benches, 93.3% / 100% by the top's bench alone (what binds at a release); the one survivor is proved equivalent by `make mutants-equivalence`; top 90% / 75% | M9, E1 |
+| flit throughput | 1,024 bits per core cycle | 1,024 | M11, S15 (workload run) |
+| bits compared | 1,088 per word cycle | 1,088 | M11, S15 (workload run) |
+| setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +30.9 ps; top +21.0 ps (mode func, SS), +82.4 ps (mode shift, WC) | M11, S15 |
+| hold at SS and FF | slack >= 0 | partition +9.6 ps; top +24.1 ps (mode func, FF), +16.8 ps (mode shift, BC, through the partition's shift-mode views) | M11, S15 |
+| flat timing across the hierarchy | slack >= 0 | mode func: setup +21.3 ps (SS), hold +16.0 ps (FF); mode shift: setup +232.7 ps (SS), hold +30.1 ps (SS) and +7.5 ps (FF) | C7 |
+| core_clk insertion / skew | <= 600 ps through the hierarchy / <= 100 ps | insertion 589.4 ps at SS; skew across partitions and top 81.2 ps at SS, 58.7 ps at FF | C7 |
+| word clock insertion / skew | <= 350 ps / <= 80 ps | 261.9 ps from the partition pin; 17.8 ps at SS | C7 |
+| clock-path transition | 80 ps at every tree pin (the constraints' limit) | **missed**: top `scan_clock_root_1/A` 93.4 ps (mode shift, SS), `clkbuf_6_0__f__06057_/A` 83.3 ps (mode func, SS), partition `u_core_clock_mux.u_mux/B1` 80.7 ps (mode shift, SS); every other pin within the limit | C7 |
+| word clock stopped outside idle (the interface specification's bound) | flit 0 within 2 x 531 + 64 = 1,126 cycles without a word reset, 595 with one, plus the partner's answers (the bench allows 1,510 and 787) | 230 to 305 cycles in the six `wclk_stop` cases; 232 to 864 cycles in the `align_fail` cases, a forced alignment during a stop adding one attempt | bench runs `wclk_stop` and `align_fail`, M11, S15 (RTL and gate-level runs) |
+| Gray pointer buses | <= 700 ps, <= 250 ps spread | at most 146.9 ps delay, 92.8 ps spread at SS, flat, every partition (pass) | C7 (Gray-bus check) |
+| idle power | <= 15% of full load | 2.4% (2.06 of 86.66 mW in C7; standard cells at TT, SRAMs listed apart) | C7 |
+| SLVT share | <= 25% of cells | partition 9.4%, top 6.6%, block 8.8% | C7 |
+| cells | about 110,000, partition about 24,000 | 111,735 logic cells through the hierarchy; partition 23,660 (33,851 placed, 931 of them spares); top 41,636 placed (931 spares) | S15, M11 |
+| partition utilization, aspect | 58% +/- 5 points, about 2:1 | 62.3% after routing (cells, taps and spares over the core); core 134.46 x 66.96 um (2.01:1) | run 26, M11 |
+| die area (specification's goals) | partition <= 9,700 um2, block <= 116,000 um2 | partition 9,443 um2, block 113,542 um2 | M11, S15 |
+| block aspect, channels | about 4:1, <= 12 um | 673.9 x 168.5 um (4.0:1), channels within 12 um | C7 |
+| layers | partition M1-M5, top M1-M7 | partition routed on M2-M5, top on M2-M7 | M11, S15 |
+| static IR drop | 3% per rail (partition 1.0%, top 2.0%) | partition 0.07%, top 0.40% | M11, S15 |
+| DRC, LVS | clean | both levels clean | M11, S15 |
+| scan | every chain shifts | 8 partition chains (the 545 falling-edge capture flops lead chains 0 to 5), 40 top chains pass on the final netlists; the 490 spare flops with a tied clock join no chain; the flat shift-hold proof passes at both levels | C7 |
+| four-state run | no control output unknown after reset | pass at both levels | C7 |
+| coverage | 90% lines and branches | partition: both benches 99.3% / 98.9%; top 98.4% / 96.7% | M11, S15 |
+| mutants | 85% of 30, 70% of 20 control | partition 96.7% / 100% with both benches; top 93.3% / 80%; seven survivors proved equivalent by `make mutants-equivalence`, one listed with its reason in `tb/README.rst` | M11, S15 |
 
 The sign-off reports `clock_latency_ns` as the largest mean clock arrival
-at the top's own port registers over every clock, mode and corner. In E1 (as in S14b)
-its 0.761 ns is `scan_clk` in mode shift at WC (mean over the 16 scan port
+at the top's own port registers over every clock, mode and corner. In S15
+its 0.796 ns is `scan_clk` in mode shift at WC (mean over the 16 scan port
 registers), which reaches the top's registers from its west-edge port
 through seven repeaters, the core clock multiplexer, the three delay buffers
 and the core tree; the specification sets no limit on the scan clock's
 insertion. It is not a `core_clk` figure; `core_clk`'s insertion is in the
-table. (S13 gave 0.747 ns, the same clock and mode; the top's tree now
-starts with a balanced root.)
+table.
 
 ## What is closed and what is open
 
-Closed in release 1.4 (`runs/lmr_top_eco1.rst`, E1 and C6 in
+Closed in release 2.0 (`runs/release-2.0.rst`, M11, S15 and C7 in
 `runs/runs.rst`):
+
+- **ECO 1 in the RTL and bench**: `rtl/` equals the locked RTL, which holds
+  release 1.4's function. The six C-3 cases are the run `wclk_stop` of the
+  top's bench at every level and in CI, and they pass on the RTL and on both
+  levels' netlists. The generic stages of an engineering change stay in
+  `eco/eco.mk` and `eco/apply_edits.tcl`; release 1.4 is rebuilt from its
+  own commit (tag `v1.4`).
+- **The cases that ECO 1 left open**: the run `align_fail` (13 cases) runs a
+  live sweep across failed searches, with the fourth discard that takes a
+  module out of the sweep, forced alignments during a word clock stop, and
+  failures in the cycle of a forced alignment, a training sweep's request
+  and the stop for `IDLE_ENTER`. They pass in both simulators and at gate
+  level. Three of them corrected the interface specification (review rows
+  C-4 to C-6): a forced alignment abandons the attempt in progress as a word
+  reset does, so a failure in its cycle is not counted (the RTL has done so
+  from its first version); a training sweep cannot start in a failure's
+  cycle; and a forced alignment during a stop adds an attempt to the
+  recovery bound.
+- **The top's surviving mutants**: of the eight, two are caught by new
+  cases (`reset_invalid_word_in_data_mode` in `resets`,
+  `sweep_word_reset_in_drain` in `sweep`), five are proved to change no
+  output by `make mutants-equivalence`, and one, the search lane following
+  the map in data mode, remains with its reason; `tb/README.rst` lists each.
+  The top's mutants: 93.3% and 80% (release 1.4: 90% and 75%).
+- **Spare cells in both levels**: the specification's section "Spare cells"
+  derives the kinds, number, reach and placement; review rows S-1 to S-7
+  record what a review of its first draft found. `flow/common/spares.tcl`
+  places 49 clusters of 19 cells in each level after global placement, with
+  every register within 15 um (partition) or 30 um (top) of a cluster along
+  x plus y, every input tied and every output open, held in place. The
+  sign-off takes them with no entry of the configurations; the project's
+  scan, shift-timing and placed-design checks leave out spare flops whose
+  clock a tie cell holds, and each was seen to fail on a spare that is
+  clocked. The integration notes, section "Metal-only changes", say how a
+  change maps onto them. The partition's routed utilization is 62.3%, and
+  neither die grew.
+- **Timing of the rebuilt top**: the hold of the paths from the partitions
+  into the top's D pins in mode shift at BC, which had fallen to +0.1 ps on
+  the rebuilt top, is +16.8 ps with a fourth delay buffer ahead of the
+  partitions' scan clock tree; spare clusters keep 6 um off the SRAMs, whose
+  pin rows carry the engines' last gates and hold buffers. Release 1.4's
+  worst setup path, a configuration bit carried across the die through the
+  timing repair's weak repeaters, is traced in `runs/release-2.0.rst`: the
+  repair stops at its 30 ps margin, and in release 2.0 that path has
+  +108.8 ps.
+
+Open in release 2.0:
+
+- **Clock-path transition** (`signoff/pending`, row clock-slew): the
+  project's clock-slew check fails on three nets of the new layouts, against
+  the constraints' 80 ps limit at SS. At the top, the scan clock port's
+  buffer drives 137 um to the first repeater of the scan clock line (93.4 ps
+  in mode shift), since that repeater and the next legalize outside the west
+  region, and a count gate tree buffer drives six buffers over 140 um
+  (83.3 ps). In the partition, the scan clock reaches the core clock
+  multiplexer at 80.7 ps. Release 1.4 had no pin over the limit. The fixes
+  (repeaters that join the west region's group, a stronger driver on tree
+  nets over 100 um, the partition's scan clock drivers split at 60 um) were
+  not in this release's layouts.
+- The core clock's insertion rose to 589.4 ps (limit 600) and its skew to
+  81.2 ps at SS (within the 85 ps this release was to hold), since the
+  partitions' trees grew about 12 ps around the spare clusters.
+
+Closed in release 1.4 (`runs/lmr_top_eco1.rst`, E1 and C6 in
+`runs/runs.rst`), built from the commit tagged `v1.4`:
 
 - **A word clock stopped outside idle** (review row C-3). A PHY can stop a
   module's word clock during an alignment and run it again without a word
@@ -106,9 +163,7 @@ Closed in release 1.4 (`runs/lmr_top_eco1.rst`, E1 and C6 in
   `rtl/` is unchanged and equal to the lock, so `make` still rebuilds release
   1.3's databases.
 
-Open: nothing is listed in `signoff/pending`.
-
-Noticed and left alone, for ECO 1: a forced alignment (`CONTROL` [0]) resets
+Noticed and left alone in release 1.4, for ECO 1 (release 2.0 runs each of them): a forced alignment (`CONTROL` [0]) resets
 no partition, so one written while a word clock is stopped still sends
 `ALIGN_REQ` during the stop; the link recovers after the next failure (285
 cycles in a scratch bench case outside the project). A failure in the same
@@ -299,6 +354,25 @@ were still running in that checkout when release 1.1 was written; its results
 
 ## Release notes
 
+### 2.0
+
+- A new base: the RTL and bench of release 1.4 (ECO 1 applied to `rtl/` and
+  `tb/`), both levels laid out again from them, with spare cells for
+  metal-only changes in both levels (49 clusters of 19 cells each, the
+  specification's section "Spare cells", placed by
+  `flow/common/spares.tcl`). Release 1.4 is rebuilt from its own commit.
+- New bench cases: the run `align_fail` for the cases that ECO 1 left open,
+  and cases in `resets` and `sweep` for two of the top's surviving mutants;
+  five more survivors are proved equivalent (`make mutants-equivalence`).
+- Specification: the spare cells, review rows S-1 to S-7, and the interface's
+  alignment rules corrected by the new cases (rows C-4 to C-6). The
+  integration notes say how a metal-only change maps onto the spares.
+- The top's hold in mode shift at BC is +16.8 ps (1.4: +7.7 ps), with four
+  delay buffers ahead of the partitions' scan clock tree.
+- Not signed off in full: the project's clock-slew check fails on three
+  nets (`signoff/pending`). Both levels pass the machine's sign-off.
+
+
 ### 1.4
 
 Release 1.4 is built from commit `fce4a4f` for its design files, and the
@@ -385,8 +459,8 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks on both
-levels, its lock, design and bench checks on the top with ECO 1, the partition's flow through placement with its constraint checks,
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on both
+levels, the partition's flow through placement with its constraint checks,
 the equivalence of that netlist with the RTL, the floorplan check, and the
 sign-off command's early checks on both levels. Other targets:
 
