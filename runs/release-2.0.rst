@@ -88,6 +88,35 @@ the core-side logic) and 15 beside registers that the tiles left more than
 its die is unchanged, and its flow reports setup +28.9 ps and hold +12.2 ps
 at FF after routing (run 25: +22.2 and +13.7 ps).
 
+Clock-path transition
+---------------------
+
+The project's clock-slew check on S15 and M11 (C7) finds three nets over
+the constraints' 80 ps clock-path limit at SS, where release 1.4 had none
+(worst 73.4 ps):
+
+* ``scan_clock_root_1/A``, 93.4 ps in mode shift. The scan clock line's
+  repeaters are placed on the straight line from the port to the core clock
+  multiplexer, and the first two fall in the west region, whose group keeps
+  other cells out, so they legalize at its east edge (x = 93.8 um). The port's
+  buffer then drives 137 um of wire.
+* ``clkbuf_6_0__f__06057_/A`` and ``clkbuf_6_1__f__06057_/A``, 83.3 and
+  82.5 ps: the tree builder gave one buffer of the count gate's tree six
+  loads over 140 um (x = 149 to 289 um).
+* The partition's ``u_core_clock_mux.u_mux/B1``, 80.7 ps in mode shift: one
+  of the scan clock drivers at the port reaches multiplexer inputs over about
+  75 um.
+
+T31 (a scratch copy of commit 6b611f3, not kept) tried a fix of each: a
+repeater of the scan clock line joins the group of the region that holds its
+spot, a tree buffer whose net spans more than 100 um gets the drive of a
+BUFx24, and the partition's scan clock drivers split their loads at 60 um in
+place of 80 um. The clock-slew check on its layouts (sign-off's parasitics
+alone) passed at every corner in both modes, worst 76.1 ps in the partition
+and 75.0 ps at the top. The stronger tree buffers (nine of them) moved the
+top's tree, and the flow's own routed report gave setup -6.4 ps at SS, so
+that rule needs narrowing before it is kept. None of it is in release 2.0.
+
 Release 1.4 and release 2.0
 ---------------------------
 

@@ -99,6 +99,7 @@ T28    GDS                     +23.1 (sign-off)    +0.1 shift   0         n/a   
 T28a   GDS, not kept           +23.1 (sign-off)    +15.7 shift  0         n/a      n/a             three scan clock delay buffers, setup margin 45 ps
 T29    GDS, not kept           +10.1 (sign-off)    +5.4 shift   0         n/a      41,751          spare clusters (49), three delay buffers
 T30    GDS                     +21.0 (sign-off)    +16.8 shift  0         see S15  41,636          clusters 6 um off the macros, four delay buffers
+T31    GDS, not kept           -6.4 (flow)         +24.5 (flow) 0         n/a      n/a             clock-slew fixes tried on a copy: slew passes, setup lost to x24 tree buffers
 =====  ======================  ==================  ===========  ========  =======  ==============  =====================================================
 
 Runs S1 to S7 are the top's sign-off runs. The flow's own figures of T7 to

@@ -130,10 +130,12 @@ Open in release 2.0:
   in mode shift), since that repeater and the next legalize outside the west
   region, and a count gate tree buffer drives six buffers over 140 um
   (83.3 ps). In the partition, the scan clock reaches the core clock
-  multiplexer at 80.7 ps. Release 1.4 had no pin over the limit. The fixes
-  (repeaters that join the west region's group, a stronger driver on tree
-  nets over 100 um, the partition's scan clock drivers split at 60 um) were
-  not in this release's layouts.
+  multiplexer at 80.7 ps. Release 1.4 had no pin over the limit. A scratch
+  copy (T31) with repeaters that join the west region's group, a stronger
+  driver on tree nets over 100 um and the partition's scan clock drivers
+  split at 60 um passed the check everywhere (worst 76.1 ps), but its nine
+  stronger tree buffers cost the top's setup (-6.4 ps in the flow's report),
+  so none of it is in this release's layouts (`runs/release-2.0.rst`).
 - The core clock's insertion rose to 589.4 ps (limit 600) and its skew to
   81.2 ps at SS (within the 85 ps this release was to hold), since the
   partitions' trees grew about 12 ps around the spare clusters.
