@@ -731,6 +731,12 @@ except exactly the spares that it uses. The script prints the worst distance
 from a register to its nearest cluster and stops the flow if it exceeds the
 level's reach.
 
+The sign-off takes the spares with no entry in either level's configuration:
+its structure, equivalence, RTL, crossing, constraint, placement and LVS
+checks passed on both levels with them (M11 and S15). The project's scan
+trace, shift-mode timing session and placed-design check leave out the spare
+flip-flops whose clock a tie cell holds, and fail on one that is clocked.
+
 With 49 clusters the partition's routed utilization rises by 1.1 points,
 from 61.2% to 62.3% (run 26), within 58% +/- 5, and its die is unchanged. The top's
 spares sit in rows placed at low density, and the block's die is unchanged.
