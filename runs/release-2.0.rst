@@ -115,7 +115,15 @@ place of 80 um. The clock-slew check on its layouts (sign-off's parasitics
 alone) passed at every corner in both modes, worst 76.1 ps in the partition
 and 75.0 ps at the top. The stronger tree buffers (nine of them) moved the
 top's tree, and the flow's own routed report gave setup -6.4 ps at SS, so
-that rule needs narrowing before it is kept. None of it is in release 2.0.
+that rule needs narrowing before it is kept. T31b narrowed it to nets of
+six loads or more over 120 um (seven buffers raised) and read -27.7 ps. T31c
+dropped it and gave the tree builder 80 um between buffers in place of 100
+(``CTS_BUF_DISTANCE``), with the other two fixes kept: the clock-slew check
+passed at every corner in both modes (worst 76.1 ps in the partition, 64.1 ps
+through the hierarchy), and the flow's routed report gave setup +5.3 ps at
+SS, on the count SRAM's read-to-write path (T30: +23.6 ps in the same
+report). None of it is in release 2.0; closing that setup loss is the next
+step.
 
 Release 1.4 and release 2.0
 ---------------------------

@@ -100,6 +100,8 @@ T28a   GDS, not kept           +23.1 (sign-off)    +15.7 shift  0         n/a   
 T29    GDS, not kept           +10.1 (sign-off)    +5.4 shift   0         n/a      41,751          spare clusters (49), three delay buffers
 T30    GDS                     +21.0 (sign-off)    +16.8 shift  0         see S15  41,636          clusters 6 um off the macros, four delay buffers
 T31    GDS, not kept           -6.4 (flow)         +24.5 (flow) 0         n/a      n/a             clock-slew fixes tried on a copy: slew passes, setup lost to x24 tree buffers
+T31b   GDS, not kept           -27.7 (flow)        +27.0 (flow) 0         n/a      n/a             x24 only on nets of six loads over 120 um
+T31c   GDS, not kept           +5.3 (flow)         +30.1 (flow) 0         n/a      n/a             no x24 rule; tree buffers 80 um apart: slew passes everywhere
 =====  ======================  ==================  ===========  ========  =======  ==============  =====================================================
 
 Runs S1 to S7 are the top's sign-off runs. The flow's own figures of T7 to

@@ -134,8 +134,10 @@ Open in release 2.0:
   copy (T31) with repeaters that join the west region's group, a stronger
   driver on tree nets over 100 um and the partition's scan clock drivers
   split at 60 um passed the check everywhere (worst 76.1 ps), but its nine
-  stronger tree buffers cost the top's setup (-6.4 ps in the flow's report),
-  so none of it is in this release's layouts (`runs/release-2.0.rst`).
+  stronger tree buffers cost the top's setup (-6.4 ps in the flow's report).
+  With tree buffers 80 um apart in place of the stronger ones (T31c) the
+  check passed too, with setup +5.3 ps in the flow's report (T30: +23.6 ps).
+  None of it is in this release's layouts (`runs/release-2.0.rst`).
 - The core clock's insertion rose to 589.4 ps (limit 600) and its skew to
   81.2 ps at SS (within the 85 ps this release was to hold), since the
   partitions' trees grew about 12 ps around the spare clusters.
