@@ -135,7 +135,7 @@ R3     both levels, --release, clean    clone of 2350f6f, stopped: partition PAS
 R4     both levels, --release, clean    make signoff from a clean clone of 7e78289: both SIGNOFF PASS at the release bars, every check passes; 6,033 s
 E1     whole run, ECO 1 on T27          SIGNOFF PASS (configuration lmr_top_eco1): 6 cells added, 2 removed, 30 nets rerouted, setup +20.2 ps, hold +7.7 ps (mode shift, BC); recorded
 S15    whole run, T30, after M11        SIGNOFF PASS with spare cells: setup +21.0 ps, hold +16.8 ps (mode shift, BC), IR 0.40%, power 59.6 mW, DRC and LVS clean, mutants 93.3% and 80%; recorded
-R6     both levels, --release, clean    make signoff from a clean clone of 6b611f3: see the README's paragraph on R6
+R6     both levels, --release, clean    make signoff from a clean clone of 6b611f3: both SIGNOFF PASS at the release bars; the project's checks pass but clock-slew (C7's figures); 5,390 s
 R5     three runs, --release, clean     make signoff from a clean clone of dcadd9c: partition, top of 1.3 and top with ECO 1 SIGNOFF PASS at the release bars, every check passes (C6's figures); 7,985 s
 =====  ===============================  ===================================================================
 

@@ -289,6 +289,25 @@ limits in every mode, and the project's checks, each seen to fail on a bad
 input (`make checks-selftest`).
 
 
+**Release run of 2.0 (clean checkout, R6).** On a fresh clone of commit
+`6b611f3` with an empty build folder and an empty HOME, `make signoff
+SIGNOFF_ARGS=--release` ran to its end in 5,390 s (90 minutes) with exit
+status 2, from the project's checks: the flows of both levels to GDS in
+about 6 minutes (their final DEF equal the working checkout's byte for byte),
+the partition's sign-off at the release bars in about 21 minutes (SIGNOFF
+PASS, 28 groups, the record check against M11 included; mutants 93.3% and
+100% and coverage 99.3% / 97.8% by the top's bench alone, which is what binds
+at a release), the top's in about 40 minutes (SIGNOFF PASS, 30 groups,
+levels and the record check against S15 included), and the project's checks
+in three streams in about 29 minutes: every check passes but clock-slew,
+with C7's figures (the scan check too, with the trace's fix of that
+commit). A second fresh clone of the same commit wrote the hand-off views
+and reports with `make views views-reports VIEWS_RELEASE=1` and passed
+`make views-check` in modes func and shift at SS and FF, beside it (V6,
+2,265 s, after the flows of both levels). Clean-checkout runs of the landing
+checks (`.ci/run`, with an empty HOME) passed on `afbb549` in 18.2 minutes
+and on `9439b0f` in 17.4 minutes.
+
 **Release run of 1.4 (clean checkout, R5).** On a fresh clone of commit
 `dcadd9c` with an empty build folder and an empty HOME, `make signoff
 SIGNOFF_ARGS=--release` ran to its end with exit status 0 in 7,985 s (133
