@@ -253,14 +253,15 @@ In link idle the PHY stops the word clocks and the block gates its
    finish, closes its root gates and sends ``IDLE_ACK``.
 3. After ``IDLE_ACK`` the PHY may stop the word clocks. A word clock that
    stops earlier makes its elastic buffer report underflow, and a sweep that
-   is still running marks that module timed out.
+   is still running marks that module timed out. A stop outside idle must
+   last at least 8 word cycles, or be followed by a pulse on ``wrstK_n``.
 4. In idle, ring accesses are served, a count or history access opening that
    unit's gate for its duration. Sideband messages other than ``IDLE_EXIT``
    are answered with ``REFUSED``.
 5. Restart the word clocks before the partner sends ``IDLE_EXIT``.
    ``IDLE_EXIT`` opens the gates, restarts the elastic buffers and starts an
    alignment. A module whose clock starts late restarts by itself once its
-   clock runs, and the alignment is repeated until all four modules report.
+   clock runs, and ``ALIGN_REQ`` waits until all four modules run.
 
 The idle-power report (``doc/reports/idle_power.txt``) measures the
 standard-cell power of this state against sustained full load.

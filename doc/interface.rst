@@ -18,13 +18,13 @@ from one cycle before the toggle changes until the next change.
 
 Parameters of ``lmr_mod`` (fixed in the RTL, never overridden):
 
-======================  =======  ==============================================
-name                    value    meaning
-======================  =======  ==============================================
-``DESKEW_WORDS``        2        tolerated module-to-module skew in words (ns)
-``DSK_WINDOW``          D+4      words kept per lane in the deskew window
-``DSK_MAX``             8(D+3)-1 largest bit offset
-======================  =======  ==============================================
+======================  =========  ==============================================
+name                    value      meaning
+======================  =========  ==============================================
+``DESKEW_WORDS``        2          tolerated module-to-module skew in words (ns)
+``DSK_WINDOW``          D+4        words kept per lane in the deskew window
+``DSK_MAX``             8(D+3)-1   largest bit offset
+======================  =========  ==============================================
 
 ``D`` stands for ``DESKEW_WORDS``. With D = 2 the window is 6 words and the
 largest offset 39. The window was widened from the first plan's D+3 words (see
@@ -35,38 +35,38 @@ specification*, Levels and sizes).
 Top-level ports
 ---------------
 
-======================  ===  ========  =====================================================
-port                    dir  clock     function
-======================  ===  ========  =====================================================
-``core_clk``            in             core clock, 1.0 GHz
-``core_rst_n``          in   async     core reset, asserted asynchronously
-``wclkK``               in             word clock of module K, 1.0 GHz
-``wrstK_n``             in   async     word-domain reset of module K
-``phyK_data[271:0]``    in   wclkK     main samples, 34 lanes of 8 bits
-``phyK_shadow[271:0]``  in   wclkK     shadow samples at the lane's offset code
-``phyK_valid``          in   wclkK     the PHY's word is valid
-``phyK_offset[169:0]``  out  wclkK     offset code of lane L at bits 5L+4 to 5L (0 to 29)
-``flit_data[1023:0]``   out  core_clk  flit data, module K at bits 256K+255 to 256K
-``flit_valid``          out  core_clk  ``flit_data`` holds half of a flit
-``flit_start``          out  core_clk  first half of a flit
-``sb_rx_valid``         in   core_clk  sideband message from the partner
-``sb_rx_data[63:0]``    in   core_clk
-``sb_rx_ready``         out  core_clk  the message is taken when valid and ready are both high
-``sb_tx_valid``         out  core_clk  sideband message to the partner
-``sb_tx_data[63:0]``    out  core_clk
-``sb_tx_ready``         in   core_clk
-``ring_clk``            in             ring clock, 200 MHz
-``ring_rst_n``          in   async     ring reset
-``ring_in_valid``       in   ring_clk  a frame arrives
-``ring_in_data[63:0]``  in   ring_clk
-``ring_out_valid``      out  ring_clk  a frame leaves
-``ring_out_data[63:0]`` out  ring_clk
-``scan_clk``            in             scan clock, 100 MHz, mode ``shift`` only
-``test_mode``           in   static    1 in mode ``shift``
-``scan_en``             in   scan_clk  1 in mode ``shift``
-``scan_in[39:0]``       in   scan_clk  chain inputs
-``scan_out[39:0]``      out  scan_clk  chain outputs
-======================  ===  ========  =====================================================
+========================  ===  ========  =====================================================
+port                      dir  clock     function
+========================  ===  ========  =====================================================
+``core_clk``              in             core clock, 1.0 GHz
+``core_rst_n``            in   async     core reset, asserted asynchronously
+``wclkK``                 in             word clock of module K, 1.0 GHz
+``wrstK_n``               in   async     word-domain reset of module K
+``phyK_data[271:0]``      in   wclkK     main samples, 34 lanes of 8 bits
+``phyK_shadow[271:0]``    in   wclkK     shadow samples at the lane's offset code
+``phyK_valid``            in   wclkK     the PHY's word is valid
+``phyK_offset[169:0]``    out  wclkK     offset code of lane L at bits 5L+4 to 5L (0 to 29)
+``flit_data[1023:0]``     out  core_clk  flit data, module K at bits 256K+255 to 256K
+``flit_valid``            out  core_clk  ``flit_data`` holds half of a flit
+``flit_start``            out  core_clk  first half of a flit
+``sb_rx_valid``           in   core_clk  sideband message from the partner
+``sb_rx_data[63:0]``      in   core_clk
+``sb_rx_ready``           out  core_clk  the message is taken when valid and ready are both high
+``sb_tx_valid``           out  core_clk  sideband message to the partner
+``sb_tx_data[63:0]``      out  core_clk
+``sb_tx_ready``           in   core_clk
+``ring_clk``              in             ring clock, 200 MHz
+``ring_rst_n``            in   async     ring reset
+``ring_in_valid``         in   ring_clk  a frame arrives
+``ring_in_data[63:0]``    in   ring_clk
+``ring_out_valid``        out  ring_clk  a frame leaves
+``ring_out_data[63:0]``   out  ring_clk
+``scan_clk``              in             scan clock, 100 MHz, mode ``shift`` only
+``test_mode``             in   static    1 in mode ``shift``
+``scan_en``               in   scan_clk  1 in mode ``shift``
+``scan_in[39:0]``         in   scan_clk  chain inputs
+``scan_out[39:0]``        out  scan_clk  chain outputs
+========================  ===  ========  =====================================================
 
 Output lane ``j`` of module ``K`` is ``flit_data[256K+8j+7 : 256K+8j]``. A flit
 is 256 bytes and takes two core cycles, ``flit_start`` high on the first.
@@ -147,6 +147,7 @@ received bits every word until that state is not all zero and the next four
 words (32 bits) match its prediction. It then free-runs and is locked. While a
 lane is not locked, its mask is all ones in training mode, so a dead lane
 counts 8 mismatches per word. The checker advances only on valid words. A
+word with ``phyK_valid`` low carries no bits of the lane streams. A
 lane loses lock only on a word-side reset or a change of ``cfg_mode``.
 
 Window and snapshot
@@ -261,7 +262,9 @@ frames and SDM go on all 34 lanes, so holds and stops are still seen there.
 
 After a reset or an idle exit the top sends ``ALIGN_REQ`` once all four
 partitions show ``sts_running`` and none shows ``sts_wrst``. It waits for
-``ALIGN_START`` without a time limit. The marker cycles of step 2 are taken
+``ALIGN_START`` without a time limit. An ``ALIGN_START`` taken after
+``ALIGN_REQ`` is raised answers it, even before the partner has taken the
+request. The marker cycles of step 2 are taken
 relative to module 0, as signed differences modulo 64. The check of step 4
 ignores the first 16 cycles after the offsets are loaded. It fails on a
 ``lane_start`` in only some modules, on ``lane_valid`` low, on a second
@@ -291,7 +294,8 @@ Word clock stopped outside idle
 
 Outside link idle the PHY can stop a module's word clock, for a retrain or a
 clock switch, and start it again without a pulse on ``wrstK_n``. The block
-then returns to data mode by itself.
+then returns to data mode by itself. A stop outside idle must last at least 8
+word cycles, or be followed by a pulse on ``wrstK_n``.
 
 While the clock is stopped, the module's reader goes on reading entries that
 are no longer written. They read as stale or overwritten, which sets the
@@ -309,7 +313,8 @@ elastic buffer. After that reset a partition whose word clock is stopped
 cannot restart its buffer or show ``sts_running``, so no ``ALIGN_REQ`` leaves
 while a word clock is stopped, and ``STATUS`` shows link state 0 meanwhile.
 Note that a forced alignment (``CONTROL`` [0]) resets no partition. Forced
-during a stop, it sends ``ALIGN_REQ`` at once, and that attempt fails and is
+during a stop while the link is aligning, it sends ``ALIGN_REQ`` at once, and
+that attempt fails and is
 followed by the reset. It thus adds one attempt, and 531 cycles plus the
 partner's answers to the bounds below.
 
@@ -343,7 +348,7 @@ Flit numbers
 Flits are numbered from 0 after each alignment, modulo 2^16, and follow each
 other with no gap except a repair hold (below). ``FLIT_COUNT`` reads the number
 of the flit on ``flit_data`` while ``flit_valid`` is high, and otherwise the
-number of the next flit.
+number of the next flit, which is 0 outside data mode and a hold.
 
 Sideband messages
 -----------------
@@ -370,7 +375,7 @@ opcode   name              dir   payload
 0x82     ``ALIGN_DONE``    tx    ``[47:0]`` maps: module K at ``[12K+11:12K]``, skipped lanes a ``[5:0]`` < b ``[11:6]``
 0x83     ``REPAIR_PROP``   tx    ``[15:0]`` flit N, ``[27:16]`` map as above, ``[29:28]`` module
 0x84     ``REPAIR_CONF``   tx    ``[15:0]`` flit N
-0x85     ``SWEEP_DONE``    tx    ``[3:0]`` modules timed out, ``[7:4]`` modules reset, ``[15:8]`` bad lanes found, ``[16]`` repair proposed
+0x85     ``SWEEP_DONE``    tx    ``[3:0]`` modules timed out, ``[7:4]`` modules of the module mask whose word side was reset during the sweep, ``[15:8]`` bad lanes found, ``[16]`` repair proposed
 0x86     ``IDLE_ACK``      tx    none
 0x8F     ``REFUSED``       tx    ``[7:0]`` opcode refused
 =======  ================  ====  ===================================================
@@ -411,7 +416,8 @@ three times; one whose snapshot of the current epoch does not come within
 the sweep. After code 29 the scheduler loads ``HOME_CODE`` into the masked
 lanes, sends ``SWEEP_DONE`` and, with ``repair`` set, runs the repair.
 
-A training sweep lowers ``flit_valid`` at its start and realigns at its end.
+A training sweep lowers ``flit_valid`` at a flit boundary at most 8 cycles
+after ``sb_rx`` takes ``SWEEP_REQ``, and realigns at its end.
 ``cfg_mode`` returns to live at the end of every sweep.
 
 Epochs run from 1 to 15 and skip 0. An offset acknowledge that does not come
@@ -419,7 +425,9 @@ within 1,024 cycles counts as a timeout of that module. A window code outside
 7 to 20 is taken as the nearest of the two. A drain updates only the masked
 lanes but always takes 68 cycles. A module that times out, or whose window is
 discarded a fourth time at one offset, leaves the sweep and the repair, and
-``HOME_CODE`` goes only to the modules still in the sweep.
+``HOME_CODE`` goes only to the modules still in the sweep. Change ``SETTLE``,
+``THRESHOLD``, ``MIN_RUN`` and ``HOME_CODE`` only while ``STATUS`` [3] and [4]
+are 0.
 
 An offset acknowledge that timed out stays outstanding until the module's word
 clock runs again. While a module's ``sts_ofs_ack`` differs from its
@@ -448,6 +456,7 @@ A repair is made only for a module whose sweep had all 34 lanes in its lane
 mask; the other modules keep their maps. For each lane of such a module the
 repair reads the 30 counts and finds
 the widest run of consecutive offsets whose counts are at most ``THRESHOLD``.
+A run does not wrap from offset 29 to offset 0.
 The lane is bad when that run is narrower than ``MIN_RUN``. The new map of a
 module skips its bad lanes, and where fewer than two are bad, the highest
 numbered lanes that are not bad. A module with more than two bad lanes keeps
@@ -480,13 +489,15 @@ answered ``REFUSED``. An acknowledged proposal is never cancelled. It stays open
 starts, until its hold ends with SDM, or until flits stop, and only then may
 the next proposal be sent. Only one proposal is open at a time. A realignment
 cancels an unanswered proposal and keeps an acknowledged one, whose map the
-next ``ALIGN_DONE`` carries.
+next ``ALIGN_DONE`` carries. A loss cancels an unanswered proposal when flits
+stop, and a ``REPAIR_ACK`` taken after that is refused.
 
 The partner must answer every ``REPAIR_PROP`` exactly once. It may acknowledge
 only while it has not sent flit N, and answers ``REPAIR_NACK`` otherwise. It
 holds only at flit N of a proposal that it has acknowledged. Once it has sent
 ``IDLE_ENTER`` it answers every proposal with ``REPAIR_NACK``, and it never
-stops early for idle at flit N of a proposal that it has acknowledged.
+stops early for idle at flit N of a proposal that it has acknowledged. Send one
+``IDLE_ENTER`` for each idle entry.
 
 Idle
 ----
@@ -514,7 +525,9 @@ access and closes it after the reply. Any message but ``IDLE_EXIT`` and a late
 ``REPAIR_NACK`` is answered with ``REFUSED``. ``IDLE_EXIT`` opens the gates,
 resets the core side of every partition for 16 cycles and starts an
 alignment. The PHY must run every word clock before the partner sends
-``IDLE_EXIT``, so that each write side sees that reset. An ``IDLE_ENTER`` taken after ``ALIGN_DONE`` but before the SDM that
+``IDLE_EXIT``, so that each write side sees that reset. An ``IDLE_ENTER``
+taken before ``ALIGN_DONE`` ends the alignment, and ``IDLE_EXIT`` starts a new
+one. An ``IDLE_ENTER`` taken after ``ALIGN_DONE`` but before the SDM that
 starts flit 0 names a flit of the new numbering.
 
 Register ring
@@ -565,7 +578,7 @@ address      name              kind  fields
 ===========  ================  ====  ===========================================================
 0x000000     ``ID``            R     0x4C4D5201
 0x000001     ``CONTROL``       RW    [0] force alignment (self-clearing), [1] force idle exit (self-clearing)
-0x000002     ``STATUS``        R     [2:0] link state (0 reset, 1 aligning, 2 data, 3 hold, 4 idle entry, 5 idle), [3] sweep active, [4] repair active, [5] history frozen
+0x000002     ``STATUS``        R     [2:0] link state (0 reset, 1 aligning, 2 data, 3 hold, 4 idle entry, 5 idle), [3] sweep active, [4] repair active, from the start of the analysis until the last proposal has closed, [5] history frozen
 0x000003     ``SETTLE``        RW    [15:0] settle cycles after an offset load, reset 64
 0x000004     ``THRESHOLD``     RW    [31:0] largest count of a good offset, reset 0
 0x000005     ``MIN_RUN``       RW    [4:0] narrowest good run, reset 8
@@ -584,11 +597,13 @@ address      name              kind  fields
 ===========  ================  ====  ===========================================================
 
 Addresses not listed, and bits of the count or history window outside the
-fields shown, answer result 2. Writes to read-only registers are ignored and
+fields shown, answer result 2. Bits outside a register's fields read 0 and
+are not stored. Writes to read-only registers are ignored and
 answer result 0. ``CONTROL`` and ``HIST_CONTROL`` [17:16] read 0. A ``HOME_CODE``
 above 29 is stored as 29. ``HIST_MASK_K``, the trigger enables and the
 post-trigger count reset to 0. ``ERRORS`` [15:12] is set by a rising
-``sts_wrst``. A word reset can also set its module's overflow and underflow
+``sts_wrst`` while the module's clock gate is open. A word reset can also set
+its module's overflow and underflow
 bits, through the reads between the reset and the restart; overflow and underflow count only while the module's clock gate
 is open. ``CONTROL`` [0] restarts alignment only while aligning, in data mode
 or in a hold, and [1] acts only in idle entry and idle.
@@ -614,8 +629,8 @@ The history of module K writes the 34 flags of its aligned output into
 modulo 256. A trigger is a flag in a lane set in ``HIST_MASK_K`` of a module
 whose trigger is enabled, or a manual trigger. After the trigger the four
 banks write ``post-trigger count`` more entries and then freeze in the same
-cycle. ``HIST_STATUS`` gives the trigger's entry, which is the address written
-in the cycle in which the trigger is seen. A manual trigger sets no module
+cycle. ``HIST_STATUS`` gives the trigger's entry, the one that holds the
+flags that raised the trigger. A manual trigger sets no module
 bit. While frozen, triggers are
 ignored and the history window reads the banks. Re-arm unfreezes them, clears
 ``HIST_STATUS`` [19:16], and writing restarts at the next address in the next

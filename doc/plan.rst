@@ -45,7 +45,7 @@ phase that the lane's offset code selects.
 =====================  ==============================================================  ===========
 stage                  registers                                                       word cycles
 =====================  ==============================================================  ===========
-capture                ``phy_data``, ``phy_shadow`` and ``phy_valid`` at the ports,   1/2
+capture                ``phy_data``, ``phy_shadow`` and ``phy_valid`` at the ports,    1/2
                        on the falling edge of ``wclk``
 compare, buffer write  reference select, XOR and OR per lane, elastic buffer entry     1
                        (272 data bits, 34 flags, valid, 2-bit lap tag), population

@@ -228,8 +228,9 @@ and most of the variants above drop one.
   only if it has not yet sent flit N, and refuses a proposal whose flit N it
   has sent. It holds only after acknowledging.
 * ``FLIT_LEAD`` counts from the flit at ``lane_data`` in the cycle that
-  ``sb_tx_ready`` accepts the proposal, and must be at least 3. A smaller
-  value is taken as 3.
+  ``sb_tx_ready`` accepts the proposal. The select pipeline's model keeps
+  its rules at leads of 3 to 5 and breaks them at 2. The top takes a value
+  below 8 as 8.
 * Once ``flit_valid`` has fallen for idle entry, an open proposal closes when
   its answer arrives. ``REPAIR_ACK`` gets ``REPAIR_CONF`` and the new map is
   kept, ``REPAIR_NACK`` keeps the old one. An acknowledged proposal whose flit
