@@ -85,8 +85,9 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export LMR_CTS_MAX_SKEW = 50
 # The scan clock's nets to the clock multiplexers' copies are split where
-# their inputs span more than this (half-perimeter, um)
-export LMR_SCAN_CLOCK_SPAN = 80
+# their inputs span more than this (half-perimeter, um). At 80 um the core
+# clock multiplexer's scan input read 80.7 ps at SS, over the 80 ps limit
+export LMR_SCAN_CLOCK_SPAN = 60
 export HOLD_SLACK_MARGIN = 12
 export LMR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # Setup margin for the half-period paths from the falling-edge capture

@@ -90,8 +90,9 @@ export LMR_SPARE_MACRO_HALO = 6
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# At 150 um three tree nets passed the 80 ps clock-path transition limit at the slow corner
-export CTS_BUF_DISTANCE ?= 100
+# At 150 um three tree nets passed the 80 ps clock-path transition limit at the slow corner, and
+# at 100 um a count gate's net of six buffers over 140 um still read 83 ps
+export CTS_BUF_DISTANCE ?= 80
 export CTS_CLUSTER_SIZE ?= 20
 export CTS_CLUSTER_DIAMETER ?= 40
 export CTS_BUF_LIST ?= BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R

@@ -112,6 +112,23 @@ proc repeater_output {net} {
   error "no repeater on net [$net getName]"
 }
 
+# Add inst to the group of the placement region that holds its location. The rows inside a
+# region belong to its group alone, so a buffer left out of the group is legalized outside the
+# region, far from where it was put.
+proc join_region {inst} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  foreach region [$block getRegions] {
+    foreach boundary [$region getBoundaries] {
+      if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+        [$block findGroup [$region getName]] addInst $inst
+        return [$region getName]
+      }
+    }
+  }
+  return ""
+}
+
 # New buffer between net from and a new net of the same name, at x y
 proc add_buffer {name from x y} {
   set block [ord::get_db_block]
@@ -121,6 +138,7 @@ proc add_buffer {name from x y} {
   [$buffer findITerm Y] connect $net
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
+  join_region $buffer
   return $net
 }
 
@@ -392,17 +410,10 @@ set box [$ring_port getBBox]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 move_pins $ring_loads [add_buffer ring_clock_port $ring_net [expr {[$core xMin] + 2 * $dbu}] [$box yMin]]
-# The rows beside the port belong to a placement region's group alone: the buffer joins that
-# group, or legalizing puts it outside the region, at the tree's root buffer 93 um away
 set ring_buffer [$block findInst ring_clock_port]
-lassign [$ring_buffer getLocation] bx by
-foreach region [$block getRegions] {
-  foreach boundary [$region getBoundaries] {
-    if {$bx >= [$boundary xMin] && $bx < [$boundary xMax] && $by >= [$boundary yMin] && $by < [$boundary yMax]} {
-      [$block findGroup [$region getName]] addInst $ring_buffer
-      puts "Clock tree: ring clock port buffer joins the placement group [$region getName]"
-    }
-  }
+set ring_group [$ring_buffer getGroup]
+if {$ring_group ne "NULL"} {
+  puts "Clock tree: ring clock port buffer joins the placement group [$ring_group getName]"
 }
 puts "Clock tree: ring clock port buffered beside the port, ahead of [llength $ring_loads] loads"
 global_connect
