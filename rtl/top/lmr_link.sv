@@ -40,8 +40,10 @@ module lmr_link (
   input  logic [47:0]  maps,
   input  logic [15:0]  flit_lead,
 
-  // Flit N of the open proposal, and whether flit_count shows N-2 or N
+  // Flit N of the open proposal, and whether flit_count shows N-2 or N.
+  // prop_load marks the cycle at whose end a new N enters prop_flit.
   input  logic [15:0]  prop_flit,
+  input  logic         prop_load,
   output logic         at_load,
   output logic         at_prop,
 
@@ -111,6 +113,7 @@ module lmr_link (
   logic [15:0] load_ahead_q;
   logic [15:0] prop_flit_q;
   logic [15:0] prop_ahead_q;
+  logic        ahead_current_q;
   logic        at_load_q;
   logic        at_prop_q;
   logic        data_mode_q;
@@ -386,8 +389,23 @@ module lmr_link (
     prop_ahead_q <= prop_flit - 16'd1;
   end
 
+  // Hold both results low until they describe the N now in prop_flit. A new
+  // N reaches the registers above a cycle after prop_flit, and the results
+  // a cycle later. While flits flow, flit_count is then still at least four
+  // flits short of the new N-2, so low is the true result.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ahead_current_q <= 1'b0;
+    end else begin
+      ahead_current_q <= !prop_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_load_q <= 1'b0;
+      at_prop_q <= 1'b0;
+    end else if (prop_load || !ahead_current_q) begin
       at_load_q <= 1'b0;
       at_prop_q <= 1'b0;
     end else if (!streaming) begin

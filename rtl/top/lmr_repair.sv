@@ -38,6 +38,7 @@ module lmr_repair (
   input  logic         repair_nack,
   output logic         answerable,
   output logic [15:0]  prop_flit,
+  output logic         prop_load,
 
   // REPAIR_PROP and REPAIR_CONF to the transmitter
   output logic         tx_toggle,
@@ -372,7 +373,7 @@ module lmr_repair (
           if (left_data) begin
             left_q <= 1'b1;
           end
-          if (!tx_busy) begin
+          if (prop_load) begin
             prop_flit_q <= tx_sent_flit;
             acked_q <= 1'b0;
             loaded_q <= 1'b0;
@@ -429,6 +430,7 @@ module lmr_repair (
   assign read_slot = slot_q;
   assign answerable = state_q == A_OPEN && !acked_q;
   assign prop_flit = prop_flit_q;
+  assign prop_load = state_q == A_SENT && !tx_busy;
   assign tx_toggle = tx_toggle_q;
   assign tx_message = conf_q
                     ? {OP_REPAIR_CONF, 40'd0, prop_flit_q}

@@ -247,6 +247,7 @@ module lmr_top (
   logic          repair_apply;
   logic          answerable;
   logic [15:0]   prop_flit;
+  logic          prop_load;
   logic          at_load;
   logic          at_prop;
   logic [47:0]   maps;
@@ -1088,6 +1089,7 @@ module lmr_top (
     .maps            (maps),
     .flit_lead       (flit_lead),
     .prop_flit       (prop_flit),
+    .prop_load       (prop_load),
     .at_load         (at_load),
     .at_prop         (at_prop),
     .link_code       (link_code),
@@ -1181,6 +1183,7 @@ module lmr_top (
     .repair_nack   (rx_repair_nack),
     .answerable    (answerable),
     .prop_flit     (prop_flit),
+    .prop_load     (prop_load),
     .tx_toggle     (tx_raise[2]),
     .tx_message    (tx_messages[127:64]),
     .tx_sent_toggle(tx_sent[2]),
