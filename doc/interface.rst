@@ -495,11 +495,13 @@ On ``IDLE_ENTER`` with flit number M, ``flit_valid`` falls at flit M, or at the
 first flit boundary whose search-lane word is AM if that comes first. An
 ``IDLE_ENTER`` taken in cycle a stops the stream at M when ``FLIT_COUNT`` in
 cycle a+4 is at most M-1; a later one relies on the partner's AM. An AM at
-the boundary of flit N of an open proposal that has no answer yet is taken as
-a hold. If ``REPAIR_NACK`` then follows, the AM was the stop for idle: the
-proposal is cancelled and no flit has passed on the new map. An AM at any
-other flit boundary stops the stream for idle even before ``IDLE_ENTER``
-arrives.
+the boundary of flit N of an open proposal is taken as a hold. The hold of an
+acknowledged proposal is never the stop for idle. Flits N to M-1 follow its
+SDM on the new map, and only an M equal to N stops the stream in the hold. If
+``REPAIR_NACK`` follows the AM of a proposal that had no answer yet, the AM
+was the stop for idle: the proposal is cancelled and no flit has passed on
+the new map. An AM at any other flit boundary stops the stream for idle even
+before ``IDLE_ENTER`` arrives.
 
 Once ``flit_valid`` has fallen for idle, an open proposal closes when its
 answer arrives: ``REPAIR_ACK`` gets ``REPAIR_CONF`` and the new map is kept,

@@ -47,6 +47,9 @@ module lmr_link (
   output logic         at_load,
   output logic         at_prop,
 
+  // The open proposal is acknowledged, and its flit N is ahead or held
+  input  logic         prop_acked,
+
   // State for the other units
   output logic [2:0]   link_code,
   output logic [15:0]  flit_count,
@@ -149,6 +152,7 @@ module lmr_link (
   logic        intact;
   logic        idle_match;
   logic        idle_stop;
+  logic        acked_hold;
   logic        streaming;
   logic        permit_step;
   logic        permit_same;
@@ -183,10 +187,22 @@ module lmr_link (
 
   assign streaming = state_q == L_DATA || state_q == L_HOLD || state_q == L_WAIT_SDM;
 
+  // An AM at flit N of an acknowledged proposal is the partner's hold, which
+  // it never replaces by its stop for idle
+  assign acked_hold = prop_acked && at_prop_q;
+
   // Stop for idle at once, except while flits flow or are about to: in data
-  // mode the boundary decides, and after ALIGN_DONE the stream waits for
-  // its SDM unless the named flit is the first
-  assign idle_stop = state_q == L_WAIT_SDM ? idle_match : state_q != L_DATA;
+  // mode the boundary decides, and after ALIGN_DONE or in the hold of an
+  // acknowledged proposal the stream waits for its SDM unless the named
+  // flit is the waiting one
+  always_comb begin
+    case (state_q)
+      L_DATA: idle_stop = 1'b0;
+      L_WAIT_SDM: idle_stop = idle_match;
+      L_HOLD: idle_stop = idle_match || !acked_hold;
+      default: idle_stop = 1'b1;
+    endcase
+  end
 
   // The timer restarts in the second cycle of a state, since its first cycle
   // still holds the count of the state before
@@ -298,7 +314,7 @@ module lmr_link (
           end
         end else if (flit_start) begin
           phase_next = 1'b1;
-        end else if (idle_pending_q && (idle_match || all_am)) begin
+        end else if (idle_pending_q && (idle_match || (all_am && !acked_hold))) begin
           state_next = L_IDLE;
         end else if (train_req) begin
           state_next = L_TRAIN;
@@ -365,7 +381,7 @@ module lmr_link (
   always_comb begin
     case (state_q)
       L_DATA: grant = !phase_q && flit_start && permit_step;
-      L_HOLD: grant = all_valid && (!any_sdm || all_sdm) && !idle_pending_next && permit_same;
+      L_HOLD: grant = all_valid && (!any_sdm || all_sdm) && (acked_hold || !idle_pending_next) && permit_same;
       L_WAIT_SDM: grant = (!any_sdm || (all_sdm && all_valid)) && !sdm_timeout && permit_same;
       default: grant = 1'b0;
     endcase

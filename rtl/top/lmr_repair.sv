@@ -39,6 +39,7 @@ module lmr_repair (
   output logic         answerable,
   output logic [15:0]  prop_flit,
   output logic         prop_load,
+  output logic         prop_acked,
 
   // REPAIR_PROP and REPAIR_CONF to the transmitter
   output logic         tx_toggle,
@@ -431,6 +432,7 @@ module lmr_repair (
   assign answerable = state_q == A_OPEN && !acked_q;
   assign prop_flit = prop_flit_q;
   assign prop_load = state_q == A_SENT && !tx_busy;
+  assign prop_acked = state_q == A_OPEN && acked_q && !ended_q;
   assign tx_toggle = tx_toggle_q;
   assign tx_message = conf_q
                     ? {OP_REPAIR_CONF, 40'd0, prop_flit_q}

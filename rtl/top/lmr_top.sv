@@ -248,6 +248,7 @@ module lmr_top (
   logic          answerable;
   logic [15:0]   prop_flit;
   logic          prop_load;
+  logic          prop_acked;
   logic          at_load;
   logic          at_prop;
   logic [47:0]   maps;
@@ -1092,6 +1093,7 @@ module lmr_top (
     .prop_load       (prop_load),
     .at_load         (at_load),
     .at_prop         (at_prop),
+    .prop_acked      (prop_acked),
     .link_code       (link_code),
     .flit_count      (flit_count),
     .lead_flit       (lead_flit),
@@ -1184,6 +1186,7 @@ module lmr_top (
     .answerable    (answerable),
     .prop_flit     (prop_flit),
     .prop_load     (prop_load),
+    .prop_acked    (prop_acked),
     .tx_toggle     (tx_raise[2]),
     .tx_message    (tx_messages[127:64]),
     .tx_sent_toggle(tx_sent[2]),
