@@ -40,10 +40,15 @@ module lmr_link (
   input  logic [47:0]  maps,
   input  logic [15:0]  flit_lead,
 
-  // Flit N of the open proposal, and whether flit_count shows N-2 or N
+  // Flit N of the open proposal, and whether flit_count shows N-2 or N.
+  // prop_load marks the cycle at whose end a new N enters prop_flit.
   input  logic [15:0]  prop_flit,
+  input  logic         prop_load,
   output logic         at_load,
   output logic         at_prop,
+
+  // The open proposal is acknowledged, and its flit N is ahead or held
+  input  logic         prop_acked,
 
   // State for the other units
   output logic [2:0]   link_code,
@@ -111,6 +116,7 @@ module lmr_link (
   logic [15:0] load_ahead_q;
   logic [15:0] prop_flit_q;
   logic [15:0] prop_ahead_q;
+  logic        ahead_current_q;
   logic        at_load_q;
   logic        at_prop_q;
   logic        data_mode_q;
@@ -146,6 +152,7 @@ module lmr_link (
   logic        intact;
   logic        idle_match;
   logic        idle_stop;
+  logic        acked_hold;
   logic        streaming;
   logic        permit_step;
   logic        permit_same;
@@ -180,10 +187,22 @@ module lmr_link (
 
   assign streaming = state_q == L_DATA || state_q == L_HOLD || state_q == L_WAIT_SDM;
 
+  // An AM at flit N of an acknowledged proposal is the partner's hold, which
+  // it never replaces by its stop for idle
+  assign acked_hold = prop_acked && at_prop_q;
+
   // Stop for idle at once, except while flits flow or are about to: in data
-  // mode the boundary decides, and after ALIGN_DONE the stream waits for
-  // its SDM unless the named flit is the first
-  assign idle_stop = state_q == L_WAIT_SDM ? idle_match : state_q != L_DATA;
+  // mode the boundary decides, and after ALIGN_DONE or in the hold of an
+  // acknowledged proposal the stream waits for its SDM unless the named
+  // flit is the waiting one
+  always_comb begin
+    case (state_q)
+      L_DATA: idle_stop = 1'b0;
+      L_WAIT_SDM: idle_stop = idle_match;
+      L_HOLD: idle_stop = idle_match || !acked_hold;
+      default: idle_stop = 1'b1;
+    endcase
+  end
 
   // The timer restarts in the second cycle of a state, since its first cycle
   // still holds the count of the state before
@@ -295,7 +314,7 @@ module lmr_link (
           end
         end else if (flit_start) begin
           phase_next = 1'b1;
-        end else if (idle_pending_q && (idle_match || all_am)) begin
+        end else if (idle_pending_q && (idle_match || (all_am && !acked_hold))) begin
           state_next = L_IDLE;
         end else if (train_req) begin
           state_next = L_TRAIN;
@@ -362,7 +381,7 @@ module lmr_link (
   always_comb begin
     case (state_q)
       L_DATA: grant = !phase_q && flit_start && permit_step;
-      L_HOLD: grant = all_valid && (!any_sdm || all_sdm) && !idle_pending_next && permit_same;
+      L_HOLD: grant = all_valid && (!any_sdm || all_sdm) && (acked_hold || !idle_pending_next) && permit_same;
       L_WAIT_SDM: grant = (!any_sdm || (all_sdm && all_valid)) && !sdm_timeout && permit_same;
       default: grant = 1'b0;
     endcase
@@ -386,8 +405,23 @@ module lmr_link (
     prop_ahead_q <= prop_flit - 16'd1;
   end
 
+  // Hold both results low until they describe the N now in prop_flit. A new
+  // N reaches the registers above a cycle after prop_flit, and the results
+  // a cycle later. While flits flow, flit_count is then still at least four
+  // flits short of the new N-2, so low is the true result.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ahead_current_q <= 1'b0;
+    end else begin
+      ahead_current_q <= !prop_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_load_q <= 1'b0;
+      at_prop_q <= 1'b0;
+    end else if (prop_load || !ahead_current_q) begin
       at_load_q <= 1'b0;
       at_prop_q <= 1'b0;
     end else if (!streaming) begin

@@ -247,6 +247,8 @@ module lmr_top (
   logic          repair_apply;
   logic          answerable;
   logic [15:0]   prop_flit;
+  logic          prop_load;
+  logic          prop_acked;
   logic          at_load;
   logic          at_prop;
   logic [47:0]   maps;
@@ -1088,8 +1090,10 @@ module lmr_top (
     .maps            (maps),
     .flit_lead       (flit_lead),
     .prop_flit       (prop_flit),
+    .prop_load       (prop_load),
     .at_load         (at_load),
     .at_prop         (at_prop),
+    .prop_acked      (prop_acked),
     .link_code       (link_code),
     .flit_count      (flit_count),
     .lead_flit       (lead_flit),
@@ -1181,6 +1185,8 @@ module lmr_top (
     .repair_nack   (rx_repair_nack),
     .answerable    (answerable),
     .prop_flit     (prop_flit),
+    .prop_load     (prop_load),
+    .prop_acked    (prop_acked),
     .tx_toggle     (tx_raise[2]),
     .tx_message    (tx_messages[127:64]),
     .tx_sent_toggle(tx_sent[2]),
