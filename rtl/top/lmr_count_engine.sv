@@ -23,11 +23,11 @@ module lmr_count_engine (
   output logic         drain_partial,
   output logic         drain_held,
 
-  // Repair reads
+  // Repair scan, two counts a cycle
   input  logic         repair_start,
-  input  logic [7:0]   repair_word,
-  input  logic [1:0]   repair_slot,
-  output logic         repair_done,
+  input  logic [31:0]  threshold,
+  output logic         repair_valid,
+  output logic [1:0]   repair_good,
 
   // Ring accesses
   input  logic         ring_start,
@@ -47,12 +47,16 @@ module lmr_count_engine (
   input  logic [127:0] ram_rdata
 );
 
+  localparam logic [7:0] LAST_WORD = 8'd254;
+
   typedef enum logic [2:0] {
     IDLE,
     DRAIN_READ,
     DRAIN_WRITE,
     ACCESS_READ,
-    ACCESS_WRITE
+    ACCESS_WRITE,
+    SCAN_READ,
+    SCAN_COMPARE
   } state_t;
 
   state_t      state_q;
@@ -72,8 +76,8 @@ module lmr_count_engine (
   logic [9:0]  index_q;
   logic [9:0]  index_next;
   logic        ring_pending_q;
-  logic        repair_pending_q;
-  logic        access_ring_q;
+  logic        scan_q;
+  logic [7:0]  scan_word_q;
   logic        access_write_q;
   logic [7:0]  addr_q;
   logic        ce_q;
@@ -84,8 +88,12 @@ module lmr_count_engine (
   logic [31:0] operand_q;
   logic [31:0] read_data_q;
   logic        drain_done_q;
-  logic        repair_done_q;
   logic        ring_done_q;
+  logic [3:0]  good;
+  logic [1:0]  pair_q;
+  logic [1:0]  later_q;
+  logic        pair_valid_q;
+  logic        later_valid_q;
   logic [31:0] slot_value;
   logic [24:0] low_sum [4];
   logic [7:0]  high [4];
@@ -139,22 +147,14 @@ module lmr_count_engine (
     end
   end
 
-  // Latch the access requests until their slot
+  // Latch a ring access until its slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_pending_q <= 1'b0;
-      repair_pending_q <= 1'b0;
-    end else begin
-      if (ring_start) begin
-        ring_pending_q <= 1'b1;
-      end else if (state_q == IDLE && !ready_q && !repair_pending_q) begin
-        ring_pending_q <= 1'b0;
-      end
-      if (repair_start) begin
-        repair_pending_q <= 1'b1;
-      end else if (state_q == IDLE && !ready_q) begin
-        repair_pending_q <= 1'b0;
-      end
+    end else if (ring_start) begin
+      ring_pending_q <= 1'b1;
+    end else if (state_q == IDLE && !ready_q && !scan_q) begin
+      ring_pending_q <= 1'b0;
     end
   end
 
@@ -187,13 +187,16 @@ module lmr_count_engine (
   // Pad the mask to the lane counter's range
   assign lane_masked = {30'd0, mask_q};
 
-  // Sequence the two-cycle slots, drain before repair before ring
+  // Sequence the two-cycle slots, drain before repair before ring. A
+  // repair scan reads words 0 to 254 in back-to-back slots and gives way to
+  // a drain between two of them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
       lane_q <= '0;
       index_q <= '0;
-      access_ring_q <= 1'b0;
+      scan_q <= 1'b0;
+      scan_word_q <= '0;
       access_write_q <= 1'b0;
       addr_q <= '0;
       take_q <= '0;
@@ -203,12 +206,14 @@ module lmr_count_engine (
       ce_q <= 1'b0;
       we_q <= 1'b0;
       drain_done_q <= 1'b0;
-      repair_done_q <= 1'b0;
       ring_done_q <= 1'b0;
     end else begin
       drain_done_q <= 1'b0;
-      repair_done_q <= 1'b0;
       ring_done_q <= 1'b0;
+      if (repair_start) begin
+        scan_q <= 1'b1;
+        scan_word_q <= '0;
+      end
       case (state_q)
         IDLE: begin
           if (ready_q) begin
@@ -218,19 +223,17 @@ module lmr_count_engine (
             we_q <= 1'b0;
             add_q <= replace_q ? 4'b0000 : one_hot(index_q[1:0]);
             put_q <= replace_q ? one_hot(index_q[1:0]) : 4'b0000;
-          end else if (repair_pending_q) begin
-            state_q <= ACCESS_READ;
-            access_ring_q <= 1'b0;
-            access_write_q <= 1'b0;
-            addr_q <= repair_word;
+          end else if (scan_q) begin
+            state_q <= SCAN_READ;
+            addr_q <= scan_word_q;
             ce_q <= 1'b1;
             we_q <= 1'b0;
-            take_q <= one_hot(repair_slot);
             add_q <= 4'b0000;
             put_q <= 4'b0000;
+            scan_word_q <= scan_word_q + 8'd1;
+            scan_q <= scan_word_q != LAST_WORD;
           end else if (ring_pending_q) begin
             state_q <= ACCESS_READ;
-            access_ring_q <= 1'b1;
             access_write_q <= ring_write;
             addr_q <= ring_word;
             ce_q <= 1'b1;
@@ -277,12 +280,28 @@ module lmr_count_engine (
           operand_q <= ring_wdata;
         end
 
+        SCAN_READ: begin
+          state_q <= SCAN_COMPARE;
+          ce_q <= 1'b0;
+        end
+
+        SCAN_COMPARE: begin
+          if (scan_q && !ready_q) begin
+            state_q <= SCAN_READ;
+            addr_q <= scan_word_q;
+            ce_q <= 1'b1;
+            scan_word_q <= scan_word_q + 8'd1;
+            scan_q <= scan_word_q != LAST_WORD;
+          end else begin
+            state_q <= IDLE;
+          end
+        end
+
         default: begin
           state_q <= IDLE;
           ce_q <= 1'b0;
           we_q <= 1'b0;
-          ring_done_q <= access_ring_q;
-          repair_done_q <= !access_ring_q;
+          ring_done_q <= 1'b1;
         end
       endcase
       if (drain_restart) begin
@@ -296,6 +315,35 @@ module lmr_count_engine (
   always_ff @(posedge clk) begin
     if (state_q == ACCESS_WRITE && !access_write_q) begin
       read_data_q <= slot_value;
+    end
+  end
+
+  // Compare every slot of a scanned word with the threshold beside the
+  // SRAM. This adds a load to each rd_out bit but no logic to the update
+  // path from rd_out to wd_in, and the good bits leave from flops.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      good[s] = ram_rdata[32*s +: 32] <= threshold;
+    end
+  end
+
+  // Hand each word on as two pairs of good bits in consecutive cycles
+  always_ff @(posedge clk) begin
+    if (state_q == SCAN_COMPARE) begin
+      pair_q <= good[1:0];
+      later_q <= good[3:2];
+    end else begin
+      pair_q <= later_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid_q <= 1'b0;
+      later_valid_q <= 1'b0;
+    end else begin
+      pair_valid_q <= state_q == SCAN_COMPARE || later_valid_q;
+      later_valid_q <= state_q == SCAN_COMPARE;
     end
   end
 
@@ -336,7 +384,8 @@ module lmr_count_engine (
   assign acc_lane = lane_q;
   assign read_data = read_data_q;
   assign drain_done = drain_done_q;
-  assign repair_done = repair_done_q;
+  assign repair_valid = pair_valid_q;
+  assign repair_good = pair_q;
   assign ring_done = ring_done_q;
   assign drain_busy = armed_q || ready_q || state_q == DRAIN_READ || state_q == DRAIN_WRITE;
   assign drain_waiting = armed_q;

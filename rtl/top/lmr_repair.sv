@@ -13,15 +13,12 @@ module lmr_repair (
   output logic [3:0]   too_many,
   input  logic         apply,
 
-  input  logic [31:0]  threshold,
   input  logic [4:0]   min_run,
 
-  // Count reads through the engines
+  // Count scans through the engines, two good bits a cycle
   output logic [3:0]   read_start,
-  output logic [7:0]   read_word,
-  output logic [1:0]   read_slot,
-  input  logic [3:0]   read_done,
-  input  logic [127:0] read_data,
+  input  logic [3:0]   read_valid,
+  input  logic [7:0]   read_good,
 
   // Link framing of the word on flit_data
   input  logic         data_mode,
@@ -58,11 +55,7 @@ module lmr_repair (
   typedef enum logic [3:0] {
     R_IDLE,
     R_PICK,
-    R_READ,
-    R_WAIT,
-    R_COMPARE,
-    R_RUN,
-    R_LANE,
+    R_SCAN,
     R_MAP,
     R_REPORT,
     R_APPLY,
@@ -78,15 +71,16 @@ module lmr_repair (
   logic [33:0] lanes_q;
   logic [63:0] lanes_judged;
   logic [1:0]  module_q;
-  logic [7:0]  word_q;
-  logic [1:0]  slot_q;
   logic [5:0]  lane_q;
   logic [4:0]  offset_q;
-  logic [31:0] count_q;
-  logic        good_q;
+  logic        good_valid_q;
+  logic [1:0]  good_q;
   logic [4:0]  run_q;
   logic [4:0]  best_q;
-  logic [4:0]  run_next;
+  logic [4:0]  run_first;
+  logic [4:0]  run_second;
+  logic [4:0]  run_peak;
+  logic [4:0]  best_next;
   logic [1:0]  bad_count_q;
   logic [5:0]  bad_first_q;
   logic [5:0]  bad_second_q;
@@ -117,7 +111,8 @@ module lmr_repair (
   logic        load_now;
   logic [1:0]  lowest;
   logic [3:0]  pending;
-  logic [31:0] selected_data;
+  logic        selected_valid;
+  logic [1:0]  selected_good;
   logic [11:0] module_map;
 
   assign pending = state_q == R_PICK ? modules_q : change_q;
@@ -133,17 +128,24 @@ module lmr_repair (
   end
 
   always_comb begin
-    selected_data = '0;
+    selected_valid = 1'b0;
+    selected_good = '0;
     module_map = '0;
     for (int k = 0; k < 4; k++) begin
       if (int'(module_q) == k) begin
-        selected_data = read_data[32*k +: 32];
+        selected_valid = read_valid[k];
+        selected_good = read_good[2*k +: 2];
         module_map = new_map_q[k];
       end
     end
   end
 
-  assign run_next = good_q ? run_q + 5'd1 : 5'd0;
+  // Extend the run over two counts. A lane has an even number of offsets,
+  // so a pair never spans two lanes.
+  assign run_first = good_q[0] ? run_q + 5'd1 : 5'd0;
+  assign run_second = good_q[1] ? run_first + 5'd1 : 5'd0;
+  assign run_peak = good_q[1] ? run_second : run_first;
+  assign best_next = run_peak > best_q ? run_peak : best_q;
   assign lanes_judged = {30'd0, lanes_q};
   assign tx_busy = tx_toggle_q != tx_sent_toggle;
 
@@ -178,12 +180,10 @@ module lmr_repair (
       modules_q <= '0;
       lanes_q <= '0;
       module_q <= '0;
-      word_q <= '0;
-      slot_q <= '0;
       lane_q <= '0;
       offset_q <= '0;
-      count_q <= '0;
-      good_q <= 1'b0;
+      good_valid_q <= 1'b0;
+      good_q <= '0;
       run_q <= '0;
       best_q <= '0;
       bad_count_q <= '0;
@@ -214,6 +214,8 @@ module lmr_repair (
       analysed_q <= 1'b0;
       select_load_q <= '0;
       read_start_q <= '0;
+      good_valid_q <= selected_valid;
+      good_q <= selected_good;
 
       // Load the new map of the current module
       if (load_now) begin
@@ -239,72 +241,47 @@ module lmr_repair (
           end else begin
             module_q <= lowest;
             modules_q[lowest] <= 1'b0;
-            word_q <= '0;
-            slot_q <= '0;
+            read_start_q[lowest] <= 1'b1;
             lane_q <= '0;
             offset_q <= '0;
             run_q <= '0;
             best_q <= '0;
             bad_count_q <= '0;
-            state_q <= R_READ;
+            state_q <= R_SCAN;
           end
         end
 
-        R_READ: begin
-          read_start_q[module_q] <= 1'b1;
-          state_q <= R_WAIT;
-        end
-
-        R_WAIT: begin
-          if (read_done[module_q]) begin
-            count_q <= selected_data;
-            state_q <= R_COMPARE;
-          end
-        end
-
-        R_COMPARE: begin
-          good_q <= count_q <= threshold;
-          state_q <= R_RUN;
-        end
-
-        R_RUN: begin
-          run_q <= run_next;
-          if (run_next > best_q) begin
-            best_q <= run_next;
-          end
-          slot_q <= slot_q + 2'd1;
-          if (slot_q == 2'd3) begin
-            word_q <= word_q + 8'd1;
-          end
-          if (offset_q == LAST_OFFSET) begin
-            offset_q <= '0;
-            state_q <= R_LANE;
-          end else begin
-            offset_q <= offset_q + 5'd1;
-            state_q <= R_READ;
-          end
-        end
-
-        // Judge the lane by its widest good run
-        R_LANE: begin
-          if (lanes_judged[lane_q] && best_q < min_run) begin
-            if (bad_count_q != 2'd3) begin
-              bad_count_q <= bad_count_q + 2'd1;
-            end
-            if (bad_count_q == 2'd0) begin
-              bad_first_q <= lane_q;
-            end
-            if (bad_count_q == 2'd1) begin
-              bad_second_q <= lane_q;
-            end
-            if (bad_total_q != 8'hFF) begin
-              bad_total_q <= bad_total_q + 8'd1;
+        // Judge each lane by its widest good run after its last pair
+        R_SCAN: begin
+          if (good_valid_q) begin
+            if (offset_q == LAST_OFFSET - 5'd1) begin
+              if (lanes_judged[lane_q] && best_next < min_run) begin
+                if (bad_count_q != 2'd3) begin
+                  bad_count_q <= bad_count_q + 2'd1;
+                end
+                if (bad_count_q == 2'd0) begin
+                  bad_first_q <= lane_q;
+                end
+                if (bad_count_q == 2'd1) begin
+                  bad_second_q <= lane_q;
+                end
+                if (bad_total_q != 8'hFF) begin
+                  bad_total_q <= bad_total_q + 8'd1;
+                end
+              end
+              offset_q <= '0;
+              run_q <= '0;
+              best_q <= '0;
+              lane_q <= lane_q + 6'd1;
+              if (lane_q == LAST_LANE) begin
+                state_q <= R_MAP;
+              end
+            end else begin
+              offset_q <= offset_q + 5'd2;
+              run_q <= run_second;
+              best_q <= best_next;
             end
           end
-          run_q <= '0;
-          best_q <= '0;
-          lane_q <= lane_q + 6'd1;
-          state_q <= lane_q == LAST_LANE ? R_MAP : R_READ;
         end
 
         // Skip the bad lanes, then the highest good ones
@@ -425,8 +402,6 @@ module lmr_repair (
   assign proposed = change_q != 4'd0;
   assign too_many = too_many_q;
   assign read_start = read_start_q;
-  assign read_word = word_q;
-  assign read_slot = slot_q;
   assign answerable = state_q == A_OPEN && !acked_q;
   assign prop_flit = prop_flit_q;
   assign tx_toggle = tx_toggle_q;

@@ -145,9 +145,8 @@ module lmr_top (
   logic [3:0]    drain_waiting;
   logic [3:0]    drain_partial;
   logic [3:0]    repair_read_start;
-  logic [7:0]    repair_read_word;
-  logic [1:0]    repair_read_slot;
-  logic [3:0]    repair_read_done;
+  logic [3:0]    repair_read_valid;
+  logic [7:0]    repair_read_good;
   logic [3:0]    count_start;
   logic          count_write;
   logic [7:0]    count_word;
@@ -780,9 +779,9 @@ module lmr_top (
     .drain_partial(drain_partial[0]),
     .drain_held   (drain_held[0]),
     .repair_start (repair_read_start[0]),
-    .repair_word  (repair_read_word),
-    .repair_slot  (repair_read_slot),
-    .repair_done  (repair_read_done[0]),
+    .threshold    (threshold),
+    .repair_valid (repair_read_valid[0]),
+    .repair_good  (repair_read_good[1:0]),
     .ring_start   (count_start[0]),
     .ring_write   (count_write),
     .ring_word    (count_word),
@@ -826,9 +825,9 @@ module lmr_top (
     .drain_partial(drain_partial[1]),
     .drain_held   (drain_held[1]),
     .repair_start (repair_read_start[1]),
-    .repair_word  (repair_read_word),
-    .repair_slot  (repair_read_slot),
-    .repair_done  (repair_read_done[1]),
+    .threshold    (threshold),
+    .repair_valid (repair_read_valid[1]),
+    .repair_good  (repair_read_good[3:2]),
     .ring_start   (count_start[1]),
     .ring_write   (count_write),
     .ring_word    (count_word),
@@ -872,9 +871,9 @@ module lmr_top (
     .drain_partial(drain_partial[2]),
     .drain_held   (drain_held[2]),
     .repair_start (repair_read_start[2]),
-    .repair_word  (repair_read_word),
-    .repair_slot  (repair_read_slot),
-    .repair_done  (repair_read_done[2]),
+    .threshold    (threshold),
+    .repair_valid (repair_read_valid[2]),
+    .repair_good  (repair_read_good[5:4]),
     .ring_start   (count_start[2]),
     .ring_write   (count_write),
     .ring_word    (count_word),
@@ -918,9 +917,9 @@ module lmr_top (
     .drain_partial(drain_partial[3]),
     .drain_held   (drain_held[3]),
     .repair_start (repair_read_start[3]),
-    .repair_word  (repair_read_word),
-    .repair_slot  (repair_read_slot),
-    .repair_done  (repair_read_done[3]),
+    .threshold    (threshold),
+    .repair_valid (repair_read_valid[3]),
+    .repair_good  (repair_read_good[7:6]),
     .ring_start   (count_start[3]),
     .ring_write   (count_write),
     .ring_word    (count_word),
@@ -1163,13 +1162,10 @@ module lmr_top (
     .proposed      (repair_proposed),
     .too_many      (too_many),
     .apply         (repair_apply),
-    .threshold     (threshold),
     .min_run       (min_run),
     .read_start    (repair_read_start),
-    .read_word     (repair_read_word),
-    .read_slot     (repair_read_slot),
-    .read_done     (repair_read_done),
-    .read_data     (count_rdata),
+    .read_valid    (repair_read_valid),
+    .read_good     (repair_read_good),
     .data_mode     (data_mode),
     .hold_mode     (hold_mode),
     .link_idle     (link_idle),
