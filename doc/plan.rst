@@ -168,7 +168,7 @@ Top
      - 255 word reads per module in two-cycle slots. The widest run of good
        offsets of each lane is tracked as its counts stream by, then the map
        of each module is built and proposed.
-     - 510 cycles per module before its proposal
+     - 517 cycles per module before its proposal, 510 of them in read slots
    * - register ring
      - Frames pass one register stage. An access is held with its address and
        data, synchronized into ``core_clk``, executed, and acknowledged back.
