@@ -556,7 +556,8 @@ cycle after it arrives; in a cycle that carries no reply and takes no frame,
 all-zero frame (kind 0) leaves in its place. Replies, busy ones too, carry node
 0x21, the access's address and its data. A reply leaves 6 to 7 ring cycles
 after its request when no drain is running; a count access waits behind a
-running drain of up to 70 core cycles. The reply, with the read data or the write data, is
+running drain of up to 70 core cycles, and behind the repair's scan of its
+module for up to 590 (510 of reads, with a drain between two of them). The reply, with the read data or the write data, is
 sent in the first empty slot (an invalid cycle or a frame of kind 0) after the
 access has completed on ``core_clk``. While an access is open, a further read
 or write to node 0x21 leaves at once as a reply with result 1 (busy) and is
