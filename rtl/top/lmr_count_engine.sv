@@ -89,6 +89,7 @@ module lmr_count_engine (
   logic [31:0] read_data_q;
   logic        drain_done_q;
   logic        ring_done_q;
+  logic [31:0] threshold_q;
   logic [3:0]  good;
   logic [1:0]  pair_q;
   logic [1:0]  later_q;
@@ -318,12 +319,20 @@ module lmr_count_engine (
     end
   end
 
+  // Copy THRESHOLD beside the engine. The register file sits in the west
+  // region, up to 600 um away, and a direct path into the comparators
+  // missed the cycle. THRESHOLD is changed only while no sweep or repair
+  // runs, so the copy's cycle of lag never reaches a scan.
+  always_ff @(posedge clk) begin
+    threshold_q <= threshold;
+  end
+
   // Compare every slot of a scanned word with the threshold beside the
   // SRAM. This adds a load to each rd_out bit but no logic to the update
   // path from rd_out to wd_in, and the good bits leave from flops.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      good[s] = ram_rdata[32*s +: 32] <= threshold;
+      good[s] = ram_rdata[32*s +: 32] <= threshold_q;
     end
   end
 
