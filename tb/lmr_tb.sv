@@ -8,6 +8,9 @@ module lmr_tb;
   localparam int DSK_MAX = 8 * (DESKEW_WORDS + 3) - 1;
 
   localparam real PHY_LATENCY = 16.0;
+  // A partner at this latency has not yet sent flit N when it takes a proposal with FLIT_LEAD 8,
+  // so it may still acknowledge one
+  localparam real PHY_LATENCY_SHORT = 3.0;
   localparam real PTX_PHASE = 0.61;
   localparam real RING_PERIOD = 5.0;
   localparam real WATCHDOG_NS = 300000.0;
@@ -29,6 +32,17 @@ module lmr_tb;
   localparam int FRAMES_HOLD = 1;
   localparam int FRAMES_IDLE = 2;
 
+  // Trials of a proposal after a declined one: the REPAIR_NACK taken after flit N1 was sent or
+  // before, the next proposal's acceptance in cycles from the first half of N1 on flit_data, and
+  // the cycles from that acceptance to its REPAIR_ACK being taken
+  localparam int DECLINE_TRIALS = 20;
+  localparam bit DECLINE_AFTER_SENT [DECLINE_TRIALS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                                          1, 1, 1, 1, 1, 1, 1, 1};
+  localparam int DECLINE_OFFSET [DECLINE_TRIALS] = '{-4, -4, -3, -3, -2, -2, -1, -1, 0, 0, 1, 1,
+                                                     -2, -2, -1, -1, 0, 0, 1, 1};
+  localparam int DECLINE_ACK_DELAY [DECLINE_TRIALS] = '{1, 2, 1, 2, 1, 2, 1, 2, 1, 2, 1, 2,
+                                                        1, 2, 1, 2, 1, 2, 1, 2};
+
   // Partner answers to a repair proposal
   localparam int ANSWER_PROMPT = 0;
   localparam int ANSWER_LATE = 1;
@@ -36,6 +50,7 @@ module lmr_tb;
   localparam int ANSWER_TIMED = 3;
   localparam int ANSWER_SILENT = 4;
   localparam int ANSWER_IDLE_STOP = 5;
+  localparam int ANSWER_NACK_SENT = 6;
 
   // Training behaviour of a lane
   localparam int TRAIN_CLEAN = 0;
@@ -51,6 +66,7 @@ module lmr_tb;
   bit verbose;
   int case_errors;
   longint core_cycle;
+  longint next_edge;
   longint ring_cycle;
   bit monitors_on;
   logic [63:0] rng_state;
@@ -218,6 +234,9 @@ module lmr_tb;
   bit p_acked;
   bit p_prop_in_hold;
   int p_answer [4];
+  int p_answer_order [$];
+  int props_total;
+  bit p_prop_unsent;
   int p_late_ack_words;
   logic [15:0] p_silent_number;
   int p_holds;
@@ -249,6 +268,7 @@ module lmr_tb;
   localparam int WORD_SDM = 3;
 
   // PHY model
+  real phy_latency;
   bit phy_resync [4];
   bit phy_hold [4];
   int phy_gap_period [4];
@@ -293,6 +313,8 @@ module lmr_tb;
   // Sideband queues, counts and expectations
   logic [63:0] sb_rx_q [$];
   int sb_rx_accepted;
+  longint rx_taken_cycle [256];
+  longint msg_cycle [256];
   int msg_count [256];
   logic [63:0] msg_last [256];
   int refused_expected [256];
@@ -601,6 +623,12 @@ module lmr_tb;
     tx_hold_words = 0;
   endfunction
 
+  function automatic bit flit_not_started(input logic [15:0] number);
+    logic [15:0] ahead;
+    ahead = number - 16'(tx_flit);
+    return !ahead[15] && !(ahead == 0 && (tx_half == 1 || tx_state != TX_FLITS));
+  endfunction
+
   function automatic bit flit_is_passed(input logic [15:0] number);
     logic [15:0] ahead;
     ahead = number - 16'(tx_flit);
@@ -660,14 +688,13 @@ module lmr_tb;
         tx_begin_frames(FRAMES_IDLE);
         sb_rx_q.push_back(message(OP_REPAIR_NACK, 56'(p_prop_number)));
         sb_rx_q.push_back(message(OP_IDLE_ENTER, 56'(p_prop_number)));
+      end else if (p_prop_open && tx_flit == p_prop_flit && p_prop_answer == ANSWER_NACK_SENT) begin
+        p_prop_open = 1'b0;
+        sb_rx_q.push_back(message(OP_REPAIR_NACK, 56'(p_prop_number)));
       end else if (p_prop_open && tx_flit == p_prop_flit) begin
-        if (p_prop_answer != ANSWER_NACK) begin
-          tx_begin_frames(FRAMES_HOLD);
-          p_prop_in_hold = 1'b1;
-          p_holds++;
-        end else begin
-          p_prop_open = 1'b0;
-        end
+        tx_begin_frames(FRAMES_HOLD);
+        p_prop_in_hold = 1'b1;
+        p_holds++;
       end
     end
 
@@ -889,7 +916,7 @@ module lmr_tb;
     end
     if (phy_resync[k]) begin
       phy_resync[k] = 1'b0;
-      phy_bit[k] = longint'($floor(8.0 * ($realtime - PHY_LATENCY - PTX_PHASE))) - longint'(skew_ui[k]) - 7;
+      phy_bit[k] = longint'($floor(8.0 * ($realtime - phy_latency - PTX_PHASE))) - longint'(skew_ui[k]) - 7;
     end
     b = phy_bit[k];
     if (b < 0) begin
@@ -1007,6 +1034,7 @@ module lmr_tb;
       $display("  %0.1f ns: sideband to the partner %016h", $realtime, msg);
     msg_count[op]++;
     msg_last[op] = msg;
+    msg_cycle[op] = next_edge;
     case (op)
       OP_ALIGN_REQ: begin
         p_align_req = 1'b1;
@@ -1027,6 +1055,7 @@ module lmr_tb;
       OP_REPAIR_PROP: begin
         k = int'(msg[29:28]);
         props_seen[k]++;
+        props_total++;
         if (p_prop_open)
           fail("REPAIR_PROP while a proposal is open");
         if (repair_expect_map_valid[k] == 0)
@@ -1042,7 +1071,8 @@ module lmr_tb;
         p_prop_flit = tx_flit + int'(16'(number - 16'(tx_flit)));
         p_prop_module = k;
         p_prop_map = msg[27:16];
-        p_prop_answer = p_answer[k];
+        p_prop_unsent = flit_not_started(number);
+        p_prop_answer = (p_answer_order.size() > 0) ? p_answer_order.pop_front() : p_answer[k];
         p_acked = 1'b0;
         if (flit_is_passed(number)) begin
           p_prop_open = 1'b0;
@@ -1054,6 +1084,7 @@ module lmr_tb;
           p_acked = 1'b1;
           sb_rx_q.push_back(message(OP_REPAIR_ACK, 56'(number)));
         end else if (p_prop_answer == ANSWER_NACK) begin
+          p_prop_open = 1'b0;
           sb_rx_q.push_back(message(OP_REPAIR_NACK, 56'(number)));
         end
       end
@@ -1100,6 +1131,7 @@ module lmr_tb;
     if (sb_rx_valid && sb_rx_ready === 1'b1) begin
       if (verbose)
         $display("  %0.1f ns: sideband from the partner %016h", $realtime, sb_rx_q[0]);
+      rx_taken_cycle[sb_rx_q[0][63:56]] = next_edge;
       void'(sb_rx_q.pop_front());
       sb_rx_accepted++;
     end
@@ -1628,6 +1660,11 @@ module lmr_tb;
   always @(negedge core_clk)
     flit_now = sb_next;
 
+  // The number that core_cycle takes at the coming edge, so that other processes of that edge can
+  // stamp events without depending on the order in which they run
+  always @(negedge core_clk)
+    next_edge = core_cycle + 1;
+
   function automatic void mark_link();
     link_mark = tx_epoch;
   endfunction
@@ -1901,6 +1938,8 @@ module lmr_tb;
     ring_assert_time = 0.0;
     ring_release_time = 0.0;
     tx_word = -1;
+    phy_latency = PHY_LATENCY;
+    props_total = 0;
     p_align_start_hold = 1'b0;
     train_lock_words = 0;
     tx_state = TX_FILLER;
@@ -1965,6 +2004,8 @@ module lmr_tb;
     for (int op = 0; op < 256; op++) begin
       /*verilator unroll_disable*/
       msg_count[op] = 0;
+      msg_cycle[op] = -1;
+      rx_taken_cycle[op] = -1;
       refused_allow[op] = 1'b0;
       refused_expected[op] = 0;
     end
@@ -2791,7 +2832,143 @@ module lmr_tb;
     end
   endtask
 
+  // Full number of a flit that the scoreboard has not yet passed
+  function automatic int flit_after_next(input logic [15:0] number);
+    return sb_next + int'(16'(number - 16'(sb_next)));
+  endfunction
+
+  // The proposal after proposal number base is declined, and the next one, for another module, is
+  // accepted at a cycle counted from the first half of the declined flit N1 on flit_data and
+  // acknowledged a number of cycles after that. The caller fills p_answer_order before the
+  // proposals start and checks the switch.
+  task automatic decline_then_acknowledge(input int base, input int timeout, input bit nack_sent, input int offset,
+                                          input int delay, output int second, output int module_index);
+    int waited;
+    int epoch;
+    int declined;
+    int first;
+    bit raised;
+    logic [15:0] number;
+    longint first_half;
+    longint target;
+    longint accepted;
+    longint taken;
+
+    second = -1;
+    module_index = 0;
+    epoch = sb_epoch;
+
+    // Hold sb_tx_ready low from the edge after the declined proposal
+    waited = 0;
+    while (props_total == base && waited < timeout) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (props_total == base) begin
+      fail("no proposal to decline");
+      return;
+    end
+    sb_tx_stop = 1'b1;
+    first = flit_after_next(msg_last[OP_REPAIR_PROP][15:0]);
+    declined = int'(msg_last[OP_REPAIR_PROP][29:28]);
+    if (!p_prop_unsent && !nack_sent)
+      fail($sformatf("bench: the partner had begun to send flit %0d, so its REPAIR_NACK is not before it", first));
+
+    // Count cycles from flit N1-5, which is still to come, and release sb_tx_ready for the target
+    // edge. Cycles at a negedge use core_cycle, which changes only at a posedge.
+    waited = 0;
+    while (!(sb_epoch == epoch && sb_last_flit >= first - 5) && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (sb_epoch != epoch || sb_last_flit < first - 5) begin
+      fail($sformatf("bench: flit %0d not seen in time to place the next proposal", first - 5));
+      sb_tx_stop = 1'b0;
+      return;
+    end
+    first_half = flit_cycle[(first - 5) & 4095] + 10;
+    target = first_half + offset;
+    while (core_cycle + 1 < target - 1)
+      @(negedge core_clk);
+    sb_tx_stop = 1'b0;
+
+    // Raise an acknowledge that is to be taken in the cycle after the acceptance before that
+    // acceptance, with the flit number that the waiting proposal shows, because the bench
+    // registers sb_rx_valid
+    @(negedge core_clk);
+    raised = 1'b0;
+    if (delay == 1 && core_cycle + 1 == target && sb_tx_valid === 1'b1 && sb_tx_data[63:56] == OP_REPAIR_PROP) begin
+      number = sb_tx_data[15:0];
+      if (!flit_not_started(number))
+        fail($sformatf("bench: the partner acknowledges flit %0d after it has begun to send it", number));
+      sb_rx_q.push_back(message(OP_REPAIR_ACK, 56'(number)));
+      raised = 1'b1;
+    end
+
+    // Take the next proposal and acknowledge it
+    waited = 0;
+    while (props_total < base + 2 && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (props_total < base + 2) begin
+      fail($sformatf("no proposal after the one for flit %0d was declined", first));
+      return;
+    end
+    accepted = msg_cycle[OP_REPAIR_PROP];
+    second = flit_after_next(msg_last[OP_REPAIR_PROP][15:0]);
+    module_index = int'(msg_last[OP_REPAIR_PROP][29:28]);
+    if (module_index == declined)
+      fail($sformatf("the proposal after the declined one is for module %0d again", module_index));
+    if (accepted != target)
+      fail($sformatf("bench: the proposal for flit %0d was accepted %0d cycles from flit %0d, not %0d", second,
+                     accepted - first_half, first, offset));
+    if (raised) begin
+      p_acked = 1'b1;
+      if (msg_last[OP_REPAIR_PROP][15:0] != number)
+        fail($sformatf("bench: REPAIR_ACK raised for flit %0d, the proposal took flit %0d", number, second));
+    end else if (p_prop_open) begin
+      while (core_cycle + 1 < accepted + delay - 1)
+        @(negedge core_clk);
+      if (!flit_not_started(16'(second)))
+        fail($sformatf("bench: the partner acknowledges flit %0d after it has begun to send it", second));
+      p_acked = 1'b1;
+      sb_rx_q.push_back(message(OP_REPAIR_ACK, 56'(16'(second))));
+    end
+    waited = 0;
+    while (rx_taken_cycle[OP_REPAIR_ACK] < accepted && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    taken = rx_taken_cycle[OP_REPAIR_ACK];
+    if (taken != accepted + delay)
+      fail($sformatf("bench: REPAIR_ACK for flit %0d taken %0d cycles after its proposal, not %0d", second,
+                     taken - accepted, delay));
+    $display("  flit %0d declined %s it was sent, REPAIR_NACK at cycle %0d of it, flit %0d of module %0d",
+             first, nack_sent ? "after" : "before", rx_taken_cycle[OP_REPAIR_NACK] - first_half, second, module_index);
+    $display("    proposed at cycle %0d, REPAIR_ACK at cycle %0d", accepted - first_half, taken - first_half);
+  endtask
+
+  // Restart a link that a case has left stuck with a core reset, so that the case can go on
+  task automatic core_reset_recovery(input string what);
+    int prior;
+    $display("  %s: link stuck, restarted by a core reset", what);
+    sb_tx_stop = 1'b0;
+    core_reset_assert();
+    sb_rx_q.delete();
+    wait_cycles(8);
+    prior = msg_count[OP_ALIGN_REQ];
+    mark_link();
+    core_reset_release();
+    expect_message(OP_ALIGN_REQ, prior, 2000, "ALIGN_REQ after the core reset");
+    wait_link(8, 4000, what);
+  endtask
+
   task automatic run_repair();
+    longint flits;
+    int bad_lane [4];
+    int acknowledged [2];
+    int switched [2];
     int epoch;
     int idle_acks;
     int props0;
@@ -2950,6 +3127,100 @@ module lmr_tb;
       fail("the link realigned during the repairs");
     check_maps("maps after the acknowledges around the cutoff");
     check_errors(32'h0001_0000, 32'h001F_FFFF, "too many bad lanes");
+    case_end();
+
+    // A declined proposal and the next one, for another module, acknowledged at once or a cycle
+    // later, with FLIT_LEAD 8 and flits back to back. The next proposal's acceptance is stepped
+    // over the cycles around the declined flit N1, and each REPAIR_NACK is taken before N1 is sent
+    // or just after it.
+    case_begin("repair_next_proposal_after_decline");
+    sb_backpressure = 1'b0;
+    set_default_eyes();
+    exp_threshold = THRESHOLD_RESET;
+    ring_write(REG_THRESHOLD, 32'(exp_threshold));
+    ring_write(REG_SETTLE, 32'd0);
+
+    // Shorten the partner's latency in idle
+    idle_enter(6, 1'b0);
+    phy_latency = PHY_LATENCY_SHORT;
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      phy_resync[k] = 1'b1;
+    end
+    wait_cycles(20);
+    idle_exit_message();
+    $display("  partner word to flit_data in %0d cycles", idle_latency);
+    ring_write(REG_FLIT_LEAD, 32'd8);
+    exp_flit_lead = 8;
+
+    // Two trials in each sweep, with a new bad lane in every module
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      bad_lane[k] = -1;
+    end
+    for (int sweep = 0; sweep < DECLINE_TRIALS / 2; sweep++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        if (bad_lane[k] >= 0)
+          set_eye(k, bad_lane[k], 8, 21);
+        bad_lane[k] = (4 + 7 * sweep + 3 * k) % 30 + 1;
+        if (map_code(bad_lane[k], 33) == exp_map[k])
+          bad_lane[k]++;
+        set_eye(k, bad_lane[k], 12, 17);
+      end
+      p_answer_order.delete();
+      for (int t = 2 * sweep; t < 2 * sweep + 2; t++) begin
+        /*verilator unroll_disable*/
+        p_answer_order.push_back(DECLINE_AFTER_SENT[t] ? ANSWER_NACK_SENT : ANSWER_NACK);
+        p_answer_order.push_back(ANSWER_TIMED);
+      end
+      epoch = sb_epoch;
+      confs = confs_seen;
+      applied = p_repairs_applied;
+      props0 = props_total;
+      fork
+        repair_sweep(4'b1111, $sformatf("declined proposals %0d", sweep));
+        for (int t = 0; t < 2; t++) begin
+          /*verilator unroll_disable*/
+          decline_then_acknowledge(props0 + 2 * t, (t == 0) ? 60000 : 2000, DECLINE_AFTER_SENT[2 * sweep + t],
+                                   DECLINE_OFFSET[2 * sweep + t],
+                                   DECLINE_ACK_DELAY[2 * sweep + t], acknowledged[t], switched[t]);
+        end
+      join
+      flits = sb_total;
+      wait_flits(100, 1000);
+
+      // Each acknowledged map takes effect at its own flit, and the scoreboard has compared every flit
+      if (sb_epoch != epoch)
+        fail("the link realigned after a declined proposal");
+      if (confs_seen != confs + 2 || p_repairs_applied != applied + 2)
+        fail($sformatf("%0d confirmations and %0d switches for two proposals acknowledged in time",
+                       confs_seen - confs, p_repairs_applied - applied));
+      holds = 0;
+      for (int t = 0; t < 2; t++) begin
+        /*verilator unroll_disable*/
+        flit = acknowledged[t];
+        if (flit < 0)
+          continue;
+        if (p_applied_flit[switched[t]] != flit)
+          fail($sformatf("module %0d switched at flit %0d, expected flit %0d", switched[t], p_applied_flit[switched[t]],
+                         flit));
+        else if (p_applied_hold[switched[t]])
+          holds++;
+      end
+      $display("  %0d of 2 switches after a hold", holds);
+
+      // Restart a stuck link so that the next trials run
+      if (sb_total - flits < 100) begin
+        core_reset_recovery("declined proposals");
+        ring_write(REG_SETTLE, 32'd0);
+        ring_write(REG_FLIT_LEAD, 32'd8);
+        exp_flit_lead = 8;
+      end
+      check_maps($sformatf("maps after declined proposals %0d", sweep));
+    end
+    p_answer_order.delete();
     case_end();
   endtask
 
