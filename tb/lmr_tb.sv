@@ -720,6 +720,13 @@ module lmr_tb;
         p_applied_hold[p_switch_module] = 1'b1;
         tx_half = 0;
         tx_state = TX_SDM;
+
+        // An idle stop at flit N goes on with frames instead of SDM
+        if (p_idle_pending && p_idle_flit == tx_flit) begin
+          p_idle_pending = 1'b0;
+          p_idle_last_flit = tx_flit - 1;
+          tx_begin_frames(FRAMES_IDLE);
+        end
       end
     end
 
@@ -3608,6 +3615,100 @@ module lmr_tb;
   // Run: idle
   // ---------------------------------------------------------------------------------------------
 
+  // IDLE_ENTER for flit N + extra in the hold at flit N of an acknowledged proposal for module k,
+  // which is proposed after a sweep that finds lane bad. With conf_waits, the proposal is
+  // acknowledged in time and sb_tx_ready is low from then on, so REPAIR_CONF waits and the partner
+  // holds. Without it, the partner holds with no answer and acknowledges in the hold.
+  task automatic idle_enter_in_hold(input int k, input int lane, input bit conf_waits, input int extra);
+    logic [55:0] payload;
+    logic [11:0] map;
+    int props;
+    int confs;
+    int prior;
+    int waited;
+    int number;
+    int last;
+    int epoch;
+
+    // Eyes of the module, one lane bad
+    for (int l = 0; l < 34; l++) begin
+      /*verilator unroll_disable*/
+      set_eye(k, l, 8, 21);
+    end
+    set_eye(k, lane, 12, 17);
+    map = map_code(lane, 33);
+    repair_expect_map_valid[k] = 1;
+    repair_expect_map[k] = map;
+    p_answer[k] = conf_waits ? ANSWER_PROMPT : ANSWER_LATE;
+    p_late_ack_words = 10;
+    props = props_seen[k];
+    confs = confs_seen;
+    prior = msg_count[OP_IDLE_ACK];
+    epoch = sb_epoch;
+    fork
+      begin
+        sweep_start({34{1'b1}}, 4'(1 << k), 1'b0, 7, 1, 1'b1, 1'b1);
+        sweep_finish(40000, 4'h0, payload);
+      end
+      begin
+        // Wait for the proposal, and with conf_waits hold REPAIR_CONF back from the edge after it
+        waited = 0;
+        while (props_seen[k] == props && waited < 60000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        if (conf_waits)
+          sb_tx_stop = 1'b1;
+        number = p_prop_flit;
+
+        // Send IDLE_ENTER once the top is in the hold and has taken the acknowledge
+        waited = 0;
+        while (!(p_prop_in_hold && p_acked && rx_taken_cycle[OP_REPAIR_ACK] > msg_cycle[OP_REPAIR_PROP] &&
+                 sb_last_flit == number - 1 && core_cycle > flit_cycle[(number - 1) & 4095] + 10) &&
+               waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (waited >= 4000)
+          fail($sformatf("no hold at flit %0d with the acknowledge taken", number));
+        if (flit_valid === 1'b1)
+          fail($sformatf("flit_valid high in the hold at flit %0d", number));
+        p_idle_flit = number + extra;
+        p_idle_pending = 1'b1;
+        sb_send_wait(message(OP_IDLE_ENTER, 56'(16'(number + extra))));
+        wait_cycles(60);
+        sb_tx_stop = 1'b0;
+        expect_message(OP_IDLE_ACK, prior, 4000, "IDLE_ACK after an idle entry in a hold");
+      end
+    join
+
+    // Flits N to M-1 on the new map, then IDLE_ACK after REPAIR_CONF
+    waited = 0;
+    while (p_idle_pending && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (p_idle_pending)
+      fail($sformatf("bench: the partner did not stop for idle at flit %0d", number + extra));
+    last = number + extra - 1;
+    $display("  hold at flit %0d, IDLE_ENTER for flit %0d, last flit %0d, IDLE_ACK %0d cycles after it", number,
+             number + extra, sb_last_flit, msg_cycle[OP_IDLE_ACK] - flit_cycle[sb_last_flit & 4095]);
+    if (sb_epoch != epoch || sb_last_flit != last || p_idle_last_flit != last)
+      fail($sformatf("idle entry in the hold at flit %0d: last flit delivered %0d of epoch %0d, the partner's last %0d",
+                     number, sb_last_flit, sb_epoch, p_idle_last_flit));
+    if (confs_seen != confs + 1 || exp_map[k] != map)
+      fail($sformatf("%0d confirmations of the proposal for flit %0d", confs_seen - confs, number));
+    else if (msg_cycle[OP_REPAIR_CONF] > msg_cycle[OP_IDLE_ACK])
+      fail("IDLE_ACK before REPAIR_CONF");
+    if (p_applied_flit[k] != number || !p_applied_hold[k])
+      fail($sformatf("module %0d switched at flit %0d, expected flit %0d after a hold", k, p_applied_flit[k], number));
+    if (extra > 0 && msg_cycle[OP_IDLE_ACK] <= flit_cycle[last & 4095] + 1)
+      fail($sformatf("IDLE_ACK before flit %0d reached flit_data", last));
+    p_answer[k] = ANSWER_PROMPT;
+    idle_exit_message();
+    check_maps("maps after an idle entry in a hold");
+  endtask
+
   task automatic run_idle();
     int epoch;
     longint flits;
@@ -3829,6 +3930,20 @@ module lmr_tb;
     start_clocks(3, 1, 0, 2, 1.0, 2.0, 3.0, 4.0);
     idle_exit_message();
     check_maps("maps after idle with a confirmed proposal");
+    case_end();
+
+    // IDLE_ENTER in the hold of an acknowledged proposal: with REPAIR_CONF waiting, after an
+    // acknowledge in the hold, and for flit N itself
+    case_begin("idle_enter_in_hold_conf_waiting");
+    idle_enter_in_hold(1, 9, 1'b1, 5);
+    case_end();
+
+    case_begin("idle_enter_in_hold_after_late_ack");
+    idle_enter_in_hold(3, 20, 1'b0, 5);
+    case_end();
+
+    case_begin("idle_enter_in_hold_at_flit_n");
+    idle_enter_in_hold(0, 14, 1'b1, 0);
     case_end();
   endtask
 
