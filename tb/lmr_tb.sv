@@ -32,6 +32,11 @@ module lmr_tb;
   localparam int FRAMES_HOLD = 1;
   localparam int FRAMES_IDLE = 2;
 
+  // Repair analysis: 255 word reads of two cycles per module, and what the SWEEP_DONE after the
+  // HOME_CODE load takes besides
+  localparam int REPAIR_READ_CYCLES = 510;
+  localparam int REPAIR_OVERHEAD_CYCLES = 64;
+
   // Trials of a proposal after a declined one: the REPAIR_NACK taken after flit N1 was sent or
   // before, the next proposal's acceptance in cycles from the first half of N1 on flit_data, and
   // the cycles from that acceptance to its REPAIR_ACK being taken
@@ -2445,6 +2450,7 @@ module lmr_tb;
   endtask
 
   task automatic run_sweep();
+    int applied;
     logic [55:0] payload;
     logic [33:0] lanes;
     bit seen;
@@ -2578,6 +2584,28 @@ module lmr_tb;
     case_end();
 
     sweep_word_reset_in_drain();
+
+    // Repair analysis of one module and of four, with a map change in two of them
+    case_begin("sweep_repair_analysis_time_one_module");
+    set_default_eyes();
+    repair_analysis_time(4'b0100);
+    case_end();
+
+    case_begin("sweep_repair_analysis_time_four_modules");
+    set_eye(1, 12, 12, 17);
+    set_eye(3, 5, 12, 17);
+    applied = p_repairs_applied;
+    repair_analysis_time(4'b1111);
+    waited = 0;
+    while (p_repairs_applied < applied + 2 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (p_repairs_applied != applied + 2)
+      fail($sformatf("%0d of 2 repairs after the sweep took effect", p_repairs_applied - applied));
+    wait_flits(100, 1000);
+    check_maps("maps after the repair");
+    case_end();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3609,6 +3637,55 @@ module lmr_tb;
     wait_link(8, 6000, "after the word resets in the drains");
     check_errors(32'h0, 32'h0000_0F00, "no timeout after the word resets in the drains");
     case_end();
+  endtask
+
+  // SWEEP_DONE of a live sweep with the repair bit set must leave within the repair's analysis
+  // time after HOME_CODE reaches the offset ports
+  task automatic repair_analysis_time(input logic [3:0] modules);
+    logic [55:0] payload;
+    longint loaded;
+    longint elapsed;
+    int bound;
+    int waited;
+    int count;
+
+    ring_write(REG_SETTLE, 32'd0);
+    sweep_start({34{1'b1}}, modules, 1'b0, 7, 1, 1'b1, 1'b1);
+    sweep_finish(60000, 4'h0, payload);
+
+    // Take the first module's HOME_CODE load, waiting a little for one still in its crossing
+    waited = 0;
+    while (waited < 20) begin
+      count = 0;
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        if (modules[k] && lane_code(k, 33) != home_code)
+          count++;
+      end
+      if (count == 0)
+        break;
+      @(posedge core_clk);
+      waited++;
+    end
+    loaded = -1;
+    count = 0;
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      if (!modules[k])
+        continue;
+      count++;
+      if (lane_code(k, 33) != home_code)
+        fail($sformatf("module %0d lane 33 at code %0d after the sweep, not HOME_CODE", k, lane_code(k, 33)));
+      else if (loaded < 0 || code_change_cycle[k] < loaded)
+        loaded = code_change_cycle[k];
+    end
+    elapsed = msg_cycle[OP_SWEEP_DONE] - loaded;
+    bound = REPAIR_READ_CYCLES * count + REPAIR_OVERHEAD_CYCLES;
+    $display("  %0d modules: SWEEP_DONE %0d cycles after the HOME_CODE load, at most %0d allowed", count, elapsed,
+             bound);
+    if (loaded >= 0 && elapsed > bound)
+      fail($sformatf("%0d modules: SWEEP_DONE %0d cycles after the HOME_CODE load, at most %0d allowed", count,
+                     elapsed, bound));
   endtask
 
   // ---------------------------------------------------------------------------------------------
