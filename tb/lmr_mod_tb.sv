@@ -14,6 +14,16 @@ module lmr_mod_tb;
   localparam real WORD_PHASE = 0.37;
   localparam real WATCHDOG_NS = 60000.0;
 
+  // Elastic buffer drift: wander tolerated after a start, the ramp per word and its total, and
+  // the entry path delays, all within the crossing bound of 700 ps. Word clock edges stay on even
+  // picoseconds and the delays are odd, so that no delayed change meets a core clock edge.
+  localparam int TOLERATED_PS = 2000;
+  localparam int DRIFT_STEP_PS = 2;
+  localparam int DRIFT_TOTAL_PS = 7000;
+  localparam int FAST_PS = 151;
+  localparam int SLOW_PS = 501;
+  localparam int FINAL_CYCLES = 40;
+
   // What the PHY model sends
   localparam int SEND_SEARCH = 0;
   localparam int SEND_LIVE = 1;
@@ -158,6 +168,43 @@ module lmr_mod_tb;
   bit buffer_errors_allowed;
   longint core_cycles;
 
+  // Word clock drift and the entry delay model's settings
+  int word_stretch_ps;
+  longint word_drift_ps;
+  bit entry_delay_on;
+  int entry_tag_ps;
+  logic [305:0] entry_slow_bits;
+
+  // Drift monitor
+  bit drift_checks_on;
+  bit drift_final;
+  bit drift_late;
+  bit drift_delivered;
+  longint drift_word;
+  int drift_words;
+  int drift_mixed;
+  int drift_misordered;
+  int drift_early_losses;
+  int drift_underflows;
+  int drift_overflows;
+  longint drift_first_error_ps;
+  int drift_final_cycles;
+  int drift_final_wrong;
+
+  // Entry path delays of the elastic buffer, in builds that may reach inside the design
+`ifdef LMR_ENTRY_DELAY
+  lmr_entry_delay #(
+    .DEPTH(8),
+    .WIDTH(306)
+  ) u_entry_delay (
+    .enable   (entry_delay_on),
+    .tag_ps   (entry_tag_ps),
+    .fast_ps  (FAST_PS),
+    .slow_ps  (SLOW_PS),
+    .slow_bits(entry_slow_bits)
+  );
+`endif
+
   // ---------------------------------------------------------------------------------------------
   // Reporting
   // ---------------------------------------------------------------------------------------------
@@ -230,7 +277,8 @@ module lmr_mod_tb;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
-  // Clocks; the word clock runs at the core clock's period at a fixed phase
+  // Clocks; the word clock runs at the core clock's period at a fixed phase, or stretched by
+  // word_stretch_ps in every cycle to drift
   // ---------------------------------------------------------------------------------------------
 
   initial begin
@@ -249,13 +297,16 @@ module lmr_mod_tb;
   end
 
   initial begin
+    int stretch;
     wclk = 1'b0;
     #(WORD_PHASE * period);
     forever begin
+      stretch = word_stretch_ps;
       wclk = 1'b1;
-      #(period / 2.0);
+      #(period / 2.0 + real'(stretch) / 2000.0);
       wclk = 1'b0;
-      #(period / 2.0);
+      #(period / 2.0 + real'(stretch) / 2000.0);
+      word_drift_ps += longint'(stretch);
     end
   end
 
@@ -580,6 +631,109 @@ module lmr_mod_tb;
       fail("elastic buffer error with equal clock periods");
   end
 
+  // ---------------------------------------------------------------------------------------------
+  // Drift monitor: with lane_valid high every word is the next word sent, and beyond the
+  // tolerated wander every read is dropped and flagged
+  // ---------------------------------------------------------------------------------------------
+
+  function automatic bit sent_word_matches(input longint n);
+    int slot;
+    if (n < 0 || n >= word_number || n < word_number - HISTORY + 8)
+      return 1'b0;
+    slot = int'(n % HISTORY);
+    return sent_valid[slot] && lane_data === sent_data[slot][255:0] && flag_lanes === sent_flags[slot];
+  endfunction
+
+  // Whether every bit at the outputs comes from word n or word m
+  function automatic bit mix_of(input longint n, input longint m);
+    logic [289:0] seen;
+    logic [289:0] first;
+    logic [289:0] second;
+    if (n < word_number - HISTORY + 8 || m < word_number - HISTORY + 8 || n >= word_number || m >= word_number)
+      return 1'b0;
+    seen = {flag_lanes, lane_data};
+    first = {sent_flags[int'(n % HISTORY)], sent_data[int'(n % HISTORY)][255:0]};
+    second = {sent_flags[int'(m % HISTORY)], sent_data[int'(m % HISTORY)][255:0]};
+    return ((seen ^ first) & (seen ^ second)) === '0;
+  endfunction
+
+  function automatic longint find_sent_word(input longint after);
+    longint first;
+    first = word_number - HISTORY + 8;
+    if (after + 1 > first)
+      first = after + 1;
+    for (longint n = first; n < word_number; n++) begin
+      /*verilator unroll_disable*/
+      if (sent_word_matches(n))
+        return n;
+    end
+    return -1;
+  endfunction
+
+  function automatic void drift_wrong_word(input longint expected);
+    longint found;
+    longint other;
+    string lap;
+    found = find_sent_word(word_number - HISTORY + 7);
+    other = drift_late ? expected - 8 : expected + 8;
+    lap = drift_late ? "before" : "after";
+    if (found >= 0) begin
+      drift_misordered++;
+      if (drift_misordered <= 3)
+        fail($sformatf("lane_valid high at %0d ps of drift with word %0d, expected word %0d", word_drift_ps, found, expected));
+      drift_word = found;
+    end else begin
+      drift_mixed++;
+      if (drift_mixed <= 3)
+        fail($sformatf("lane_valid high at %0d ps of drift with a word that was never sent%s",
+                       word_drift_ps, mix_of(expected, other) ?
+                       $sformatf(", each bit from word %0d or word %0d a lap %s", expected, other, lap) :
+                       $sformatf(", expected word %0d", expected)));
+      drift_word = expected;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    longint n;
+    longint magnitude;
+    if (drift_checks_on) begin
+      magnitude = (word_drift_ps < 0) ? -word_drift_ps : word_drift_ps;
+      if (lane_valid === 1'b1) begin
+        drift_words++;
+        if (drift_delivered) begin
+          n = drift_word + 1;
+          if (sent_word_matches(n))
+            drift_word = n;
+          else
+            drift_wrong_word(n);
+        end else begin
+          n = find_sent_word(drift_word);
+          if (n >= 0)
+            drift_word = n;
+          else
+            drift_wrong_word(drift_word + 1);
+        end
+      end else if (lane_valid !== 1'b0) begin
+        fail($sformatf("lane_valid %b at %0d ps of drift", lane_valid, word_drift_ps));
+      end
+      drift_delivered = lane_valid === 1'b1;
+      if (sts_eb_underflow === 1'b1)
+        drift_underflows++;
+      if (sts_eb_overflow === 1'b1)
+        drift_overflows++;
+      if ((sts_eb_underflow !== 1'b0 || sts_eb_overflow !== 1'b0) && drift_first_error_ps < 0)
+        drift_first_error_ps = magnitude;
+      if (magnitude < longint'(TOLERATED_PS) &&
+          (lane_valid !== 1'b1 || sts_eb_underflow !== 1'b0 || sts_eb_overflow !== 1'b0))
+        drift_early_losses++;
+      if (drift_final) begin
+        drift_final_cycles++;
+        if (lane_valid !== 1'b0 || (drift_late ? sts_eb_underflow : sts_eb_overflow) !== 1'b1)
+          drift_final_wrong++;
+      end
+    end
+  end
+
   // Marker search results
   always @(negedge core_clk) begin
     if (dsk_found === 1'b1) begin
@@ -773,6 +927,85 @@ module lmr_mod_tb;
       fail($sformatf("search lane %0d: %0d AM found", lane, found_count));
   endtask
 
+  // Restart the buffer, drift the word clock by DRIFT_TOTAL_PS one way and hold it there. The late
+  // drift gives the tag and valid bit the fast delay, so that they can show a new lap while every
+  // odd data bit still holds the old one. The early drift gives them the slow delay, so that every
+  // even data bit can take the next lap under the old tag.
+  task automatic ebuf_drift(input bit late, input string what);
+    int expected_flags;
+    string flag_name;
+    send_kind = SEND_LIVE;
+    send_valid = 1'b1;
+    gap_period = 0;
+    dsk_search <= 1'b0;
+    wait_core(4);
+    dsk_lane <= '0;
+    dsk_offset <= '0;
+    rmp_sel <= '0;
+    entry_tag_ps = late ? FAST_PS : SLOW_PS;
+    entry_slow_bits = {153{2'b10}};
+    entry_delay_on = 1'b1;
+`ifdef LMR_ENTRY_DELAY
+    $display("  %s: tag and valid bit %0d ps, even data bits %0d ps, odd data bits %0d ps", what, entry_tag_ps,
+             FAST_PS, SLOW_PS);
+`else
+    $display("  %s: no entry delay model in this build, so tag and data change together", what);
+`endif
+
+    // Restart the buffer at the word clock's present phase
+    buffer_errors_allowed = 1'b1;
+    wait_words(2);
+    wrst_n = 1'b0;
+    wait_words(6);
+    wrst_n = 1'b1;
+    wait_running(300, what);
+    wait_core(24);
+
+    // Drift at DRIFT_STEP_PS per word, then hold the phase
+    drift_late = late;
+    drift_delivered = 1'b0;
+    drift_word = -1;
+    drift_words = 0;
+    drift_mixed = 0;
+    drift_misordered = 0;
+    drift_early_losses = 0;
+    drift_underflows = 0;
+    drift_overflows = 0;
+    drift_first_error_ps = -1;
+    drift_final_cycles = 0;
+    drift_final_wrong = 0;
+    word_drift_ps = 0;
+    drift_checks_on = 1'b1;
+    wait_core(100);
+    word_stretch_ps = late ? DRIFT_STEP_PS : -DRIFT_STEP_PS;
+    while (word_drift_ps < longint'(DRIFT_TOTAL_PS) && word_drift_ps > -longint'(DRIFT_TOTAL_PS))
+      @(posedge wclk);
+    word_stretch_ps = 0;
+    wait_core(30);
+    drift_final = 1'b1;
+    wait_core(FINAL_CYCLES);
+    drift_final = 1'b0;
+    drift_checks_on = 1'b0;
+    entry_delay_on = 1'b0;
+
+    // Judge the drift
+    expected_flags = late ? drift_underflows : drift_overflows;
+    flag_name = late ? "underflow" : "overflow";
+    $display("  %s: %0d words delivered, first error flag at %0d ps, %0d underflow and %0d overflow cycles",
+             what, drift_words, drift_first_error_ps, drift_underflows, drift_overflows);
+    if (drift_early_losses > 0)
+      fail($sformatf("%s: %0d reads dropped or flagged within %0d ps of drift", what, drift_early_losses, TOLERATED_PS));
+    if (drift_mixed > 0)
+      fail($sformatf("%s: %0d words with lane_valid high that were never sent", what, drift_mixed));
+    if (drift_misordered > 0)
+      fail($sformatf("%s: %0d words with lane_valid high out of order", what, drift_misordered));
+    if (expected_flags == 0)
+      fail($sformatf("%s: no %s after %0d ps of drift", what, flag_name, DRIFT_TOTAL_PS));
+    if (drift_final_wrong > 0)
+      fail($sformatf("%s: %0d of the last %0d reads not dropped and flagged as %s", what, drift_final_wrong,
+                     drift_final_cycles, flag_name));
+  endtask
+
   task automatic run_search();
     bring_up();
     core_checks_on = 1'b1;
@@ -824,6 +1057,15 @@ module lmr_mod_tb;
     gap_period = 0;
     if (outputs_compared < 1000)
       fail($sformatf("only %0d output words compared", outputs_compared));
+    case_end();
+
+    // The word clock drifts late past the tolerated wander, and after a restart early
+    core_checks_on = 1'b0;
+    case_begin("search_ebuf_late_drift_entry_delays");
+    ebuf_drift(1'b1, "late drift");
+    case_end();
+    case_begin("search_ebuf_early_drift_entry_delays");
+    ebuf_drift(1'b0, "early drift");
     case_end();
   endtask
 
@@ -899,6 +1141,13 @@ module lmr_mod_tb;
     core_cycles = 0;
     core_checks_on = 1'b0;
     buffer_errors_allowed = 1'b0;
+    word_stretch_ps = 0;
+    word_drift_ps = 0;
+    entry_delay_on = 1'b0;
+    entry_tag_ps = FAST_PS;
+    entry_slow_bits = '0;
+    drift_checks_on = 1'b0;
+    drift_final = 1'b0;
     outputs_aligned = 1'b0;
     settle_cycles = 0;
     outputs_compared = 0;
