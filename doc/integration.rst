@@ -249,7 +249,8 @@ In link idle the PHY stops the word clocks and the block gates its
 1. The partner sends ``IDLE_ENTER`` with the number of the first flit it will
    not send.
 2. ``flit_valid`` falls at that flit, or at an earlier flit boundary whose
-   search-lane word is AM. The block lets any sweep, drain or repair proposal
+   search-lane word is AM. The AM of a hold at flit N of an acknowledged
+   proposal is not a stop, and flits N onward follow its SDM. The block lets any sweep, drain or repair proposal
    finish, closes its root gates and sends ``IDLE_ACK``.
 3. After ``IDLE_ACK`` the PHY may stop the word clocks. A word clock that
    stops earlier makes its elastic buffer report underflow, and a sweep that
