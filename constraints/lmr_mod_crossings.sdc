@@ -1,10 +1,12 @@
 # lmr_mod clock crossings
 
 # The word clock and the core clock have no phase relation. Every path between
-# them ends at a synchronizer's first stage or at data that a handshake holds
-# stable, so each is bounded to 700 ps from its launch, clock latency aside,
-# and has no hold check. The same paths join the two clock trees in mode
-# shift, where they carry no shift data.
+# them ends at a synchronizer's first stage, at data that a handshake holds
+# stable or at an elastic buffer read register, whose entry's tag tells when
+# it is stable. Each is bounded from its launch, clock latency aside, to
+# 700 ps, or 300 ps into the read registers, and has no hold check. The same
+# paths join the two clock trees in mode shift, where they carry no shift
+# data.
 
 set word_to_core_sync [get_pins {
   u_elastic_buffer.u_sync_word_reset.meta*/D
@@ -33,22 +35,33 @@ set_max_delay 700 -ignore_clock_latency -to $core_to_word_sync
 # Core side to word side: hold checks removed on the same synchronizer inputs
 set_false_path -hold -to $core_to_word_sync
 
-# Elastic buffer entries: written on the word clock and read on the core
-# clock only after the synchronized write pointer has passed them
-set eb_entries [get_cells {
+# Elastic buffer entries: data and valid bit are written on the word clock's
+# rising edge, and the entry's Gray tag steps on the falling edge half a word
+# after the write and half a word before the next one. A read whose tag shows
+# its lap held then takes settled data, provided that data and tag each reach
+# their read registers within half a word less the word and core clock skews
+# (80 and 100 ps) and 20 ps for the read registers' hold, that is 300 ps.
+set eb_data [get_cells {
   u_elastic_buffer.g_entry*.data*
   u_elastic_buffer.g_entry*.valid*
-  u_elastic_buffer.g_entry*.lap*
 }]
-set eb_readers [get_cells {
+set eb_data_readers [get_cells {
   u_elastic_buffer.read_data*
   u_elastic_buffer.stored_valid*
-  u_elastic_buffer.stored_lap*
 }]
-# Entry data is held from its write until the reader has taken it
-set_max_delay 700 -ignore_clock_latency -from $eb_entries -to $eb_readers
-# Entry data: no hold check, for the same reason
-set_false_path -hold -from $eb_entries -to $eb_readers
+set eb_tags [get_cells {
+  u_elastic_buffer.g_entry*.lap*
+  u_elastic_buffer.g_entry*.mark*
+}]
+set eb_tag_readers [get_cells u_elastic_buffer.stored_tag*]
+# Entry data settles before its tag can show it held
+set_max_delay 300 -ignore_clock_latency -from $eb_data -to $eb_data_readers
+# Entry data: no hold check, since its tag shows it waiting while it changes
+set_false_path -hold -from $eb_data -to $eb_data_readers
+# Entry tag shows waiting before its data can change
+set_max_delay 300 -ignore_clock_latency -from $eb_tags -to $eb_tag_readers
+# Entry tag: no hold check, since a read takes either side of its one-bit step
+set_false_path -hold -from $eb_tags -to $eb_tag_readers
 
 # Snapshot: held on the word side from the end of one window to the end of
 # the next, and read on the core side after its toggle is synchronized

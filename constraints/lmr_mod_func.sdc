@@ -131,3 +131,9 @@ set held_readers [get_cells {
 set_max_delay 700 -ignore_clock_latency -from $held_inputs -to $held_readers
 # Held configuration: no hold check, for the same reason
 set_false_path -hold -from $held_inputs -to $held_readers
+
+# Elastic buffer tag register: it has no second stage, so that the word keeps
+# its latency. Its paths into registers are bounded at 360 ps, which leaves
+# about 600 ps of the cycle for a metastable sample to resolve. Mode shift
+# carries no functional data on them.
+set_max_delay 360 -from [get_cells u_elastic_buffer.stored_tag*]

@@ -261,8 +261,8 @@ reason = "the structure check does not trace the toggle edge that enables these 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_elastic_buffer.g_entry[*].data", "u_elastic_buffer.g_entry[*].valid", "u_elastic_buffer.g_entry[*].lap"]
-reason = "elastic buffer entries, read only after the synchronized write pointer has passed them"
+from = ["u_elastic_buffer.g_entry[*].data", "u_elastic_buffer.g_entry[*].valid", "u_elastic_buffer.g_entry[*].lap", "u_elastic_buffer.g_entry[*].mark"]
+reason = "elastic buffer entries, read one per core cycle from the start that the synchronized write pointer gives; each entry's Gray tag (lap, mark) steps one bit at a time half a word after its data is written and half a word before the next write, and data and tag paths are bounded at 300 ps, so a read that finds the reader's lap held takes settled data and any other read is dropped as overflow or underflow; the tag's read register reaches only registers, within 360 ps in mode func, so a metastable sample has about 600 ps to resolve"
 
 [[crossing]]
 scheme = "other"

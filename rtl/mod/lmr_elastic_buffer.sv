@@ -33,12 +33,14 @@ module lmr_elastic_buffer #(
   logic [4:0]       write_gray;
   logic [DEPTH-1:0] write_select;
   logic             write_stopped;
+  logic             entry_clear;
+  logic             cleared;
   logic [DEPTH-1:0] entry_clk;
 
   // Storage, written on the word clock and read on the core clock
   logic [WIDTH-1:0] entry_data [DEPTH];
   logic             entry_valid [DEPTH];
-  logic [1:0]       entry_lap [DEPTH];
+  logic [2:0]       entry_tag [DEPTH];
 
   // Core side
   logic             word_rst_n_sync;
@@ -53,12 +55,15 @@ module lmr_elastic_buffer #(
   logic [4:0]       read_count;
   logic [DEPTH-1:0] read_select;
   logic [WIDTH-1:0] read_data_next;
-  logic [1:0]       read_lap;
+  logic [2:0]       read_tag;
   logic             read_active;
   logic             selected_valid;
-  logic [1:0]       selected_lap;
+  logic [2:0]       selected_tag;
   logic             stored_valid;
-  logic [1:0]       stored_lap;
+  logic [2:0]       stored_tag;
+  logic             tag_held;
+  logic [1:0]       tag_lap;
+  logic [1:0]       read_lap;
   logic [1:0]       lap_difference;
 
   lmr_sync u_sync_reader_enable (
@@ -110,38 +115,58 @@ module lmr_elastic_buffer #(
     end
   end
 
-  // Write one entry every word cycle. Each entry has its own gated clock,
-  // which also runs in reset to clear the lap tag. A reset lap tag of 3
-  // reads as stale on the first lap.
+  // Clear every entry while the writer waits for the reader, which is then
+  // stopped. A cleared entry waits for lap 0 (entry 0) or holds lap 3 with its
+  // valid bit low (the others).
+  assign entry_clear = write_state == WAIT_START;
+
+  // Mark the clearing rising edges for the falling edges that follow them
+  always_ff @(posedge wclk) begin
+    cleared <= entry_clear;
+  end
+
+  // Write one entry every word cycle, on its own gated clock
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    localparam int PREVIOUS = (i + DEPTH - 1) % DEPTH;
+    localparam logic [1:0] CLEARED_LAP = i == 0 ? 2'b00 : 2'b10;
+
     logic [WIDTH-1:0] data;
     logic             valid;
     logic [1:0]       lap;
+    logic             mark;
 
     lmr_clock_gate u_clock_gate (
       .clk        (wclk),
-      .enable     (write_select[i] || !w_rst_n),
+      .enable     (write_select[i] || entry_clear),
       .test_enable(test_enable),
       .gated_clk  (entry_clk[i])
     );
 
     always_ff @(posedge entry_clk[i]) begin
       data <= write_data;
+      valid <= write_valid && !entry_clear;
     end
 
-    always_ff @(posedge entry_clk[i]) begin
-      if (!w_rst_n) begin
-        valid <= 1'b0;
-        lap <= 2'd3;
+    // The tag {lap, mark} is the Gray code of a phase that steps twice a lap,
+    // one bit at a time: to even, waiting for the next lap, on the falling
+    // edge after the previous entry's write, half a word before this entry's
+    // write, and to odd, holding that lap, on the falling edge after its own
+    // write. A reader therefore sees the lap held only over settled data.
+    always_ff @(negedge entry_clk[PREVIOUS]) begin
+      if (cleared) begin
+        lap <= CLEARED_LAP;
       end else begin
-        valid <= write_valid;
-        lap <= write_count[4:3];
+        lap <= {lap[0], !lap[1]};
       end
+    end
+
+    always_ff @(negedge entry_clk[i]) begin
+      mark <= !cleared && !mark;
     end
 
     assign entry_data[i] = data;
     assign entry_valid[i] = valid;
-    assign entry_lap[i] = lap;
+    assign entry_tag[i] = {lap, mark};
   end
 
   // Carry the word side's state to the core side
@@ -204,19 +229,22 @@ module lmr_elastic_buffer #(
   always_comb begin
     read_data_next = '0;
     selected_valid = 1'b0;
-    selected_lap = '0;
+    selected_tag = '0;
     for (int i = 0; i < DEPTH; i++) begin
       read_data_next = read_data_next | ({WIDTH{read_select[i]}} & entry_data[i]);
       selected_valid = selected_valid | (read_select[i] & entry_valid[i]);
-      selected_lap = selected_lap | ({2{read_select[i]}} & entry_lap[i]);
+      selected_tag = selected_tag | ({3{read_select[i]}} & entry_tag[i]);
     end
   end
 
+  // The tag register samples the word clock's tag with no synchronizer. Its
+  // paths reach only registers and are bounded well inside the cycle, which
+  // leaves the rest of the cycle to resolve.
   always_ff @(posedge core_clk) begin
     read_data <= read_data_next;
     stored_valid <= selected_valid;
-    stored_lap <= selected_lap;
-    read_lap <= read_count[4:3];
+    stored_tag <= selected_tag;
+    read_tag <= {read_count[4], ^read_count[4:3], !read_count[3]};
   end
 
   always_ff @(posedge core_clk) begin
@@ -227,10 +255,15 @@ module lmr_elastic_buffer #(
     end
   end
 
-  // Check the lap tag of the entry read. A difference of two laps cannot be
-  // told apart and is reported as overflow.
-  assign lap_difference = stored_lap - read_lap;
-  assign read_valid = read_active && stored_valid && lap_difference == 2'd0;
+  // Take the read when the tag shows the reader's lap held (read_tag). Other
+  // tags count as overflow or underflow by their lap, and a difference of two
+  // laps, which cannot be told apart, as overflow.
+  assign read_valid = read_active && stored_valid && stored_tag == read_tag;
+
+  assign tag_held = ^stored_tag;
+  assign tag_lap = {stored_tag[2], ^stored_tag[2:1]};
+  assign read_lap = {read_tag[2], ^read_tag[2:1]};
+  assign lap_difference = tag_lap - read_lap;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -238,7 +271,7 @@ module lmr_elastic_buffer #(
       underflow <= 1'b0;
     end else begin
       overflow <= read_active && (lap_difference == 2'd1 || lap_difference == 2'd2);
-      underflow <= read_active && lap_difference == 2'd3;
+      underflow <= read_active && (lap_difference == 2'd3 || (lap_difference == 2'd0 && !tag_held));
     end
   end
 
