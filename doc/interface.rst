@@ -182,11 +182,15 @@ Elastic buffer
 ~~~~~~~~~~~~~~
 
 Every word-clock cycle, once both sides are out of reset, the word side writes
-one entry (272 data bits, 34 flags, the valid bit and a 2-bit lap tag) into the
-8-entry buffer. The core side starts reading when the synchronized write
-pointer first differs from its own, and from then on reads one entry every
-core cycle. An entry whose lap tag is one behind the reader's lap is stale
-(``sts_eb_underflow``). One that is one or two laps ahead was overwritten
+one entry (272 data bits, 34 flags and the valid bit) into the 8-entry buffer.
+The entry's 3-bit tag shows the lap that the entry holds or waits for, and
+steps half a word before and half a word after each write (see
+*Poitiers-D2D specification*, section "Elastic buffer"). The core side starts
+reading when the synchronized write pointer first differs from its own, and
+from then on reads one entry every core cycle. A read is taken only when the
+tag shows the reader's lap held. An entry that waits for the reader's lap, or
+holds or waits for the lap before it, is stale (``sts_eb_underflow``). One
+that holds or waits for one of the next two laps was overwritten
 (``sts_eb_overflow``).
 Either error drops ``lane_valid`` for that word. The true fill at the start is
 three to five entries, so at least 2 ns of phase wander in either direction is
@@ -295,9 +299,10 @@ then returns to data mode by itself.
 
 While the clock is stopped, the module's reader goes on reading entries that
 are no longer written. They read as stale or overwritten, which sets the
-module's bits in ``ERRORS`` [7:0] and keeps ``lane_valid`` low. Because the lap
-tag has 2 bits, 8 of every 32 such reads match the reader's lap again and give
-old words with ``lane_valid`` high. None of them reaches ``flit_data`` with
+module's bits in ``ERRORS`` [7:0] and keeps ``lane_valid`` low. Because the
+tag counts four laps, the seven entries that still show a lap held match the
+reader's lap again once in four laps, 7 of every 32 such reads, and give old
+words with ``lane_valid`` high. None of them reaches ``flit_data`` with
 ``flit_valid`` high, because the first stale read comes earlier and ends the
 stream.
 

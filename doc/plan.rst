@@ -48,7 +48,7 @@ stage                  registers                                                
 capture                ``phy_data``, ``phy_shadow`` and ``phy_valid`` at the ports,   1/2
                        on the falling edge of ``wclk``
 compare, buffer write  reference select, XOR and OR per lane, elastic buffer entry     1
-                       (272 data bits, 34 flags, valid, 2-bit lap tag), population
+                       (272 data bits, 34 flags, valid, 3-bit tag), population
                        count of each lane's mask
 accumulate             24-bit saturating add of the population count                   1
 =====================  ==============================================================  ===========
@@ -235,21 +235,89 @@ covers ``DSK_MAX`` up to D = 4 (55).
 Elastic buffer
 --------------
 
-The buffer has 8 entries. The reader starts when its synchronized write
-pointer first shows one entry, and from then on reads one entry every core
-cycle. When the reader sees that entry, the synchronizer's lag of 2 to 3
-cycles means the writer has already written 2 or 3 more, and the phase
-between the word and core edges can add one. The true fill at the start is 3
-to 5 of 8.
+The buffer has 8 entries. Each word cycle the writer writes the data, flags
+and valid bit of one entry on the rising edge of that entry's gated clock.
+Each entry also has a 3-bit tag, the Gray code of a phase that steps twice a
+lap: to 2L, waiting for the data of lap L, on the falling edge after the
+previous entry's write, half a word before this entry's write, and to 2L + 1,
+holding lap L, on the falling edge after its own write. Both steps are
+clocked by the entries' gated clocks, so they follow the writes that actually
+happen, and each changes one bit of the tag.
 
-A read is safe while the entry was written at least one word earlier (the
-entry's data path is bounded at 0.7 ns), that is while the fill stays at 1 or
-more. The writer overwrites an unread entry when the fill reaches 8, and the
-fill must stay at 7 or less. From 3 to 5 the fill can move by 2 entries in
-either direction before it meets a limit, which tolerates at least 2 ns of
-phase wander each way after the start. Beyond that, the lap tag of the entry
-read differs from the reader's lap, and the read is reported as an overflow
-or an underflow and dropped from ``lane_valid``.
+The reader starts when its synchronized write pointer first shows one entry,
+and from then on reads one entry every core cycle. Data, valid bit and tag
+are taken into their read registers on the same core edge. The read is valid
+when the tag shows the reader's lap R held. Otherwise it is reported and
+dropped from ``lane_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - tag of the entry read
+     - result
+   * - holds lap R
+     - valid word
+   * - waits for lap R, or holds or waits for lap R - 1
+     - underflow (the entry is stale)
+   * - holds or waits for lap R + 1 or R + 2
+     - overflow (the entry was overwritten)
+
+A lap two ahead cannot be told from one two behind, and counts as overflow.
+
+A read that sees its lap held must take settled data, on both sides of the
+valid window. Take the word clock's falling edge half a word (500 ps) after
+its rising edge, as the constraints do, and allow 80 ps of word clock skew,
+100 ps of core clock skew and 20 ps for the read registers' hold window. The
+data then settles before the tag can show it held if the data's path is at
+most 500 - 80 - 100 - 20 = 300 ps longer than the tag's shortest path, and the
+tag shows the entry waiting before its data can change if the tag's path is
+at most 300 ps longer than the data's shortest path. With the shortest paths
+taken as zero, both paths are bounded at 300 ps from their launching clock
+pin, and have no hold check. The two steps of one entry that lie closest
+together are 1 ns apart (waiting, then holding again a word later), so with
+each bit's path under 300 ps a read sees at most one bit in flight and takes
+the phase before or after the step. A duty-cycle error of the word clock
+comes off these margins.
+
+The tag register has no second synchronizer stage, because a second stage
+would leave ``lane_valid`` a cycle behind its word. Its paths reach only
+registers and are bounded at 360 ps, which leaves about 600 ps of the cycle
+for a metastable sample to resolve into either phase. Both phases are safe.
+Near the middle of the window every tag is stable when it is read, so the
+sample can only be metastable when the phase is near the limits below.
+
+The wander tolerated follows from the time t from an entry's write to its
+read. The write pointer changes with the write of entry 0 and reaches the
+first synchronizer stage within a delay d of 0 to 700 ps. That stage takes it
+at one of the next two core edges, and the reader reads entry 0 three core
+cycles later, so t lies between 3 ns + d and 4 ns + d (a true fill of 3 to 5
+of 8), give or take the two skews and the capturing flops' setup and hold
+windows. Every later entry keeps this t until the phase moves. A read is
+valid while t lies between 0.5 ns plus the tag's path and 7.5 ns plus the
+tag's path.
+
+* A word clock that moves later shortens t. The read stays valid for at
+  least 3,000 - 500 - 300 - 80 - 100 - 20 = 2,000 ps of movement, taking d
+  as 0 and the tag's path as 300 ps.
+* A word clock that moves earlier lengthens t. The read stays valid for at
+  least 7,500 - 4,000 - 700 - 80 - 100 - 20 = 2,600 ps, taking d as 700 ps and
+  the tag's path as 0.
+
+The buffer therefore tolerates at least 2 ns of phase wander each way after
+the start. Beyond that, the tag of the entry read shows another phase, and
+the read is reported as an overflow or an underflow and dropped from
+``lane_valid``.
+
+While the writer waits for the reader to start, after a reset or a stop of
+either side, every entry's gated clock runs and clears the entries. Entry 0
+then waits for lap 0, and the others hold lap 3 with their valid bit low, so
+that the first step of each entry in the next run leads into lap 0. The
+reader does not run while they are cleared, so the tags' changes of several
+bits are never read. A cleared entry never gives a valid word. A word reset
+stops the writer after the entry in hand, whose tag still takes its steps.
+Until the core side has seen the reset, the reader goes on reading and takes
+only entries whose tags show the lap held, whose data no longer changes.
 
 The reader compares pointers only to start. A reader that waits whenever the
 synchronized pointers are equal holds the visible fill at 1, and a small drift
@@ -306,8 +374,9 @@ same way from the scan clock's port buffer, through a buffer chain along the
 partitions' north edges.
 
 Each crossing uses ``lmr_sync`` (two stages) or a handshake whose data is
-held stable, and all crossing paths, data included, are bounded by a maximum
-delay of 0.7 ns.
+held stable, except the elastic buffer's entries, whose tags tell the reader
+when their data is stable. All crossing paths, data included, are bounded by a
+maximum delay of 0.7 ns, and the entries' paths by 0.3 ns.
 
 .. list-table::
    :header-rows: 1
@@ -318,9 +387,12 @@ delay of 0.7 ns.
      - mechanism
    * - buffer entries
      - ``wclk`` to ``core_clk``
-     - An entry is read at least one word after it was written. The write
-       pointer (index and lap) crosses in Gray code through a synchronizer
-       with asynchronous reset, held at zero while the reader is disabled.
+     - A read is taken only when the entry's Gray tag shows the reader's lap
+       held, and the tag steps half a word after the entry is written and
+       half a word before it is written again (see "Elastic buffer"). The
+       write pointer (index and lap) crosses in Gray code through a
+       synchronizer with asynchronous reset, held at zero while the reader is
+       disabled, and only starts the reader.
    * - restart handshake
      - both ways
      - The reader enable goes to the word side, and the writer's stopped
@@ -519,7 +591,7 @@ PRBS checkers and lock state                about 920
 mismatch counts                             136
 accumulators and snapshot                   about 1,640
 window, offset codes, handshakes            about 240
-elastic buffer and read register            about 2,840
+elastic buffer and read register            about 2,850
 deskew window, flag and valid delay         about 2,150
 output and drain registers                  323
 **total**                                   **about 8,800**
