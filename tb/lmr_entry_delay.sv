@@ -6,7 +6,7 @@
 `define LMR_EBUF lmr_mod_tb.dut.u_elastic_buffer
 `endif
 `ifndef LMR_EBUF_TAG
-`define LMR_EBUF_TAG entry_lap
+`define LMR_EBUF_TAG entry_tag
 `endif
 
 module lmr_entry_delay #(
