@@ -44,8 +44,8 @@ that covers them.
      - Starting at a synchronized fill of 4 of 8 with 2 to 3 cycles of
        synchronizer lag gives a true fill of 6 to 7. The headroom is 1 to
        2 ns, and the writer reaches 8 in normal running.
-     - Start at one visible entry (true fill 3 to 5), a 2-bit lap tag per
-       entry to detect overflow and underflow at the read, and at least 2 ns
+     - Start at one visible entry (true fill 3 to 5), a lap tag per entry
+       to detect overflow and underflow at the read, and at least 2 ns
        of wander each way. The plan's rule of not reading on equal pointers
        was replaced (R2-1).
      - ebuf: random word clock phase, Gray bus delays up to 0.7 ns and a slow
