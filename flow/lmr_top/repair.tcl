@@ -190,10 +190,11 @@ proc branch_to {source pin stem fractions} {
 }
 
 # Hang each SRAM clock pin on the register tree of its own branch, through a buffer of its own
-# at the pin, since the pin's 25 fF would slow the tree net that it joined. The buffer is fed two
+# at the pin, since the pin's 25 fF would slow the tree net that it joined. The buffer is fed three
 # levels above the nearest leaf of the branch, so the SRAM is clocked about one buffer ahead of
-# the registers around it: that meets most of its 50 ps input hold without hold buffers and
-# costs nothing on its own read-to-write loop.
+# the registers around it, the feed's repeater counted: that meets most of its 50 ps input hold
+# without hold buffers and costs nothing on its own read-to-write loop. Fed two levels up, the
+# count SRAMs took three hold buffers on the read-to-write loop's last stage (-41 ps at SS).
 set taps {}
 foreach entry $::top_sram_clocks {
   lassign $entry name net_name
@@ -206,7 +207,7 @@ foreach entry $::top_sram_clocks {
   if {$net eq ""} {
     lassign [nearest_net $nets $px $py] net distance
   }
-  foreach level {1 2} {
+  foreach level {1 2 3} {
     set parent [parent_net $net]
     if {$parent eq "" || [lsearch -exact $nets $parent] < 0} break
     set net $parent
