@@ -417,6 +417,19 @@ if {$ring_group ne "NULL"} {
   puts "Clock tree: ring clock port buffer joins the placement group [$ring_group getName]"
 }
 puts "Clock tree: ring clock port buffered beside the port, ahead of [llength $ring_loads] loads"
+
+# Drive each partition's word clock pin, the tree's only sink there, from a BUFx6f in place of
+# the root buffer. The PHY offset outputs count from the word clock's port, and the root buffer
+# took 36.4 ps where a BUFx6f takes 25.6 at SS (S16a: four offset ports 11.1 ps short; a BUFx12f
+# took 27.0 ps and a BUFx4f 27.7).
+foreach k {0 1 2 3} {
+  set root [$block findInst clkbuf_0_wclk$k]
+  if {$root eq "NULL"} {
+    error "no root buffer clkbuf_0_wclk$k on the word clock of partition $k"
+  }
+  $root swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+}
+puts "Clock tree: word clock roots of the partitions are BUFx6f"
 global_connect
 puts "Clock tree: scan clock to [llength $mux_pins] clock muxes through $count repeaters, and to $chained partitions through an H-tree, path lengths from the centre $lengths um"
 
