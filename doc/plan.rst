@@ -761,14 +761,14 @@ cell area (release 1.4, no fill,   5,474 um2           4,574 um2
 taps or spares)
 registers                          8,491               4,090
 reach (x plus y, every register)   15 um               30 um
-clusters (run 26, T30)             49                  49
-spare area                         107 um2, 2.0%       107 um2, 2.3%
+clusters (run 27, T33d)            51                  49
+spare area                         112 um2, 2.0%       107 um2, 2.3%
 =================================  ==================  ===================
 
 The partition's cells are dense and its registers cover the core, so the
 reach sets the number, about twice what 1% of its area (25 clusters) would
 give. A grid of tiles of about 18 um, and of 14 um over the core-side logic
-along the north edge (deskew, remap and drain), takes 34 clusters, and 15 more
+along the north edge (deskew, remap and drain), takes 34 clusters, and 17 more
 go beside the registers that it leaves out of reach, most of them in the PHY
 capture along the south edge and in the elastic buffer.
 
@@ -778,12 +778,12 @@ count and history engines, the flit output registers and the link), in the
 strip between the partitions and the SRAMs (the repair-select slices) and
 in the rows along the die's edges. A cover of its registers at 30 um takes
 about 36 clusters. A grid of tiles of about 55 um, and of 40 um over the west
-region, takes 29, and 20 more go beside the registers that it leaves out of
+region, takes 27, and 22 more go beside the registers that it leaves out of
 reach, mostly flit output registers and the engines' operands. The clusters
 keep 6 um off the macros, since the rows along an SRAM's pin edge carry its
 engine's last gates and its input hold buffers.
 
-The block then holds 536 um2 of spares, 2.0% of its cells.
+The block then holds 553 um2 of spares, 2.1% of its cells.
 
 Placement
 ~~~~~~~~~
@@ -805,12 +805,12 @@ level's reach.
 
 The sign-off takes the spares with no entry in either level's configuration:
 its structure, equivalence, RTL, crossing, constraint, placement and LVS
-checks passed on both levels with them (M11 and S15). The project's scan
+checks passed on both levels with them (M12 and S16). The project's scan
 trace, shift-mode timing session and placed-design check leave out the spare
 flip-flops whose clock a tie cell holds, and fail on one that is clocked.
 
-With 49 clusters the partition's routed utilization rises by 1.1 points,
-from 61.2% to 62.3% (run 26), within 58% +/- 5, and its die is unchanged. The top's
+With its clusters the partition's routed utilization is 62.3% (run 27),
+within 58% +/- 5. The top's
 spares sit in rows placed at low density, and the block's die is unchanged.
 
 Budgets

@@ -19,10 +19,9 @@ module repair_start_miter (
   input  logic [3:0]   drain_partial,
   input  logic         in_train,
   input  logic         sched_sent_toggle,
-  input  logic [31:0]  threshold,
   input  logic [4:0]   min_run,
-  input  logic [3:0]   read_done,
-  input  logic [127:0] read_data,
+  input  logic [3:0]   read_valid,
+  input  logic [7:0]   read_good,
   input  logic         data_mode,
   input  logic         hold_mode,
   input  logic         link_idle,
@@ -51,8 +50,8 @@ module repair_start_miter (
   logic         proposed;
   logic [3:0]   too_many;
   logic [3:0]   read_start;
-  logic [7:0]   read_word;
-  logic [1:0]   read_slot;
+  logic         prop_load;
+  logic         prop_acked;
   logic         answerable;
   logic [15:0]  prop_flit;
   logic         tx_toggle;
@@ -151,10 +150,9 @@ module repair_start_miter (
     .apply        (repair_apply),
     .repair_ack   (repair_ack),
     .repair_nack  (repair_nack),
-    .threshold    (threshold),
     .min_run      (min_run),
-    .read_done    (read_done),
-    .read_data    (read_data),
+    .read_valid   (read_valid),
+    .read_good    (read_good),
     .data_mode    (data_mode),
     .hold_mode    (hold_mode),
     .link_idle    (link_idle),
@@ -169,10 +167,10 @@ module repair_start_miter (
     .proposed     (proposed),
     .too_many     (too_many),
     .read_start   (read_start),
-    .read_word    (read_word),
-    .read_slot    (read_slot),
     .answerable   (answerable),
     .prop_flit    (prop_flit),
+    .prop_load    (prop_load),
+    .prop_acked   (prop_acked),
     .tx_toggle    (tx_toggle),
     .tx_message   (tx_message),
     .maps         (maps),
