@@ -41,6 +41,12 @@ S1-S4  synthesis               see sizing record   n/a        n/a       n/a     
 24     GDS, not kept           n/a                 n/a        0         0        n/a             scan clock drivers at the groups' centres: port net 170.8 ps
 25     GDS, clean              +22.2 / 0           +13.7      0         0        61.2%           two scan clock drivers at the port: slew 72.9 ps
 26     GDS, clean              +28.9 / 0           +12.2      0         0        33,851 / 62.3%  49 spare clusters (931 cells); see *Release 2.0 of both levels*
+27     GDS, clean              +20.7 / 0           +13.6      0         0        33,907 / 62.3%  RTL of release 2.1 (Gray entry tags); scan clock split at 60 um
+28     GDS, not kept           n/a                 n/a        0         0        63.3%           PHY offsets budgeted from the edge at the pin (490 ps)
+29     GDS, not kept           +17.2 / 0           +13.7      0         0        62.5%           and 14% growth in the outline; sign-off: held inputs -7.2 ps
+29a    GDS, not kept           +22.7 / 0           +13.7      0         0        63.1%           the same at 480 ps
+29b    GDS, not kept           n/a                 n/a        0         0        n/a             run 29 with the D pins out of the shift hold repair: -4.4 ps hold
+29c    GDS, not kept           n/a                 n/a        0         0        n/a             run 29 with the held inputs' nets held: -15.5 ps setup
 =====  ======================  ==================  =========  ========  =======  ==============  =====================================================
 
 The records *Partition runs* and *Sizing of DESKEW_WORDS* in this folder give
@@ -61,6 +67,7 @@ M8     whole run, partition (run 25)  SIGNOFF PASS: setup +23.5 ps, hold +9.8 ps
 M9     whole run, partition (run 25)  SIGNOFF PASS with the top bench's test-mode case: setup +23.5 ps, hold +9.8 ps, mutants 96.7% and 100% (the top's bench alone 93.3%); recorded
 M10    whole run, partition (run 26)  bench, gatesim, coverage and mutants fail on align_fail_same_cycle_force_same (review row C-4, before the specification's correction); every other group passes; not kept
 M11    whole run, partition (run 26)  SIGNOFF PASS with spare cells: setup +30.9 ps, hold +9.6 ps, utilization 62.3%, mutants 96.7% and 100%; recorded
+M12    whole run, partition (run 27)  SIGNOFF PASS: setup +9.2 ps, hold +4.4 ps (shift, SS), utilization 62.3%, mutants 96.7% and 100% (the top's bench alone 93.3%); recorded
 =====  =============================  ===================================================================
 
 Top level ``lmr_top``
@@ -102,6 +109,16 @@ T30    GDS                     +21.0 (sign-off)    +16.8 shift  0         see S1
 T31    GDS, not kept           -6.4 (flow)         +24.5 (flow) 0         n/a      n/a             clock-slew fixes tried on a copy: slew passes, setup lost to x24 tree buffers
 T31b   GDS, not kept           -27.7 (flow)        +27.0 (flow) 0         n/a      n/a             x24 only on nets of six loads over 120 um
 T31c   GDS, not kept           +5.3 (flow)         +30.1 (flow) 0         n/a      n/a             no x24 rule; tree buffers 80 um apart: slew passes everywhere
+T31d   GDS, not kept           +5.3 (flow)         +30.1 (flow) 0         n/a      n/a             T31c's three fixes committed, on release 2.0's RTL: T31c again
+T32    clock tree, stopped     n/a                 n/a          n/a       n/a      n/a             mended repair and link RTL: the placer's repeaters on the scan clock net
+T32a   GDS, not kept           -92.0 (flow)        n/a          0         n/a      n/a             those taken off: THRESHOLD to the far engines' comparators
+T32b   GDS, not kept           +14.8 (flow)        +30.3 (flow) 0         n/a      n/a             a copy of THRESHOLD beside each engine (RTL)
+T33    GDS, not kept           -41.0 (flow)        +30.1 (flow) 0         n/a      n/a             partition run 27: three hold buffers on a count SRAM's read-to-write loop
+T33a   GDS, not kept           +17.0 (flow)        +30.1 (flow) 0         see S16a n/a             SRAM clocks fed three tree levels above their nearest leaf
+T33b   GDS, not kept           +19.8 (flow)        n/a          0         n/a      n/a             a BUFx12f at each partition's word clock pin: offsets -0.1 ps
+T33c   GDS, not kept           +22.1 (flow)        n/a          0         n/a      n/a             a BUFx4f there: offsets +1.6 ps in the flow's report
+T33d   GDS                     +18.1 (flow)        +18.7 (flow) 0         see S16  n/a             a BUFx6f there: offsets +4.2 ps in the flow's report
+T34    placement, stopped      n/a                 n/a          n/a       n/a      n/a             on partition run 29: no room for a spare cluster by an engine
 =====  ======================  ==================  ===========  ========  =======  ==============  =====================================================
 
 Runs S1 to S7 are the top's sign-off runs. The flow's own figures of T7 to
@@ -135,6 +152,8 @@ R3     both levels, --release, clean    clone of 2350f6f, stopped: partition PAS
 R4     both levels, --release, clean    make signoff from a clean clone of 7e78289: both SIGNOFF PASS at the release bars, every check passes; 6,033 s
 E1     whole run, ECO 1 on T27          SIGNOFF PASS (configuration lmr_top_eco1): 6 cells added, 2 removed, 30 nets rerouted, setup +20.2 ps, hold +7.7 ps (mode shift, BC); recorded
 S15    whole run, T30, after M11        SIGNOFF PASS with spare cells: setup +21.0 ps, hold +16.8 ps (mode shift, BC), IR 0.40%, power 59.6 mW, DRC and LVS clean, mutants 93.3% and 80%; recorded
+S16a   whole run, T33a, after M12      slack fails: output setup -11.1 ps at SS, u_mod1/phy_offset[33] to phy1_offset[33], four offset ports; the 22 groups that ran before it was stopped pass
+S16    whole run, T33d, after M12       SIGNOFF PASS: setup +4.4 ps (a PHY offset port, SS), hold +26.5 ps (func, TT) and +27.8 ps (shift, BC), IR 0.93%, power 60.3 mW, DRC and LVS clean, mutants 93.3% and 80%; recorded
 R6     both levels, --release, clean    make signoff from a clean clone of 6b611f3: both SIGNOFF PASS at the release bars; the project's checks pass but clock-slew (C7's figures); 5,390 s
 R5     three runs, --release, clean     make signoff from a clean clone of dcadd9c: partition, top of 1.3 and top with ECO 1 SIGNOFF PASS at the release bars, every check passes (C6's figures); 7,985 s
 =====  ===============================  ===================================================================
@@ -142,11 +161,33 @@ R5     three runs, --release, clean     make signoff from a clean clone of dcadd
 The record *Top-level runs* in this folder gives cause and fix of runs T7
 to T10, the record *ECO 1 of the top level* those of E1, the fix of
 review row C-3 made on T27's routed database, and the record *Release 2.0 of
-both levels* those of T28 to T30 and partition run 26. The hold column of
-T28 to T30 is mode shift at BC, the binding corner there.
+both levels* those of T28 to T30 and partition run 26, and the record
+*Release 2.1 of both levels* those of T31d to T34 and partition runs 27
+to 29c. The hold column of T28 to T30 is mode shift at BC, the binding
+corner there.
 
 Project checks
 --------------
+
+Run C8 is the project's checks of release 2.1 (``make checks``, in three
+streams of four threads, after S16) on the sign-off's netlists and
+parasitics of S16 and M12. Every check passes but clock-slew and clock-tree
+(``signoff/pending``).
+
+======================  =========================================================================
+check                   result (C8)
+======================  =========================================================================
+clock-tree              FAIL: core_clk insertion 638.8 ps (limit 600), the top's registers 586.2 to 638.8 ps; skew 75.2 ps (SS); word clocks 272.7 ps, 12.8 ps: pass
+flat-timing             func: setup +8.7 ps (SS), hold +16.6 ps (FF); shift: setup +238.0 ps, hold +32.4 ps (SS), +11.9 ps (FF): pass
+clock-slew              FAIL: partition port_buffer_scan_clk/Y 109.6 ps, u_word_clock_mux.u_mux/B1 110.6 ps (shift, SS), alone and in each copy of the flat session; every other pin within 80 ps
+scan                    8 partition chains, 40 top chains: pass; 102 and 506 spare flops with a tied clock outside them
+shift-hold              the flat proof of the hold cuts in mode shift: pass at both levels
+xcheck                  pass at both levels, three seeds
+gray-bus                pass at SS and FF, every partition: at most 152.4 ps, spread 97.5 ps (SS)
+slvt                    partition 9.4%, top 9.7%, block 9.5%: pass
+block-floorplan         676.08 x 169.02 um, aspect 4.00, channels 10.53 to 10.96 um: pass
+idle-power              C8IDLE
+======================  =========================================================================
 
 Run C7 is the project's checks of release 2.0 (``make checks``, in three
 streams of four threads, 1,723 s, beside the end of S15) on the sign-off's

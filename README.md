@@ -13,58 +13,61 @@ and one partition `lmr_mod`, hardened once and placed four times.
 
 ![The spare clusters of the top level, hatched, with the partitions and SRAMs as outlines](doc/img/lmr_top_spares.png)
 
-The pictures in `doc/img/` are written by the flows' picture scripts (`flow/lmr_top/image.tcl`, `flow/lmr_mod/image.tcl`) from the final layouts of release 2.0 (T30 and partition run 26); `lmr_top_spares.png` and `lmr_mod_spares.png` show each level's 49 spare clusters alone.
+The pictures in `doc/img/` are written by the flows' picture scripts (`flow/lmr_top/image.tcl`, `flow/lmr_mod/image.tcl`) from the final layouts of release 2.1 (T33d and partition run 27); `lmr_top_spares.png` and `lmr_mod_spares.png` show each level's spare clusters alone (49 at the top, 51 in the partition).
 
-**Status (release 2.0).** Release 2.0 is a new base with the function of
-release 1.4: ECO 1 is now in `rtl/` and its six cases are the run
-`wclk_stop` of the top's bench. Both levels are laid out again from the RTL
-and carry spare cells for metal-only changes (49 clusters of 19 cells in each
-level, the specification's section "Spare cells"). The partition `lmr_mod`
-and the top level `lmr_top` pass the whole sign-off of the machine's
-`signoff` command, SIGNOFF PASS each, in the working checkout (M11 and S15,
-recorded in `runs/signoff.csv`) and at the release bars from a clean
-checkout (run R6, below). The project's checks (run C7) pass but one: the
-clock-slew check finds three nets over the constraints' 80 ps clock-path
-limit on the new layouts, listed in `signoff/pending` and under "Open"
-below, so release 2.0 is not signed off in full. The top's sign-off times
-mode shift through the partition's shift-mode views (corners WC, TC and BC)
-and mode func through its function-mode views (SS, TT, FF). The table gives
-each target against its measured figure with the run that measured it; every
-figure comes from the layouts that the flows build from the design files of
-commit `6b611f3` (partition run 26, top T30). The runs are recorded in
-`runs/` (`runs/release-2.0.rst` compares each figure with release 1.4's), with
-short excerpts of the sign-off reports and the worst paths of each level,
-mode and binding corner in `runs/excerpts/`.
+**Status (release 2.1).** Release 2.1 mends four faults of release 2.0 in
+the repair, the link's idle entry and the elastic buffer, each with a bench
+case that failed on release 2.0 and passes now, and lays both levels out
+once more, with the clock-path transition fixes that release 2.0 left open.
+The partition `lmr_mod` and the top level `lmr_top` pass the whole sign-off
+of the machine's `signoff` command, SIGNOFF PASS each, in the working
+checkout (M12 and S16, recorded in `runs/signoff.csv`). The project's checks
+(run C8) pass but two: the clock-slew check finds one net of the partition
+over the constraints' 80 ps clock-path limit, and the clock-tree check finds
+the core clock's insertion through the hierarchy at 638.8 ps against the
+specification's 600 ps. Both are listed in `signoff/pending` and under
+"Open" below, so release 2.1 is not signed off in full, and no release run
+from a clean checkout was made for it. The top's sign-off times mode shift through the
+partition's shift-mode views (corners WC, TC and BC) and mode func through
+its function-mode views (SS, TT, FF). The table gives each target against
+its measured figure with the run that measured it; every figure comes from
+the layouts that the flows build from the design files of commit `3ce23e6`
+(partition run 27, top T33d). The runs are recorded in `runs/`
+(`runs/release-2.1.rst` gives the faults, the layout runs and each figure
+beside release 2.0's), with short excerpts of the sign-off reports and the
+worst paths of each level, mode and binding corner in `runs/excerpts/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| flit throughput | 1,024 bits per core cycle | 1,024 | M11, S15 (workload run) |
-| bits compared | 1,088 per word cycle | 1,088 | M11, S15 (workload run) |
-| setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +30.9 ps; top +21.0 ps (mode func, SS), +82.4 ps (mode shift, WC) | M11, S15 |
-| hold at SS and FF | slack >= 0 | partition +9.6 ps; top +24.1 ps (mode func, FF), +16.8 ps (mode shift, BC, through the partition's shift-mode views) | M11, S15 |
-| flat timing across the hierarchy | slack >= 0 | mode func: setup +21.3 ps (SS), hold +16.0 ps (FF); mode shift: setup +232.7 ps (SS), hold +30.1 ps (SS) and +7.5 ps (FF) | C7 |
-| core_clk insertion / skew | <= 600 ps through the hierarchy / <= 100 ps | insertion 589.4 ps at SS; skew across partitions and top 81.2 ps at SS, 58.7 ps at FF | C7 |
-| word clock insertion / skew | <= 350 ps / <= 80 ps | 261.9 ps from the partition pin; 17.8 ps at SS | C7 |
-| clock-path transition | 80 ps at every tree pin (the constraints' limit) | **missed**: top `scan_clock_root_1/A` 93.4 ps (mode shift, SS), `clkbuf_6_0__f__06057_/A` 83.3 ps (mode func, SS), partition `u_core_clock_mux.u_mux/B1` 80.7 ps (mode shift, SS); every other pin within the limit | C7 |
-| word clock stopped outside idle (the interface specification's bound) | flit 0 within 2 x 531 + 64 = 1,126 cycles without a word reset, 595 with one, plus the partner's answers (the bench allows 1,510 and 787) | 230 to 305 cycles in the six `wclk_stop` cases; 232 to 864 cycles in the `align_fail` cases, a forced alignment during a stop adding one attempt | bench runs `wclk_stop` and `align_fail`, M11, S15 (RTL and gate-level runs) |
-| Gray pointer buses | <= 700 ps, <= 250 ps spread | at most 146.9 ps delay, 92.8 ps spread at SS, flat, every partition (pass) | C7 (Gray-bus check) |
-| idle power | <= 15% of full load | 2.4% (2.06 of 86.66 mW in C7; standard cells at TT, SRAMs listed apart) | C7 |
-| SLVT share | <= 25% of cells | partition 9.4%, top 6.6%, block 8.8% | C7 |
-| cells | about 110,000, partition about 24,000 | 111,735 logic cells through the hierarchy; partition 23,660 (33,851 placed, 931 of them spares); top 41,636 placed (931 spares) | S15, M11 |
-| partition utilization, aspect | 58% +/- 5 points, about 2:1 | 62.3% after routing (cells, taps and spares over the core); core 134.46 x 66.96 um (2.01:1) | run 26, M11 |
-| die area (specification's goals) | partition <= 9,700 um2, block <= 116,000 um2 | partition 9,443 um2, block 113,542 um2 | M11, S15 |
-| block aspect, channels | about 4:1, <= 12 um | 673.9 x 168.5 um (4.0:1), channels within 12 um | C7 |
-| layers | partition M1-M5, top M1-M7 | partition routed on M2-M5, top on M2-M7 | M11, S15 |
-| static IR drop | 3% per rail (partition 1.0%, top 2.0%) | partition 0.07%, top 0.40% | M11, S15 |
-| DRC, LVS | clean | both levels clean | M11, S15 |
-| scan | every chain shifts | 8 partition chains (the 545 falling-edge capture flops lead chains 0 to 5), 40 top chains pass on the final netlists; the 490 spare flops with a tied clock join no chain; the flat shift-hold proof passes at both levels | C7 |
-| four-state run | no control output unknown after reset | pass at both levels | C7 |
-| coverage | 90% lines and branches | partition: both benches 99.3% / 98.9%; top 98.4% / 96.7% | M11, S15 |
-| mutants | 85% of 30, 70% of 20 control | partition 96.7% / 100% with both benches; top 93.3% / 80%; seven survivors proved equivalent by `make mutants-equivalence`, one listed with its reason in `tb/README.rst` | M11, S15 |
+| flit throughput | 1,024 bits per core cycle | 1,024 | M12, S16 (workload run) |
+| bits compared | 1,088 per word cycle | 1,088 | M12, S16 (workload run) |
+| setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +9.2 ps; top +4.4 ps (mode func, SS, a PHY offset port), +67.1 ps (mode shift, WC) | M12, S16 |
+| hold at SS and FF | slack >= 0 | partition +4.4 ps (mode shift, SS); top +26.5 ps (mode func, TT), +27.8 ps (mode shift, BC, through the partition's shift-mode views) | M12, S16 |
+| flat timing across the hierarchy | slack >= 0 | mode func: setup +8.7 ps (SS), hold +16.6 ps (FF); mode shift: setup +238.0 ps (SS), hold +32.4 ps (SS) and +11.9 ps (FF) | C8 |
+| core_clk insertion / skew | <= 600 ps through the hierarchy / <= 100 ps | **missed**: insertion 638.8 ps at SS (the top's registers 586.2 to 638.8 ps, the partitions' 563.5 to 579.2 ps); skew across partitions and top 75.2 ps at SS (`signoff/pending`, row clock-tree) | C8 |
+| word clock insertion / skew | <= 350 ps / <= 80 ps | 272.7 ps from the partition pin; 12.8 ps at SS | C8 |
+| clock-path transition | 80 ps at every tree pin (the constraints' limit) | **missed** in the partition in mode shift at SS: the scan clock port's buffer net, 109.6 ps at its output and 110.6 ps at `u_word_clock_mux.u_mux/B1`, in each copy (`signoff/pending`, row clock-slew); every other tree pin within the limit, release 2.0's three nets among them | C8 |
+| word clock stopped outside idle (the interface specification's bound) | flit 0 within 2 x 531 + 64 = 1,126 cycles without a word reset, 595 with one, plus the partner's answers (the bench allows 1,510 and 787) | 230 to 305 cycles in the six `wclk_stop` cases; 232 to 864 cycles in the `align_fail` cases, a forced alignment during a stop adding one attempt | bench runs `wclk_stop` and `align_fail`, M12, S16 (RTL and gate-level runs) |
+| repair analysis (the specification's unit table) | 517 cycles per module, 510 of them in read slots | `SWEEP_DONE` 531 cycles after the `HOME_CODE` load with one module, 2,082 with four (the bench allows 574 and 2,104) | bench run `sweep`, S16 |
+| elastic buffer entries (the specification's section "Elastic buffer") | data and tag each <= 300 ps to the read registers, the tag register's paths <= 360 ps | met in the sign-off's timing at every corner; no mixed word and every read past the margin flagged in the drift cases with the entry delay model | M12, `make bench` |
+| Gray pointer buses | <= 700 ps, <= 250 ps spread | at most 152.4 ps delay, 97.5 ps spread at SS, flat, every partition (pass) | C8 (Gray-bus check) |
+| idle power | <= 15% of full load | 2.5% (2.22 of 89.11 mW; standard cells at TT, SRAMs listed apart) | C8 |
+| SLVT share | <= 25% of cells | partition 9.4%, top 9.7%, block 9.5% | C8 |
+| cells | about 110,000, partition about 24,000 | 112,865 logic cells through the hierarchy; partition 23,783 (33,907 placed, 969 of them spares); top 42,432 placed (931 spares) | S16, M12 |
+| partition utilization, aspect | 58% +/- 5 points, about 2:1 | 62.3% after routing (cells, taps and spares over the core); core 134.19 x 67.50 um (1.99:1) | run 27, M12 |
+| die area (specification's goals) | partition <= 9,700 um2, block <= 116,000 um2 | partition 9,498 um2, block 114,271 um2 | M12, S16 |
+| block aspect, channels | about 4:1, <= 12 um | 676.1 x 169.0 um (4.0:1), channels 10.5 to 11.0 um | C8 |
+| layers | partition M1-M5, top M1-M7 | partition routed on M2-M5, top on M2-M7 | M12, S16 |
+| static IR drop | 3% per rail (partition 1.0%, top 2.0%) | partition 0.08%, top 0.93% | M12, S16 |
+| DRC, LVS | clean | both levels clean | M12, S16 |
+| scan | every chain shifts | 8 partition chains (the falling-edge capture flops lead chains 0 to 5), 40 top chains pass on the final netlists; the 506 spare flops with a tied clock join no chain; the flat shift-hold proof passes at both levels | C8 |
+| four-state run | no control output unknown after reset | pass at both levels | C8 |
+| coverage | 90% lines and branches | partition: both benches 99.3% / 98.9%; top 98.7% / 97.1% | M12, S16 |
+| mutants | 85% of 30, 70% of 20 control | partition 96.7% / 100% with both benches (the top's bench alone 93.3%); top 93.3% / 80%; six survivors proved equivalent by `make mutants-equivalence`, two listed with their reasons in `tb/README.rst` (the repair's start, whose proof is undecided on this RTL, and the search lane) | M12, S16 |
 
 The sign-off reports `clock_latency_ns` as the largest mean clock arrival
-at the top's own port registers over every clock, mode and corner. In S15
-its 0.796 ns is `scan_clk` in mode shift at WC (mean over the 16 scan port
+at the top's own port registers over every clock, mode and corner. In S16
+its 0.848 ns is `scan_clk` in mode shift at WC (mean over the 16 scan port
 registers), which reaches the top's registers from its west-edge port
 through seven repeaters, the core clock multiplexer, the three delay buffers
 and the core tree; the specification sets no limit on the scan clock's
@@ -72,6 +75,80 @@ insertion. It is not a `core_clk` figure; `core_clk`'s insertion is in the
 table.
 
 ## What is closed and what is open
+
+Closed in release 2.1 (`runs/release-2.1.rst`, M12, S16 and C8 in
+`runs/runs.rst`):
+
+- **A proposal after a declined one**: the link's compares of the flit
+  number with N-2 and N are held low until they describe the N now loaded,
+  so a `REPAIR_ACK` in the first cycles of a new proposal no longer loads its
+  map at the declined proposal's flit. Case
+  `repair_next_proposal_after_decline` (run `repair`) steps the next
+  proposal's acceptance and answer around the declined flit.
+- **`IDLE_ENTER` in the hold of an acknowledged proposal**: the stop for
+  idle waits for flit M, and flits N to M-1 follow the hold's SDM on the new
+  map. Cases `idle_enter_in_hold_*` (run `idle`). An AM at flit N of an
+  unanswered proposal is still the partner's stop.
+- **The repair's analysis time**: each engine scans its module's 255 count
+  words in back-to-back two-cycle slots and compares them with a copy of
+  `THRESHOLD` beside it, 517 cycles per module (the specification's figure
+  now, 510 of them in read slots): `SWEEP_DONE` 531 cycles after the
+  `HOME_CODE` load with one module and 2,082 with four (8,210 and 32,798 in
+  release 2.0). Cases `sweep_repair_analysis_time_*` (run `sweep`).
+- **The elastic buffer's tag and data**: each entry has a 3-bit Gray tag
+  that steps half a word after its write and half a word before its next
+  write, and the crossing's constraints bound data and tag at 300 ps, so a
+  read that finds its lap held takes settled data (the specification's
+  section "Elastic buffer" derives the margins, at least 2 ns of wander each
+  way). The partition bench's entry delay model and its two drift cases show
+  the race on release 2.0's RTL (175 mixed words each way) and none now.
+- **Clock-path transition**: the three fixes of the T31c trial are in the
+  flow (repeaters of the top's clock repair join the group of their region,
+  tree buffers 80 um apart, the partition's scan clock nets split above
+  60 um). The three nets that failed release 2.0's clock-slew check are
+  within the limit (C8); a new one fails (Open).
+- **Documents**: the interface and the integration notes state the limit of
+  a word clock stop outside idle (at least 8 word cycles, or a word reset),
+  correct four passages that disagreed with the RTL, and close fourteen
+  rules that the interface had left open.
+
+Open in release 2.1:
+
+- **No clean-checkout release run**: both levels pass the sign-off in the
+  working checkout (M12, S16), and the project's checks ran there (C8), but
+  `make signoff SIGNOFF_ARGS=--release` was not run from a fresh clone of
+  this release's commit. The hand-off views and reports in `doc/views/`
+  and `doc/reports/` were written in release mode from a fresh clone of
+  `3ce23e6` (V7), whose final layouts are byte-equal to those of M12 and S16,
+  and `make views-check` passed on them in modes func and shift at SS and FF.
+- **Thin margins**: the top's worst setup path is a PHY offset port at
+  +4.4 ps (S16), since the partition budgets those outputs from its
+  registers' mean clock arrival, about 280 ps looser than the top's 400 ps
+  from its port can give (the integration notes, "PHY interface timing").
+  Budgeting them from the partition's pin (runs 28 to 29c) moved the offset
+  registers away from the held configuration inputs, whose function-mode
+  bound the hold repair in mode shift then broke, because that session reads
+  the shift constraints alone. A hold repair that sees both modes is the fix
+  that was not made. The partition's hold in mode shift is +4.4 ps at SS.
+  The M12 and S16 runs were made in a second working tree of the repository,
+  where the sign-off finds no lock to compare (its lock group reads N/A);
+  `signoff lock` passes in the main working tree on the same files.
+- **Mutant survivors without a proof**: the repair's start taken in every
+  state (survivor 107), whose proof is undecided on this RTL, and the search
+  lane following the map in data mode (survivor 108), both listed in
+  `tb/README.rst`. `make mutants-equivalence` fails on the first.
+- **Clock-path transition** (`signoff/pending`, row clock-slew): in the
+  partition, the scan clock port's BUFx2 drives two scan clock drivers, the
+  word clock multiplexer's scan input and one more buffer, 109.6 to 110.6 ps
+  at SS in mode shift (limit 80 ps). Splitting the scan clock nets at 60 um,
+  which closed release 2.0's miss at the core clock multiplexer, put another
+  driver on that net.
+- **Core clock insertion** (`signoff/pending`, row clock-tree): 638.8 ps at
+  SS through the hierarchy against 600 ps (release 2.0: 589.4 ps). The
+  top's registers arrive 586.2 to 638.8 ps, about 80 ps later than in
+  release 2.0, with the top's tree buffers 80 um apart in place of 100; the
+  partitions' registers arrive 563.5 to 579.2 ps, and the skew (75.2 ps) is
+  within its limit. Not yet traced to its branches.
 
 Closed in release 2.0 (`runs/release-2.0.rst`, M11, S15 and C7 in
 `runs/runs.rst`):
@@ -121,26 +198,9 @@ Closed in release 2.0 (`runs/release-2.0.rst`, M11, S15 and C7 in
   repair stops at its 30 ps margin, and in release 2.0 that path has
   +108.8 ps.
 
-Open in release 2.0:
-
-- **Clock-path transition** (`signoff/pending`, row clock-slew): the
-  project's clock-slew check fails on three nets of the new layouts, against
-  the constraints' 80 ps limit at SS. At the top, the scan clock port's
-  buffer drives 137 um to the first repeater of the scan clock line (93.4 ps
-  in mode shift), since that repeater and the next legalize outside the west
-  region, and a count gate tree buffer drives six buffers over 140 um
-  (83.3 ps). In the partition, the scan clock reaches the core clock
-  multiplexer at 80.7 ps. Release 1.4 had no pin over the limit. A scratch
-  copy (T31) with repeaters that join the west region's group, a stronger
-  driver on tree nets over 100 um and the partition's scan clock drivers
-  split at 60 um passed the check everywhere (worst 76.1 ps), but its nine
-  stronger tree buffers cost the top's setup (-6.4 ps in the flow's report).
-  With tree buffers 80 um apart in place of the stronger ones (T31c) the
-  check passed too, with setup +5.3 ps in the flow's report (T30: +23.6 ps).
-  None of it is in this release's layouts (`runs/release-2.0.rst`).
-- The core clock's insertion rose to 589.4 ps (limit 600) and its skew to
-  81.2 ps at SS (within the 85 ps this release was to hold), since the
-  partitions' trees grew about 12 ps around the spare clusters.
+Open in release 2.0, and now: the clock-path transition (its three nets
+closed in 2.1, a new one open, above) and the core clock insertion, which
+rose from 589.4 ps in release 2.0 to 638.8 ps in 2.1 (above).
 
 Closed in release 1.4 (`runs/lmr_top_eco1.rst`, E1 and C6 in
 `runs/runs.rst`), built from the commit tagged `v1.4`:
@@ -377,6 +437,29 @@ were still running in that checkout when release 1.1 was written; its results
 
 ## Release notes
 
+### 2.1
+
+- Four faults of release 2.0 mended in the RTL, each with a bench case that
+  failed on 2.0: a proposal after a declined one (`lmr_link`, `lmr_repair`),
+  `IDLE_ENTER` in the hold of an acknowledged proposal (`lmr_link`), the
+  repair's analysis time (`lmr_count_engine`, `lmr_repair`, now 517 cycles
+  per module), and the elastic buffer's tag, which now qualifies its data
+  (`lmr_elastic_buffer`, a 3-bit Gray tag per entry, data and tag bounded at
+  300 ps).
+- `make bench` also runs the partition bench in both simulators, with the
+  entry delay model (`tb/lmr_entry_delay.sv`) that shows the elastic
+  buffer's race between tag and data.
+- Both levels laid out again: the partition with the new buffer (run 27),
+  the top with the three clock-path transition fixes of T31c, a copy of
+  `THRESHOLD` beside each engine, SRAM clocks fed three tree levels up, and
+  a BUFx6f at each partition's word clock pin (T33d).
+- Documents: the limit on a word clock stop outside idle, four passages
+  corrected, fourteen rules added to the interface; the specification's
+  sections "Elastic buffer" and the repair's row of the unit table follow
+  the new RTL.
+- Not signed off in full: the project's clock-slew and clock-tree checks
+  fail (`signoff/pending`). Both levels pass the machine's sign-off.
+
 ### 2.0
 
 - A new base: the RTL and bench of release 1.4 (ECO 1 applied to `rtl/` and
@@ -489,7 +572,7 @@ sign-off command's early checks on both levels. Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | all testbench runs in both simulators |
+| `make bench` | every run of the top's bench and the partition bench in both simulators, the partition bench with its entry delay model (`tb/lmr_entry_delay.sv`) |
 | `make model` | the two protocol models (Murphi, outside CI) |
 | `make mod-final mod-views` | the partition to GDS, LEF and Liberty at SS and FF |
 | `make top-place` | the top level through placement |
@@ -521,4 +604,4 @@ holds everything that names them.
 | `checks/`, `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
-| `eco/` | the stages of an engineering change on a routed top (`eco.mk`, `apply_edits.tcl`), and the record of ECO 1 (`word_clock_stop/`) |
+| `eco/` | the stages of an engineering change on a routed top (`eco.mk`, `apply_edits.tcl`), and the record of ECO 1 (`word_clock_stop/`, patches to the RTL and bench of release 1.3, which run at the commit tagged `v1.3`; ECO 1's own stage file is at the commit tagged `v1.4`) |
