@@ -191,7 +191,7 @@ clock-path transition, worst        93.4 ps (missed)       110.6 ps (missed)    
                                                                                   clock port buffer now drives one more driver
 Gray pointer bus, SS                146.9 / 92.8 ps        152.4 / 97.5 ps        small
 SLVT share, partition / top         9.4% / 6.6%            9.4% / 9.7%            the top's new comparators and repair
-idle power                          2.4%                   2.5%                   small (V7's report: 2.22 of 89.11 mW)
+idle power                          2.4%                   2.5%                   small (2.21 of 88.14 mW)
 ==================================  =====================  =====================  ===================================================
 
 What went unchecked: no release run from a clean checkout; the partition

@@ -170,7 +170,7 @@ Project checks
 --------------
 
 Run C8 is the project's checks of release 2.1 (``make checks``, in three
-streams of four threads, after S16) on the sign-off's netlists and
+streams of four threads, 2,527 s, after S16) on the sign-off's netlists and
 parasitics of S16 and M12. Every check passes but clock-slew and clock-tree
 (``signoff/pending``).
 
@@ -186,7 +186,7 @@ xcheck                  pass at both levels, three seeds
 gray-bus                pass at SS and FF, every partition: at most 152.4 ps, spread 97.5 ps (SS)
 slvt                    partition 9.4%, top 9.7%, block 9.5%: pass
 block-floorplan         676.08 x 169.02 um, aspect 4.00, channels 10.53 to 10.96 um: pass
-idle-power              C8IDLE
+idle-power              2.21 of 88.14 mW at TT, 2.5% (limit 15%): pass
 ======================  =========================================================================
 
 Run C7 is the project's checks of release 2.0 (``make checks``, in three

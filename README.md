@@ -51,7 +51,7 @@ worst paths of each level, mode and binding corner in `runs/excerpts/`.
 | repair analysis (the specification's unit table) | 517 cycles per module, 510 of them in read slots | `SWEEP_DONE` 531 cycles after the `HOME_CODE` load with one module, 2,082 with four (the bench allows 574 and 2,104) | bench run `sweep`, S16 |
 | elastic buffer entries (the specification's section "Elastic buffer") | data and tag each <= 300 ps to the read registers, the tag register's paths <= 360 ps | met in the sign-off's timing at every corner; no mixed word and every read past the margin flagged in the drift cases with the entry delay model | M12, `make bench` |
 | Gray pointer buses | <= 700 ps, <= 250 ps spread | at most 152.4 ps delay, 97.5 ps spread at SS, flat, every partition (pass) | C8 (Gray-bus check) |
-| idle power | <= 15% of full load | 2.5% (2.22 of 89.11 mW; standard cells at TT, SRAMs listed apart) | C8 |
+| idle power | <= 15% of full load | 2.5% (2.21 of 88.14 mW; standard cells at TT, SRAMs listed apart) | C8 |
 | SLVT share | <= 25% of cells | partition 9.4%, top 9.7%, block 9.5% | C8 |
 | cells | about 110,000, partition about 24,000 | 112,865 logic cells through the hierarchy; partition 23,783 (33,907 placed, 969 of them spares); top 42,432 placed (931 spares) | S16, M12 |
 | partition utilization, aspect | 58% +/- 5 points, about 2:1 | 62.3% after routing (cells, taps and spares over the core); core 134.19 x 67.50 um (1.99:1) | run 27, M12 |
