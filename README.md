@@ -121,6 +121,8 @@ Open in release 2.1:
   and `doc/reports/` were written in release mode from a fresh clone of
   `3ce23e6` (V7), whose final layouts are byte-equal to those of M12 and S16,
   and `make views-check` passed on them in modes func and shift at SS and FF.
+  A clean-checkout run of the landing checks (`.ci/run`, with an empty
+  HOME) passed on `47160a9` in 23.8 minutes.
 - **Thin margins**: the top's worst setup path is a PHY offset port at
   +4.4 ps (S16), since the partition budgets those outputs from its
   registers' mean clock arrival, about 280 ps looser than the top's 400 ps
