@@ -91,14 +91,23 @@ VARIANTS = {
         "sources": ["rtl/top/lmr_top_pkg.sv", "rtl/top/lmr_sb_tx.sv"],
         "miter": "sweep_done_read_miter",
     },
-    # The repair takes the scheduler's start in every state but the module pick. That changes nothing
-    # unless a start comes while the repair is active, so the proof shows that it never does.
+    # The repair takes the scheduler's start in every state but the module pick, where the pick's own
+    # update of modules_q keeps priority. The proof also shows that the start never comes while the
+    # repair is active, and fails once the receiver takes SWEEP_REQ during a repair.
     "repair_start": {
-        "files": [],
+        "files": [("rtl/top/lmr_repair.sv", [rename("lmr_repair"),
+                                             ("      case (state_q)\n",
+                                              "      if (start && state_q != R_PICK) begin\n"
+                                              "        modules_q <= start_modules;\n"
+                                              "      end\n\n"
+                                              "      case (state_q)\n")])],
         "sources": ["rtl/top/lmr_top_pkg.sv"] + GATE_SOURCES + ["rtl/top/lmr_sb_rx.sv", "rtl/top/lmr_scheduler.sv",
                                                                  "rtl/top/lmr_repair.sv"],
         "miter": "repair_start_miter",
-        "abstract": True,
+    },
+    "repair_start_unguarded": {
+        "same": "repair_start",
+        "parameters": {"REPAIR_GUARD": 0},
     },
 }
 
