@@ -25,12 +25,10 @@ python3 "$here/mutate.py" "$variant" "$root" "$work" > "$work/variant.txt" \
 sources=()
 parameters=""
 top=""
-engine=sequential
 while read -r kind name value; do
   case $kind in
     source) sources+=("$name") ;;
     top) top=$name ;;
-    engine) engine=$name ;;
     parameter) parameters+=" -G $name=$value" ;;
   esac
 done < "$work/variant.txt"
@@ -64,20 +62,13 @@ if ! timeout "$seconds" yosys -q -l "$work/miter.log" "$work/miter.ys" > /dev/nu
 fi
 echo "mutant equivalence: miter $(head -1 "$work/miter.aig")"
 
-# Prove the miter's one output constant. A miter of two copies takes ABC's sequential equivalence
-# (signal correspondence, induction, then property directed reachability). A miter that flags the
-# condition under which a mutant could differ is first cut to the registers that the property needs
-# (gate-level abstraction, whose cut points become free inputs, so a proof of the abstraction holds for
-# the whole miter), then proved by property directed reachability. Only "Networks are equivalent" or
-# "Property proved" passes: a counterexample, an undecided proof, a time-out or a crash fails.
-echo "mutant equivalence: proving ($engine), limit $seconds s"
+# Prove the miter's one output constant by ABC's sequential equivalence (signal correspondence,
+# induction, then property directed reachability) on the whole miter, with no cut. Only "Networks are
+# equivalent" or "Property proved" passes: a counterexample, an undecided proof, a time-out or a
+# crash fails.
+echo "mutant equivalence: proving, limit $seconds s"
 start=$(date +%s)
-if [ "$engine" = abstract ]; then
-  abstraction=$(( seconds / 3 ))
-  script="read_aiger $work/miter.aig; print_stats; scorr; &get; &gla -T $abstraction; &gla_derive; &put; print_stats; pdr -T $seconds"
-else
-  script="read_aiger $work/miter.aig; print_stats; dprove -v -T $seconds"
-fi
+script="read_aiger $work/miter.aig; print_stats; dprove -v -T $seconds"
 # Run it inside the work folder, where the prover may leave files of its own
 (cd "$work" && timeout $(( seconds * 2 )) yosys-abc -c "$script") > "$work/proof.log" 2>&1
 status=$?
@@ -87,9 +78,7 @@ if [ $status -eq 0 ] && grep -qE '^(Networks are equivalent|Property proved)' "$
   echo "mutant equivalence: PROVED, $variant changes no output ($elapsed s)"
   exit 0
 fi
-if [ "$engine" = abstract ] && grep -qiE 'output .* asserted' "$work/proof.log"; then
-  echo "mutant equivalence: UNDECIDED, $variant, a counterexample of the abstraction only ($elapsed s), log $work/proof.log"
-elif grep -qiE 'not equivalent|output .* (failed|asserted)|counter-?example' "$work/proof.log"; then
+if grep -qiE 'not equivalent|output .* (failed|asserted)|counter-?example' "$work/proof.log"; then
   echo "mutant equivalence: NOT EQUIVALENT, $variant changes an output ($elapsed s), log $work/proof.log"
 else
   echo "mutant equivalence: UNDECIDED, $variant, exit $status ($elapsed s), log $work/proof.log"

@@ -146,8 +146,6 @@ def main():
     print(f"top {spec['miter']}")
     for name, value in spec.get("parameters", {}).items():
         print(f"parameter {name} {value}")
-    if spec.get("abstract"):
-        print("engine abstract")
 
 
 main()
