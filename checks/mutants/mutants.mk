@@ -21,10 +21,13 @@ mutants-equivalence:
 	[ $$failed -eq 0 ]
 
 # The same change one writer state later, and the pointer synchronizer's mutant with seven word
-# clock edges in a core cycle, are not equivalent, and the proofs must say so
+# clock edges in a core cycle, are not equivalent, and the proofs must say so. The repair's proof
+# must fail once its receiver takes SWEEP_REQ during a repair.
 mutants-selftest:
 	@$(MUTANTS_ROOT)/checks/expect_failure.sh $(MUTANTS_BUILD)/selftest \
 	  "mutant equivalence, the write count in the wait for the reader to start" "NOT EQUIVALENT, wait_start" \
 	    "cd $(MUTANTS_ROOT) && $(MUTANTS_DIR)/equivalence.sh wait_start $(MUTANTS_BUILD)/wait_start $(MUTANTS_SECONDS)" \
 	  "mutant equivalence, the pointer synchronizer with a fast word clock" "NOT EQUIVALENT, pointer_sync_bit_fast" \
-	    "cd $(MUTANTS_ROOT) && $(MUTANTS_DIR)/equivalence.sh pointer_sync_bit_fast $(MUTANTS_BUILD)/pointer_sync_bit_fast $(MUTANTS_SECONDS)"
+	    "cd $(MUTANTS_ROOT) && $(MUTANTS_DIR)/equivalence.sh pointer_sync_bit_fast $(MUTANTS_BUILD)/pointer_sync_bit_fast $(MUTANTS_SECONDS)" \
+	  "mutant equivalence, the repair's start with SWEEP_REQ taken during a repair" "NOT EQUIVALENT, repair_start_unguarded" \
+	    "cd $(MUTANTS_ROOT) && $(MUTANTS_DIR)/equivalence.sh repair_start_unguarded $(MUTANTS_BUILD)/repair_start_unguarded $(MUTANTS_SECONDS)"
