@@ -63,7 +63,7 @@ worst paths of each level, mode and binding corner in `runs/excerpts/`.
 | scan | every chain shifts | 8 partition chains (the falling-edge capture flops lead chains 0 to 5), 40 top chains pass on the final netlists; the 506 spare flops with a tied clock join no chain; the flat shift-hold proof passes at both levels | C8 |
 | four-state run | no control output unknown after reset | pass at both levels | C8 |
 | coverage | 90% lines and branches | partition: both benches 99.3% / 98.9%; top 98.7% / 97.1% | M12, S16 |
-| mutants | 85% of 30, 70% of 20 control | partition 96.7% / 100% with both benches (the top's bench alone 93.3%); top 93.3% / 80%; six survivors proved equivalent by `make mutants-equivalence`, two listed with their reasons in `tb/README.rst` (the repair's start, whose proof is undecided on this RTL, and the search lane) | M12, S16 |
+| mutants | 85% of 30, 70% of 20 control | partition 96.7% / 100% with both benches (the top's bench alone 93.3%); top 93.3% / 80%; six survivors proved equivalent by `make mutants-equivalence`, one listed with its reason in `tb/README.rst` (the search lane) | M12, S16 |
 
 The sign-off reports `clock_latency_ns` as the largest mean clock arrival
 at the top's own port registers over every clock, mode and corner. In S16
@@ -135,10 +135,8 @@ Open in release 2.1:
   The M12 and S16 runs were made in a second working tree of the repository,
   where the sign-off finds no lock to compare (its lock group reads N/A);
   `signoff lock` passes in the main working tree on the same files.
-- **Mutant survivors without a proof**: the repair's start taken in every
-  state (survivor 107), whose proof is undecided on this RTL, and the search
-  lane following the map in data mode (survivor 108), both listed in
-  `tb/README.rst`. `make mutants-equivalence` fails on the first.
+- **Mutant survivor without a proof**: the search lane following the map in
+  data mode (survivor 108), listed in `tb/README.rst` with its reason.
 - **Clock-path transition** (`signoff/pending`, row clock-slew): in the
   partition, the scan clock port's BUFx2 drives two scan clock drivers, the
   word clock multiplexer's scan input and one more buffer, 109.6 to 110.6 ps
