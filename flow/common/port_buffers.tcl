@@ -5,13 +5,25 @@
 # earlier buffer a repair took away, can be left on the port net itself.
 # Each input port whose net has a load other than a buffer or an inverter
 # gets a buffer (LMR_PORT_BUFFER) beside its pin, which then drives all the
-# old loads. The clock ports (LMR_PORT_BUFFER_SKIP) keep the tree's own
-# buffers. The cells are legalized by the detailed placement that follows.
+# old loads; a port named in LMR_PORT_BUFFER_MASTERS (port:master pairs) gets
+# that master instead. The clock ports (LMR_PORT_BUFFER_SKIP) keep the tree's
+# own buffers. The cells are legalized by the detailed placement that follows.
 
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(LMR_PORT_BUFFER)]
 if {$master eq "NULL"} {
   error "port buffers: no master $::env(LMR_PORT_BUFFER)"
+}
+set masters {}
+if {[info exists ::env(LMR_PORT_BUFFER_MASTERS)]} {
+  foreach pair $::env(LMR_PORT_BUFFER_MASTERS) {
+    lassign [split $pair :] port name
+    set named [[ord::get_db] findMaster $name]
+    if {$named eq "NULL"} {
+      error "port buffers: no master $name for port $port"
+    }
+    dict set masters $port $named
+  }
 }
 set count 0
 foreach bterm [$block getBTerms] {
@@ -27,7 +39,11 @@ foreach bterm [$block getBTerms] {
   }
   if {!$direct} continue
   set stem port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
-  set buffer [odb::dbInst_create $block $master $stem]
+  set port_master $master
+  if {[dict exists $masters [$bterm getName]]} {
+    set port_master [dict get $masters [$bterm getName]]
+  }
+  set buffer [odb::dbInst_create $block $port_master $stem]
   set buffered [odb::dbNet_create $block ${stem}_net]
   $net setDoNotTouch 0
   foreach iterm $loads {
@@ -39,7 +55,7 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  puts "port buffers: [$bterm getName] now reaches [llength $loads] loads through $stem"
+  puts "port buffers: [$bterm getName] now reaches [llength $loads] loads through $stem ([$port_master getName])"
   incr count
 }
 global_connect

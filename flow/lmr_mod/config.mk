@@ -45,8 +45,12 @@ export LMR_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 # Input ports that reach logic directly after the stitch get a buffer. The
 # clock ports keep the tree's own buffers; scan_clk, which meets the two
 # clock multiplexers at the roots, gets one too, which keeps their inputs
-# within the clock-path transition limit
+# within the clock-path transition limit. Its buffer is a BUFx8: it drives the
+# scan clock drivers (BUFx16f) and the word clock multiplexer's scan input
+# 38 um away, and a BUFx2 there read 109.6 to 110.6 ps in mode shift at SS
+# against the 80 ps limit
 export LMR_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export LMR_PORT_BUFFER_MASTERS = scan_clk:BUFx8_ASAP7_75t_R
 export LMR_PORT_BUFFER_SKIP = wclk core_clk
 
 # Spare cells: the kinds and reach of the specification's section "Spare
