@@ -169,7 +169,12 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set box [$inst getBBox]
-    set halo $macro_halo
+    set halo 0
+    foreach pattern [::spares::setting LMR_SPARE_HALO_MASTERS *] {
+      if {[string match $pattern [$master getName]]} {
+        set halo $macro_halo
+      }
+    }
     set inst_halo [$inst getHalo]
     if {$inst_halo ne "NULL"} {
       set halo [expr {max($halo, [$inst_halo xMin], [$inst_halo yMin], [$inst_halo xMax], [$inst_halo yMax])}]
@@ -315,6 +320,10 @@ set joined [dict create]
 set no_register 0
 set no_room 0
 set added 0
+set retries [dict create]
+set last_far ""
+set last_distance 0
+set last_count 0
 set digits 2
 set queue $tiles
 while {1} {
@@ -340,11 +349,27 @@ while {1} {
     }
     if {$far_distance <= [::spares::dbu $reach] || $added >= 200} break
     lassign $far name x y
-    set half [::spares::dbu [expr {$reach / 2.0}]]
-    set queue [list [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]]
+
+    # Stop once a cluster beside the same register has brought it no closer
+    if {$name eq $last_far && $far_distance >= $last_distance && [llength $clusters] > $last_count} break
+    set last_far $name
+    set last_distance $far_distance
+    set last_count [llength $clusters]
+
+    # A box at the reach around the register, aimed at the middle of the
+    # registers in it. Where that failed for the same register, the box had
+    # no free spot in its rows, so widen it and aim at the register itself
+    dict incr retries $name
+    set tries [dict get $retries $name]
+    set half [::spares::dbu [expr {$reach / 2.0 * $tries}]]
+    set box [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    if {$tries > 1} {
+      lappend box $x $y
+    }
+    set queue [list $box]
     incr added
-    puts [format "Spare cells: %s lies %.1f um from the nearest cluster, one more cluster beside it" \
-            $name [::spares::microns $far_distance]]
+    puts [format "Spare cells: %s at %.1f,%.1f um lies %.1f um from the nearest cluster, one more cluster beside it" \
+            $name [::spares::microns $x] [::spares::microns $y] [::spares::microns $far_distance]]
   }
   set tile [lindex $queue 0]
   set queue [lrange $queue 1 end]
@@ -365,6 +390,9 @@ while {1} {
 
   set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  if {[llength $tile] == 6} {
+    lassign [lrange $tile 4 5] centre_x centre_y
+  }
   set best ""
   set best_cost ""
   set first_index [expr {int(ceil(double($y0 - $origin_y) / $row_height))}]

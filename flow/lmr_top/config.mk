@@ -81,10 +81,13 @@ export LMR_SPARE_PITCH = 55
 export LMR_SPARE_DENSE_REGION = west
 export LMR_SPARE_DENSE_PITCH = 40
 export LMR_SPARE_REACH = 30
-# Keep the clusters 6 um off the macros: the rows along an SRAM's pin edge carry its engine's
+# Keep the clusters 6 um off the SRAMs: the rows along an SRAM's pin edge carry its engine's
 # last gates and the hold buffers of its inputs. Clusters there (T29) left three hold buffers in
-# series on u_engine1's write data into u_count1 and the path at +10.1 ps at SS
+# series on u_engine1's write data into u_count1 and the path at +10.1 ps at SS. The partitions
+# get no such margin, so that the channels and the rows below them can take a cluster: global
+# placement can leave a register over a partition, 83 um from the nearest row above it
 export LMR_SPARE_MACRO_HALO = 6
+export LMR_SPARE_HALO_MASTERS = fakeram*
 
 # Clock tree
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
