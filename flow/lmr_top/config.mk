@@ -98,7 +98,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_DISTANCE ?= 80
 export CTS_CLUSTER_SIZE ?= 20
 export CTS_CLUSTER_DIAMETER ?= 40
-export CTS_BUF_LIST ?= BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+# Tree buffers of x12 and up: with BUFx8 among them the deepest branches (a count gate's
+# registers across all four engines) arrived at 615 ps at SS (T35b), over the 600 ps insertion limit,
+# stages of 50 to 58 ps where the BUFx8 drove a leaf cluster or a long wire; without it, 540 ps (T35e)
+export CTS_BUF_LIST ?= BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export TOP_CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_R
 # The tree builder spends the skew bound on timing. At 50 ps it hung the flit and schedule gates
 # straight on the delay buffers and clocked the flit output registers 30 ps ahead of the rest, the
@@ -106,8 +109,10 @@ export TOP_CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_R
 # balanced root ahead of every gate, and the top's registers arrive from 503 ps (T27)
 export LMR_CTS_MAX_SKEW ?= 20
 # Buffers between the core clock multiplexer and the top's own tree, which bring the top's
-# registers into the window of the partitions' registers behind their H-tree
-export TOP_CORE_DELAY_BUFFERS ?= 3
+# registers towards the window of the partitions' registers behind their H-tree. With the x12
+# and x16 tree the top's registers arrive at 484 to 540 ps at SS with none and 500 to 555 ps
+# with one, against the partitions' 553 to 567 ps (T35h)
+export TOP_CORE_DELAY_BUFFERS ?= 1
 # Buffers ahead of the partitions' scan clock H-tree, for the hold of the paths from the
 # partitions into the top's registers in mode shift. The shift hold repair leaves those D pins
 # alone, since buffers there cost the same paths' setup in mode func. With two, the top rebuilt

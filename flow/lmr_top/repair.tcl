@@ -218,20 +218,27 @@ foreach tap $taps {
   lassign $tap inst net distance x y
   set name [$inst getName]
   set stem [string map {. _} $name]
-  # A feed longer than 40 um gets a repeater half way, which keeps the wire to the pin's
-  # buffer within the 80 ps clock-path transition limit
+  # A feed longer than 40 um gets repeaters evenly along it, at most 60 um apart, which keeps
+  # the wires to the pin's buffer within the 80 ps clock-path transition limit (one repeater
+  # half way along a feed of 281 um read 85.9 ps at its input)
   set dbu [$block getDbUnitsPerMicron]
   lassign [driver_location $net] x0 y0
   set feed_length [expr {(abs($x * $dbu - $x0) + abs($y * $dbu - $y0)) / double($dbu)}]
-  set feed $net
+  set repeaters 0
   if {$feed_length > 40.0} {
-    set feed [add_buffer ${stem}_clk_feed $net [expr {($x0 + $x * $dbu) / 2.0}] [expr {($y0 + $y * $dbu) / 2.0}]]
+    set repeaters [expr {max(1, int(ceil($feed_length / 60.0)) - 1)}]
+  }
+  set feed $net
+  for {set i 1} {$i <= $repeaters} {incr i} {
+    set f [expr {double($i) / ($repeaters + 1)}]
+    set feed [add_buffer ${stem}_clk_feed[expr {$i > 1 ? "_$i" : ""}] $feed \
+                [expr {$x0 + $f * ($x * $dbu - $x0)}] [expr {$y0 + $f * ($y * $dbu - $y0)}]]
   }
   [$inst findITerm clk] connect $feed
   insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [list "$name/clk"] \
     -location [list $x $y] -buffer_name ${stem}_clk -net_name ${stem}_clk_net
-  puts [format "Clock tree: %s clock from %s through a buffer at the pin (nearest leaf %.1f um, feed %.1f um%s)" \
-          $name [$net getName] $distance $feed_length [expr {$feed eq $net ? "" : ", with a repeater half way"}]]
+  puts [format "Clock tree: %s clock from %s through a buffer at the pin (nearest leaf %.1f um, feed %.1f um, %d repeaters)" \
+          $name [$net getName] $distance $feed_length $repeaters]
 }
 
 # Repeaters from a net's driver along the straight line to x y (microns), at most spacing
@@ -329,7 +336,9 @@ set delayed $mux_net
 for {set i 1} {$i <= $::env(TOP_CORE_DELAY_BUFFERS)} {incr i} {
   set delayed [add_buffer core_clock_delay_$i $delayed $mx $my]
 }
-move_pins $top_loads $delayed
+if {$delayed ne $mux_net} {
+  move_pins $top_loads $delayed
+}
 puts "Clock tree: the top's tree hangs on the core clock multiplexer behind $::env(TOP_CORE_DELAY_BUFFERS) buffers"
 
 # The H-tree's branches run east and west above the histogram SRAMs, midway to the north edge.
