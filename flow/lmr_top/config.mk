@@ -143,6 +143,9 @@ export LMR_HOLD_MARGIN = 30
 # and read that path 31 ps slower, -0.6 ps, where the repair had left it at +30.6 ps. Both repairs
 # keep 30 ps (T26)
 export LMR_SETUP_MARGIN = 30
+# Hold buffers on paths under that margin are taken back where every hold path through them keeps
+# the hold margin and this much more, for the routes that change with them
+export TOP_HOLD_SURPLUS_GUARD = 15
 # The limit repair on extracted wires aims 10% under the transition limits:
 # at the limit itself two data pins ended 2% over it on the sign-off's wires
 export LMR_ROUTE_SLEW_MARGIN = 10

@@ -156,7 +156,7 @@ top-cts: $(TOP_DONE)/cts
 
 # Routing
 $(eval $(call stamp_rule,$(TOP_STAMPS)/route,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
-  $(TOP_CONFIG) $(addprefix $(TOP_FLOW_DIR)/,modes.tcl grt_pre.tcl route_post.tcl shift_hold.tcl report.tcl) \
+  $(TOP_CONFIG) $(addprefix $(TOP_FLOW_DIR)/,modes.tcl grt_pre.tcl route_post.tcl hold_surplus.tcl shift_hold.tcl report.tcl) \
   $(TOP_SDC_SHIFT) $(TOP_MOD_SHIFT_VIEWS) $(TOOLS_DIR)/hooks/route.tcl,$(TOP_DONT_USE) $(ORFS_TOOL_VARS),$(TOP_DONE)/cts))
 
 $(TOP_DONE)/route: $(TOP_STAMPS)/route

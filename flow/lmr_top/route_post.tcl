@@ -13,6 +13,9 @@ read_spef $extracted
 # does not use (an HB1xp67 drove 90 um of wire at 331 ps against the 320 ps limit)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Take back hold buffers that late paths need and hold does not
+source $::env(TOP_FLOW_DIR)/hold_surplus.tcl
+
 # Repair setup and hold on extracted wires, with the layout tool's own step where it has one
 if {[info exists ::env(LMR_TOOL_HOOKS)] && [file exists $::env(LMR_TOOL_HOOKS)/route.tcl]} {
   source $::env(LMR_TOOL_HOOKS)/route.tcl

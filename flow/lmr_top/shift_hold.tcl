@@ -47,6 +47,12 @@ set_false_path -hold -to [get_pins -quiet */D]
 # the PHY offset outputs 10 ps short where the sign-off had them met, and its hold buffers there
 # cost 76 ps of the outputs' setup budget in mode func
 set_false_path -hold -to [all_outputs]
+# The SRAMs' inputs are left alone too. Their launch and capture clocks share the tree behind the
+# clock multiplexer in both modes, so their hold is the same in mode shift as in mode func, where
+# the repair after routing keeps it with the setup of the same paths in view. Padded here to the
+# full margin, a count SRAM's write data took a buffer of 55 ps at the pin and missed setup in
+# mode func by 3.1 ps
+set_false_path -hold -to [get_pins -of_objects [get_cells *u_ram] -filter "direction == input"]
 puts "shift hold: worst [worst_slack -min] ps before repair"
 
 # Repair with the layout tool's own step on extracted wires
