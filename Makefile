@@ -58,18 +58,14 @@ ci-early:
 # Every level to GDS, then sign-off of the partition and the top, and the
 # project's own checks on their layouts, each to its end, with one verdict. SIGNOFF_ARGS adds options to
 # every sign-off run, such as --release for a release's bars, or --record to write
-# the runs' figures. The two sign-offs run side by side. The top's reads the
-# partition's verdict in its last group, which comes about 20 minutes after
-# the partition's run ends; a missing verdict fails that group.
+# the runs' figures.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) mod-final mod-views mod-image
 	$(MAKE) top-final top-image TOP_IMAGE_STAGE=final
 	@status=0; \
-	signoff run signoff/lmr_mod.toml -j 7 $(SIGNOFF_ARGS) > $(BUILD)/signoff_lmr_mod.log 2>&1 & partition=$$!; \
+	signoff run signoff/lmr_mod.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/lmr_top.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	wait $$partition || status=1; \
-	cat $(BUILD)/signoff_lmr_mod.log; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
