@@ -133,15 +133,15 @@ The routed partition of run 17 (signed off as M4) held 12,549 hold buffers,
 buffers before it to the first pin that is not a buffer
 (``scripts/area_report.py`` on the final DEF and netlist):
 
-====================================  ========  ========
-hold buffers starting at              buffers   um2
-====================================  ========  ========
-``phy_data`` ports                    3,995     391.4
-``phy_shadow`` ports                  3,969     386.0
-``phy_valid``                         8         0.8
-scan flop outputs (scan inputs)       4,194     309.8
-other cells, ``scan_en``, ``scan_in`` 383       30.9
-====================================  ========  ========
+=====================================  ========  ========
+hold buffers starting at               buffers   um2
+=====================================  ========  ========
+``phy_data`` ports                     3,995     391.4
+``phy_shadow`` ports                   3,969     386.0
+``phy_valid``                          8         0.8
+scan flop outputs (scan inputs)        4,194     309.8
+other cells, ``scan_en``, ``scan_in``  383       30.9
+=====================================  ========  ========
 
 Two buffers in three padded the PHY inputs, 14.6 per input on average: the
 capture registers took the rising edge about 265 ps after the edge at the
@@ -198,7 +198,7 @@ starts at a PHY input.
 
 
 Runs 22 and 23: the scan clock at the multiplexer copies (not kept)
-------------------------------------------------------------------
+-------------------------------------------------------------------
 
 In mode shift the project's clock-slew check finds the partition's scan clock
 over the 80 ps clock-path limit (107.9 ps at SS) at the test inputs of the

@@ -4,9 +4,10 @@ Release 2.1 of both levels
 Release 2.1 mends four faults of release 2.0 in the repair, the link's idle
 entry and the elastic buffer, adds a case for each to the project's benches,
 and lays both levels out once more with the clock-path transition fixes of
-T31c. The partition's rows are runs 27 and 28 and the top's T31d to T34. The
-sign-off runs of record are M12 (partition) and S16 (top, after M12), and
-the project's checks C8.
+T31c. The partition's rows are runs 27 to 30 and the top's T31d to T35h. The
+first layout (partition run 27, T33d) passed the sign-off (M12, S16) but
+failed two of the project's checks (C8); the layout of record is partition
+run 30 and T35h, with sign-off runs M13 and S17 and the project's checks C9.
 
 The four faults
 ---------------
@@ -141,60 +142,139 @@ The flow's figures come from its routed report (the router's extraction,
 both corners). "Offsets" is the worst PHY offset port: from sign-off's slack
 group where marked, else from the flow's report.
 
+Clock insertion and transition
+------------------------------
+
+The project's checks on the first layout of release 2.1 (C8, on M12 and S16)
+failed two items. The partition's scan clock port buffer, a BUFx2, drove the
+three scan clock drivers (BUFx16f) and the word clock multiplexer's scan
+input 38 um away at 109.6 to 110.6 ps in mode shift at SS, over the 80 ps
+clock-path limit. The core clock's insertion through the hierarchy was
+638.8 ps at SS against 600 ps: the top's registers arrived at 586 to 639 ps,
+after the partitions' 564 to 579 ps.
+
+Partition run 30 gives the scan clock port a BUFx8 (the port buffer script
+takes a master per port). Its flow reads 32.4 to 33.2 ps there, and mode func
+is unchanged: flow setup +20.5 ps, hold +13.7 ps, 62.3% after routing. Its
+sign-off M13 passed (below).
+
+At the top, the three buffers between the core clock multiplexer and the
+top's tree were taken out first (T35a). The spare placement then stopped:
+global placement had left an engine register over ``u_mod1``, 83 um from the
+nearest free row, and the retry beside it searched the same box 200 times.
+A retry for the same register now widens the box and aims at the register,
+and the 6 um margin that keeps clusters off the SRAMs no longer applies to
+the partitions, so the channels can take a cluster (51 clusters, the
+farthest register 29.7 um from one).
+
+T35b routed with the top's registers at 553 to 615 ps (the flow's
+extraction, mean of early and late arrival at SS), and its worst setup path
+read -0.6 ps: a count engine into its SRAM's write data behind five hold
+buffers with 115 ps of hold to spare at FF, and a 55 ps hold buffer at the
+SRAM pin from the hold repair in mode shift. The hold repair after the tree
+pads a driver's output, so a driver's long branches carry the padding that
+its short branch needed, and the repair in mode shift sees no
+function-mode setup. Two steps mend it: after routing, hold buffers on paths
+under the 30 ps setup margin are taken back where every hold path through
+them, in both modes, keeps the hold margin plus 15 ps
+(``flow/lmr_top/hold_surplus.tcl``: 28 buffers in T35h), and the repair in
+mode shift leaves the SRAMs' inputs alone, whose launch and capture clocks
+share the tree behind the multiplexer in both modes. The flow's worst setup
+path is then the PHY offset ports again (+3.9 ps), the core clock's +10.8 ps.
+
+The insertion was traced along its latest branch: the count gate's
+registers span all four engines, about 340 um from the gate at the die's
+centre, through eight tree stages of which the BUFx8 ones took 50 to 58 ps.
+The variants were each built from T35b's placement settings:
+
+=====  =========================================  ====================  ============================
+run    tree                                       the top's registers   clock-path transition, SS
+=====  =========================================  ====================  ============================
+T35b   x8 to x16, 80 um, no delay buffer          553 to 615 ps         85.9 ps at count3's SRAM feed
+T35c   x8 to x16, 100 um                          495 to 557 ps         seven pins over 80 ps
+T35d   x8 to x16, 80 um, skew bound 40 ps         554 to 612 ps         within 72 ps
+T35e   x12 and x16, 80 um                         484 to 540 ps         within 72 ps
+T35f   x12 and x16, 100 um                        440 to 499 ps         within 72 ps
+T35g   x12 and x16, 100 um, three delay buffers   493 to 559 ps         75.8 ps
+T35h   x12 and x16, 80 um, one delay buffer       500 to 555 ps         within 72 ps
+=====  =========================================  ====================  ============================
+
+The partitions' registers arrive at about 553 to 567 ps in each. T35f would
+have put the skew across the levels near 130 ps (limit 100). T35h is the
+layout of record. The SRAM clock feeds, which had one repeater half way,
+take repeaters at most 60 um apart from T35c on: count3's feed of 281 um had
+read 85.9 ps.
+
 Sign-off
 --------
 
-M12 (partition run 27) and S16 (T33d, after M12) pass the whole sign-off.
-S16's worst setup path is the offset port ``phy1_offset[33]`` at +4.4 ps at
-SS, its worst hold +26.5 ps in mode func at TT and +27.8 ps in mode shift at
-BC. Static IR drop at the top rose to 0.93% (release 2.0: 0.40%), at
-``clkbuf_6_2_0__06193_`` near the north edge, one of the count gate's tree
-buffers that stand 80 um apart now; the top's limit is 2.0%. The top's
-mutants caught 28 of 30 and 16 of 20. Of the six survivors, four are proved
-by ``make mutants-equivalence``; the proof of the repair's start (survivor
-107) is undecided on the new repair (``tb/README.rst``), and the search lane
-(survivor 108) remains as before.
+M12 (partition run 27) and S16 (T33d, after M12) passed the whole sign-off
+on the first layout. On the layout of record, M13 (partition run 30) and S17
+(T35h, after M13) pass it in the main working checkout. S17's worst setup
+path is the offset port ``phy3_offset[33]`` at +4.2 ps at SS, its worst
+hold +25.0 ps in mode func at FF and in mode shift at BC, mode shift's setup
++76.7 ps at WC. Static IR drop at the top is 0.88% (limit 2.0%). The top's
+mutants caught 28 of 30 and 16 of 20; of the six survivors, five are proved
+by ``make mutants-equivalence``, the repair's start (survivor 107) among
+them on the whole miter, and the search lane (survivor 108) remains with its
+reason (``tb/README.rst``). M13 reads setup +21.4 ps and hold +3.5 ps (mode
+shift, SS), 62.7% after routing (M12: 62.3%, about 600 more hold buffers in
+mode shift behind the faster scan clock port buffer).
+
+The release run R8 (a fresh clone of ``0505d7d``, ``make signoff
+SIGNOFF_ARGS=--release``) built both layouts byte-equal to the working
+checkout's and passed the partition's sign-off at the release bars. It ran
+the two sign-offs side by side, and the top's read the partition's run
+before it had ended (power counted at the partition's Liberty figure,
+record and levels failed); run again alone in the same clone, the top's
+passed at the release bars. ``make signoff`` runs them one after the other
+again.
+
+The project's checks C9 (three streams, after S17) pass every check:
+insertion 577.2 ps, skew 76.2 ps, clock-path transition at most 67.3 ps
+(table below).
 
 Release 2.0 and release 2.1
 ---------------------------
 
 Release 2.0's figures are those of M11, S15 and C7; release 2.1's those of
-M12, S16 and C8, all in the working checkout.
+M13, S17 and C9, all in the working checkout.
 
 ==================================  =====================  =====================  ===================================================
 figure                              2.0                    2.1                    cause of the change
 ==================================  =====================  =====================  ===================================================
-partition setup, SS                 +30.9 ps               +9.2 ps                the elastic buffer's tag register into the deskew,
+partition setup, SS                 +30.9 ps               +21.4 ps               the elastic buffer's tag register into the deskew,
                                                                                   bounded at 360 ps
-partition hold (shift, SS)          +9.6 ps                +4.4 ps                new placement
-top setup, func SS                  +21.0 ps               +4.4 ps                a PHY offset port (above)
-top setup, shift WC                 +82.4 ps               +67.1 ps               new placement
-top hold, func                      +24.1 ps (FF)          +26.5 ps (TT)          small
-top hold, shift BC                  +16.8 ps               +27.8 ps               the partition's shift-mode views of run 27
-power, top with partitions (TT)     59.63 mW               60.28 mW               the engines' comparators and the new tree buffers
-partition power                     6.69 mW                6.71 mW                small
-IR drop, partition / top            0.07% / 0.40%          0.08% / 0.93%          tree buffers 80 um apart at the top
-placed cells, partition / top       33,851 / 41,636        33,907 / 42,432        the buffer's tag logic; the engines' comparators
-logic cells through the hierarchy   111,735                112,865                the same
-utilization, partition              62.3%                  62.3%                  two more rows in the outline, from synthesis
+partition hold (shift, SS)          +9.6 ps                +3.5 ps                new placement, faster scan clock port buffer
+top setup, func SS                  +21.0 ps               +4.2 ps                a PHY offset port (above)
+top setup, shift WC                 +82.4 ps               +76.7 ps               new placement
+top hold, func                      +24.1 ps (FF)          +25.0 ps (FF)          small
+top hold, shift BC                  +16.8 ps               +25.0 ps               the partition's shift-mode views
+power, top with partitions (TT)     59.63 mW               60.37 mW               the engines' comparators and the new tree buffers
+partition power                     6.69 mW                6.73 mW                small
+IR drop, partition / top            0.07% / 0.40%          0.08% / 0.88%          the top's tree buffers 80 um apart
+placed cells, partition / top       33,851 / 41,636        34,514 / 43,110        the buffer's tag logic, hold buffers in mode shift;
+                                                                                  the engines' comparators, x12 and x16 tree buffers
+logic cells through the hierarchy   111,735                112,924                the same
+utilization, partition              62.3%                  62.7%                  two more rows in the outline; hold buffers
 die, partition / block              9,443 / 113,542 um2    9,498 / 114,271 um2    the same
-top mutants, all / control          93.3% / 80%            93.3% / 80%            survivor 107's proof now undecided
+top mutants, all / control          93.3% / 80%            93.3% / 80%            survivor 107 now proved
 top coverage, lines / branches      98.4% / 96.7%          98.7% / 97.1%          new cases
-flat func setup SS / hold FF        +21.3 / +16.0 ps       +8.7 / +16.6 ps        the partition's tag register path inside each copy
-flat shift setup SS                 +232.7 ps              +238.0 ps              small
-flat shift hold SS / FF             +30.1 / +7.5 ps        +32.4 / +11.9 ps       new placement
-core_clk insertion, SS              589.4 ps               638.8 ps (missed)      the top's registers arrive from 586 ps (2.0: 508),
-                                                                                  with tree buffers 80 um apart; not traced further
-core_clk skew, SS / FF              81.2 / 58.7 ps         75.2 / 52.1 ps         the top's registers later, nearer the partitions'
-word clock insertion / skew         261.9 / 17.8 ps        272.7 / 12.8 ps        new partition tree
-clock-path transition, worst        93.4 ps (missed)       110.6 ps (missed)      release 2.0's three nets pass; the partition's scan
-                                                                                  clock port buffer now drives one more driver
-Gray pointer bus, SS                146.9 / 92.8 ps        152.4 / 97.5 ps        small
-SLVT share, partition / top         9.4% / 6.6%            9.4% / 9.7%            the top's new comparators and repair
-idle power                          2.4%                   2.5%                   small (2.21 of 88.14 mW)
+flat func setup SS / hold FF        +21.3 / +16.0 ps       +6.1 / +16.6 ps        a count engine's own path (u_engine3, lane to ce)
+flat shift setup SS                 +232.7 ps              +134.9 ps              a held input's 700 ps bound behind hold buffers
+flat shift hold SS / FF             +30.1 / +7.5 ps        +32.2 / +12.5 ps       new placement
+core_clk insertion, SS              589.4 ps               577.2 ps               x12 and x16 tree buffers, one delay buffer
+core_clk skew, SS / FF              81.2 / 58.7 ps         76.2 / 44.8 ps         the same
+word clock insertion / skew         261.9 / 17.8 ps        272.4 / 14.0 ps        new partition tree
+clock-path transition, worst        93.4 ps (missed)       67.3 ps                the fixes of T31c, run 30 and T35c
+Gray pointer bus, SS                146.9 / 92.8 ps        148.9 / 96.5 ps        small
+SLVT share, partition / top         9.4% / 6.6%            10.1% / 7.0%           the partition's hold buffers; the top's repair
+idle power                          2.4%                   2.6%                   small
 ==================================  =====================  =====================  ===================================================
 
-What went unchecked: no release run from a clean checkout; the partition
+What went unchecked: the project's checks of the release run R8, which was
+stopped after its sign-offs (C9 ran them in the working checkout on layouts
+byte-equal to R8's); the partition
 bench's drift cases with the entry delay model run only in ``make bench``,
 not in the sign-off (the sign-off's mutant runs lose the buffer's internal
 names); the elastic buffer's margins assume the word clock's falling edge at

@@ -13,70 +13,69 @@ and one partition `lmr_mod`, hardened once and placed four times.
 
 ![The spare clusters of the top level, hatched, with the partitions and SRAMs as outlines](doc/img/lmr_top_spares.png)
 
-The pictures in `doc/img/` are written by the flows' picture scripts (`flow/lmr_top/image.tcl`, `flow/lmr_mod/image.tcl`) from the final layouts of release 2.1 (T33d and partition run 27); `lmr_top_spares.png` and `lmr_mod_spares.png` show each level's spare clusters alone (49 at the top, 51 in the partition).
+The pictures in `doc/img/` are written by the flows' picture scripts (`flow/lmr_top/image.tcl`, `flow/lmr_mod/image.tcl`) from the final layouts of release 2.1 (T35h and partition run 30); `lmr_top_spares.png` and `lmr_mod_spares.png` show each level's spare clusters alone (51 in each level).
 
 **Status (release 2.1).** Release 2.1 mends four faults of release 2.0 in
 the repair, the link's idle entry and the elastic buffer, each with a bench
 case that failed on release 2.0 and passes now, and lays both levels out
-once more, with the clock-path transition fixes that release 2.0 left open.
-The partition `lmr_mod` and the top level `lmr_top` pass the whole sign-off
-of the machine's `signoff` command, SIGNOFF PASS each, in the working
-checkout (M12 and S16, recorded in `runs/signoff.csv`). The project's checks
-(run C8) pass but two: the clock-slew check finds one net of the partition
-over the constraints' 80 ps clock-path limit, and the clock-tree check finds
-the core clock's insertion through the hierarchy at 638.8 ps against the
-specification's 600 ps. Both are listed in `signoff/pending` and under
-"Open" below, so release 2.1 is not signed off in full, and no release run
-from a clean checkout was made for it. The top's sign-off times mode shift through the
+once more. The partition `lmr_mod` and the top level `lmr_top` pass the
+whole sign-off of the machine's `signoff` command, SIGNOFF PASS each, in
+the working checkout (M13 and S17, recorded in `runs/signoff.csv`), and
+every one of the project's checks passes on their layouts (run C9).
+A release run from a fresh clone (R8, below) built both levels' layouts
+byte-equal to the working checkout's, and both sign-offs passed there at
+the release bars, the top's in a second run in the same clone once the
+partition's had ended. The top's sign-off times mode shift through the
 partition's shift-mode views (corners WC, TC and BC) and mode func through
 its function-mode views (SS, TT, FF). The table gives each target against
 its measured figure with the run that measured it; every figure comes from
-the layouts that the flows build from the design files of commit `3ce23e6`
-(partition run 27, top T33d). The runs are recorded in `runs/`
-(`runs/release-2.1.rst` gives the faults, the layout runs and each figure
-beside release 2.0's), with short excerpts of the sign-off reports and the
-worst paths of each level, mode and binding corner in `runs/excerpts/`.
+the layouts that the flows build from the design files of commit `ecf30c1`
+(partition run 30, top T35h), which later commits leave unchanged. The runs
+are recorded in `runs/` (`runs/release-2.1.rst` gives the faults, the
+layout runs and each figure beside release 2.0's), with short excerpts of
+the sign-off reports and the worst paths of each level, mode and binding
+corner in `runs/excerpts/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| flit throughput | 1,024 bits per core cycle | 1,024 | M12, S16 (workload run) |
-| bits compared | 1,088 per word cycle | 1,088 | M12, S16 (workload run) |
-| setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +9.2 ps; top +4.4 ps (mode func, SS, a PHY offset port), +67.1 ps (mode shift, WC) | M12, S16 |
-| hold at SS and FF | slack >= 0 | partition +4.4 ps (mode shift, SS); top +26.5 ps (mode func, TT), +27.8 ps (mode shift, BC, through the partition's shift-mode views) | M12, S16 |
-| flat timing across the hierarchy | slack >= 0 | mode func: setup +8.7 ps (SS), hold +16.6 ps (FF); mode shift: setup +238.0 ps (SS), hold +32.4 ps (SS) and +11.9 ps (FF) | C8 |
-| core_clk insertion / skew | <= 600 ps through the hierarchy / <= 100 ps | **missed**: insertion 638.8 ps at SS (the top's registers 586.2 to 638.8 ps, the partitions' 563.5 to 579.2 ps); skew across partitions and top 75.2 ps at SS (`signoff/pending`, row clock-tree) | C8 |
-| word clock insertion / skew | <= 350 ps / <= 80 ps | 272.7 ps from the partition pin; 12.8 ps at SS | C8 |
-| clock-path transition | 80 ps at every tree pin (the constraints' limit) | **missed** in the partition in mode shift at SS: the scan clock port's buffer net, 109.6 ps at its output and 110.6 ps at `u_word_clock_mux.u_mux/B1`, in each copy (`signoff/pending`, row clock-slew); every other tree pin within the limit, release 2.0's three nets among them | C8 |
-| word clock stopped outside idle (the interface specification's bound) | flit 0 within 2 x 531 + 64 = 1,126 cycles without a word reset, 595 with one, plus the partner's answers (the bench allows 1,510 and 787) | 230 to 305 cycles in the six `wclk_stop` cases; 232 to 864 cycles in the `align_fail` cases, a forced alignment during a stop adding one attempt | bench runs `wclk_stop` and `align_fail`, M12, S16 (RTL and gate-level runs) |
-| repair analysis (the specification's unit table) | 517 cycles per module, 510 of them in read slots | `SWEEP_DONE` 531 cycles after the `HOME_CODE` load with one module, 2,082 with four (the bench allows 574 and 2,104) | bench run `sweep`, S16 |
-| elastic buffer entries (the specification's section "Elastic buffer") | data and tag each <= 300 ps to the read registers, the tag register's paths <= 360 ps | met in the sign-off's timing at every corner; no mixed word and every read past the margin flagged in the drift cases with the entry delay model | M12, `make bench` |
-| Gray pointer buses | <= 700 ps, <= 250 ps spread | at most 152.4 ps delay, 97.5 ps spread at SS, flat, every partition (pass) | C8 (Gray-bus check) |
-| idle power | <= 15% of full load | 2.5% (2.21 of 88.14 mW; standard cells at TT, SRAMs listed apart) | C8 |
-| SLVT share | <= 25% of cells | partition 9.4%, top 9.7%, block 9.5% | C8 |
-| cells | about 110,000, partition about 24,000 | 112,865 logic cells through the hierarchy; partition 23,783 (33,907 placed, 969 of them spares); top 42,432 placed (931 spares) | S16, M12 |
-| partition utilization, aspect | 58% +/- 5 points, about 2:1 | 62.3% after routing (cells, taps and spares over the core); core 134.19 x 67.50 um (1.99:1) | run 27, M12 |
-| die area (specification's goals) | partition <= 9,700 um2, block <= 116,000 um2 | partition 9,498 um2, block 114,271 um2 | M12, S16 |
-| block aspect, channels | about 4:1, <= 12 um | 676.1 x 169.0 um (4.0:1), channels 10.5 to 11.0 um | C8 |
-| layers | partition M1-M5, top M1-M7 | partition routed on M2-M5, top on M2-M7 | M12, S16 |
-| static IR drop | 3% per rail (partition 1.0%, top 2.0%) | partition 0.08%, top 0.93% | M12, S16 |
-| DRC, LVS | clean | both levels clean | M12, S16 |
-| scan | every chain shifts | 8 partition chains (the falling-edge capture flops lead chains 0 to 5), 40 top chains pass on the final netlists; the 506 spare flops with a tied clock join no chain; the flat shift-hold proof passes at both levels | C8 |
-| four-state run | no control output unknown after reset | pass at both levels | C8 |
-| coverage | 90% lines and branches | partition: both benches 99.3% / 98.9%; top 98.7% / 97.1% | M12, S16 |
-| mutants | 85% of 30, 70% of 20 control | partition 96.7% / 100% with both benches (the top's bench alone 93.3%); top 93.3% / 80%; six survivors proved equivalent by `make mutants-equivalence`, one listed with its reason in `tb/README.rst` (the search lane) | M12, S16 |
+| flit throughput | 1,024 bits per core cycle | 1,024 | M13, S17 (workload run) |
+| bits compared | 1,088 per word cycle | 1,088 | M13, S17 (workload run) |
+| setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +21.4 ps; top +4.2 ps (mode func, SS, a PHY offset port), +76.7 ps (mode shift, WC) | M13, S17 |
+| hold at SS and FF | slack >= 0 | partition +3.5 ps (mode shift, SS); top +25.0 ps (mode func, FF, and mode shift, BC, through the partition's shift-mode views) | M13, S17 |
+| flat timing across the hierarchy | slack >= 0 | mode func: setup +6.1 ps (SS), hold +16.6 ps (FF); mode shift: setup +134.9 ps (SS), hold +32.2 ps (SS) and +12.5 ps (FF) | C9 |
+| core_clk insertion / skew | <= 600 ps through the hierarchy / <= 100 ps | insertion 577.2 ps at SS (the top's registers 501.0 to 560.0 ps, the partitions' 560.5 to 577.2 ps); skew across partitions and top 76.2 ps at SS, 44.8 ps at FF | C9 |
+| word clock insertion / skew | <= 350 ps / <= 80 ps | 272.5 ps from the partition pin at SS | C9 |
+| clock-path transition | 80 ps at every tree pin (the constraints' limit) | worst 67.3 ps (the top's `clkbuf_4_2_0__06194_/A`, SS, flat); partition alone 64.4 ps (`u_core_clock_mux.u_mux/B1`, mode shift, SS) | C9 |
+| word clock stopped outside idle (the interface specification's bound) | flit 0 within 2 x 531 + 64 = 1,126 cycles without a word reset, 595 with one, plus the partner's answers (the bench allows 1,510 and 787) | 230 to 305 cycles in the six `wclk_stop` cases; 232 to 864 cycles in the `align_fail` cases, a forced alignment during a stop adding one attempt | bench runs `wclk_stop` and `align_fail`, M13, S17 (RTL and gate-level runs) |
+| repair analysis (the specification's unit table) | 517 cycles per module, 510 of them in read slots | `SWEEP_DONE` 531 cycles after the `HOME_CODE` load with one module, 2,082 with four (the bench allows 574 and 2,104) | bench run `sweep`, S17 |
+| elastic buffer entries (the specification's section "Elastic buffer") | data and tag each <= 300 ps to the read registers, the tag register's paths <= 360 ps | met in the sign-off's timing at every corner; no mixed word and every read past the margin flagged in the drift cases with the entry delay model | M13, `make bench` |
+| Gray pointer buses | <= 700 ps, <= 250 ps spread | at most 148.9 ps delay, 96.5 ps spread at SS, flat, every partition (pass) | C9 (Gray-bus check) |
+| idle power | <= 15% of full load | 2.6% (2.26 of 88.27 mW; standard cells at TT, SRAMs listed apart) | C9 |
+| SLVT share | <= 25% of cells | partition 10.1%, top 7.0%, block 9.4% | C9 |
+| cells | about 110,000, partition about 24,000 | 112,924 logic cells through the hierarchy; partition 23,783 (34,514 placed, 969 of them spares); top 43,110 placed (969 spares) | S17, M13 |
+| partition utilization, aspect | 58% +/- 5 points, about 2:1 | 62.7% after routing (cells, taps and spares over the core); core 134.19 x 67.50 um (1.99:1) | run 30, M13 |
+| die area (specification's goals) | partition <= 9,700 um2, block <= 116,000 um2 | partition 9,498 um2, block 114,271 um2 | M13, S17 |
+| block aspect, channels | about 4:1, <= 12 um | 676.1 x 169.0 um (4.0:1), channels 10.5 to 11.0 um | C9 |
+| layers | partition M1-M5, top M1-M7 | partition routed on M2-M5, top on M2-M7 | M13, S17 |
+| static IR drop | 3% per rail (partition 1.0%, top 2.0%) | partition 0.08%, top 0.88% | M13, S17 |
+| DRC, LVS | clean | both levels clean | M13, S17 |
+| scan | every chain shifts | 8 partition chains (the falling-edge capture flops lead chains 0 to 5), 40 top chains pass on the final netlists; the 510 spare flops with a tied clock join no chain; the flat shift-hold proof passes at both levels | C9 |
+| four-state run | no control output unknown after reset | pass at both levels | C9 |
+| coverage | 90% lines and branches | partition: both benches 99.3% / 98.9%; top 98.7% / 97.1% | M13, S17 |
+| mutants | 85% of 30, 70% of 20 control | partition 96.7% / 100% with both benches (the top's bench alone 93.3%); top 93.3% / 80%; six survivors proved equivalent by `make mutants-equivalence`, one listed with its reason in `tb/README.rst` (the search lane) | M13, S17 |
 
 The sign-off reports `clock_latency_ns` as the largest mean clock arrival
-at the top's own port registers over every clock, mode and corner. In S16
-its 0.848 ns is `scan_clk` in mode shift at WC (mean over the 16 scan port
+at the top's own port registers over every clock, mode and corner. In S17
+its 0.761 ns is `scan_clk` in mode shift at WC (mean over the 16 scan port
 registers), which reaches the top's registers from its west-edge port
-through seven repeaters, the core clock multiplexer, the three delay buffers
-and the core tree; the specification sets no limit on the scan clock's
+through seven repeaters, the core clock multiplexer, the delay buffer and
+the core tree; the specification sets no limit on the scan clock's
 insertion. It is not a `core_clk` figure; `core_clk`'s insertion is in the
 table.
 
 ## What is closed and what is open
 
-Closed in release 2.1 (`runs/release-2.1.rst`, M12, S16 and C8 in
+Closed in release 2.1 (`runs/release-2.1.rst`, M13, S17 and C9 in
 `runs/runs.rst`):
 
 - **A proposal after a declined one**: the link's compares of the flit
@@ -105,8 +104,25 @@ Closed in release 2.1 (`runs/release-2.1.rst`, M12, S16 and C8 in
 - **Clock-path transition**: the three fixes of the T31c trial are in the
   flow (repeaters of the top's clock repair join the group of their region,
   tree buffers 80 um apart, the partition's scan clock nets split above
-  60 um). The three nets that failed release 2.0's clock-slew check are
-  within the limit (C8); a new one fails (Open).
+  60 um), and the partition's scan clock port has a BUFx8, whose BUFx2 had
+  read 110.6 ps at the word clock multiplexer's scan input. The top's SRAM
+  clock feeds take repeaters at most 60 um apart. Every tree pin at every
+  level, mode and corner is within 80 ps, the worst 67.3 ps (C9).
+- **Core clock insertion**: 577.2 ps through the hierarchy at SS (C8 on the
+  first layout of 2.1: 638.8 ps), skew 76.2 ps. The top's tree is built of
+  x12 and x16 buffers only, with one delay buffer behind the core clock
+  multiplexer in place of three: the count gate's registers across all four
+  engines had run through BUFx8 stages of 50 to 58 ps.
+- **Setup of the top's SRAM write paths**: after routing, hold buffers on
+  paths under the setup margin are taken back where hold keeps its margin
+  in both modes (`flow/lmr_top/hold_surplus.tcl`), and the hold repair in
+  mode shift leaves the SRAMs' inputs to the repair that sees both modes.
+  A count engine's write data had carried five surplus hold buffers and a
+  55 ps one from mode shift (-0.6 ps in the flow's report).
+- **Survivor 107** (the repair's start taken in every state): proved equal
+  to the design by `make mutants-equivalence` on the whole miter, with
+  seven state invariants that are part of the proved output
+  (`tb/README.rst`); the cut miter's counterexample came from the cut.
 - **Documents**: the interface and the integration notes state the limit of
   a word clock stop outside idle (at least 8 word cycles, or a word reset),
   correct four passages that disagreed with the RTL, and close fourteen
@@ -114,41 +130,21 @@ Closed in release 2.1 (`runs/release-2.1.rst`, M12, S16 and C8 in
 
 Open in release 2.1:
 
-- **No clean-checkout release run**: both levels pass the sign-off in the
-  working checkout (M12, S16), and the project's checks ran there (C8), but
-  `make signoff SIGNOFF_ARGS=--release` was not run from a fresh clone of
-  this release's commit. The hand-off views and reports in `doc/views/`
-  and `doc/reports/` were written in release mode from a fresh clone of
-  `3ce23e6` (V7), whose final layouts are byte-equal to those of M12 and S16,
-  and `make views-check` passed on them in modes func and shift at SS and FF.
-  A clean-checkout run of the landing checks (`.ci/run`, with an empty
-  HOME) passed on `47160a9` in 23.8 minutes.
+- **The release run's checks**: R8 stopped after its sign-offs, so the
+  project's checks ran only in the working checkout (C9), on layouts
+  byte-equal to R8's.
 - **Thin margins**: the top's worst setup path is a PHY offset port at
-  +4.4 ps (S16), since the partition budgets those outputs from its
+  +4.2 ps (S17), since the partition budgets those outputs from its
   registers' mean clock arrival, about 280 ps looser than the top's 400 ps
   from its port can give (the integration notes, "PHY interface timing").
   Budgeting them from the partition's pin (runs 28 to 29c) moved the offset
   registers away from the held configuration inputs, whose function-mode
   bound the hold repair in mode shift then broke, because that session reads
   the shift constraints alone. A hold repair that sees both modes is the fix
-  that was not made. The partition's hold in mode shift is +4.4 ps at SS.
-  The M12 and S16 runs were made in a second working tree of the repository,
-  where the sign-off finds no lock to compare (its lock group reads N/A);
-  `signoff lock` passes in the main working tree on the same files.
+  that was not made. The partition's hold in mode shift is +3.5 ps at SS,
+  and its utilization 62.7% against the 63% bound.
 - **Mutant survivor without a proof**: the search lane following the map in
   data mode (survivor 108), listed in `tb/README.rst` with its reason.
-- **Clock-path transition** (`signoff/pending`, row clock-slew): in the
-  partition, the scan clock port's BUFx2 drives two scan clock drivers, the
-  word clock multiplexer's scan input and one more buffer, 109.6 to 110.6 ps
-  at SS in mode shift (limit 80 ps). Splitting the scan clock nets at 60 um,
-  which closed release 2.0's miss at the core clock multiplexer, put another
-  driver on that net.
-- **Core clock insertion** (`signoff/pending`, row clock-tree): 638.8 ps at
-  SS through the hierarchy against 600 ps (release 2.0: 589.4 ps). The
-  top's registers arrive 586.2 to 638.8 ps, about 80 ps later than in
-  release 2.0, with the top's tree buffers 80 um apart in place of 100; the
-  partitions' registers arrive 563.5 to 579.2 ps, and the skew (75.2 ps) is
-  within its limit. Not yet traced to its branches.
 
 Closed in release 2.0 (`runs/release-2.0.rst`, M11, S15 and C7 in
 `runs/runs.rst`):
@@ -198,9 +194,8 @@ Closed in release 2.0 (`runs/release-2.0.rst`, M11, S15 and C7 in
   repair stops at its 30 ps margin, and in release 2.0 that path has
   +108.8 ps.
 
-Open in release 2.0, and now: the clock-path transition (its three nets
-closed in 2.1, a new one open, above) and the core clock insertion, which
-rose from 589.4 ps in release 2.0 to 638.8 ps in 2.1 (above).
+Open in release 2.0 and closed in 2.1: the clock-path transition and the
+core clock insertion (above).
 
 Closed in release 1.4 (`runs/lmr_top_eco1.rst`, E1 and C6 in
 `runs/runs.rst`), built from the commit tagged `v1.4`:
@@ -349,6 +344,28 @@ limits in every mode, and the project's checks, each seen to fail on a bad
 input (`make checks-selftest`).
 
 
+**Release run of 2.1 (clean checkout, R8).** On a fresh clone of commit
+`0505d7d` with an empty build folder, `make signoff SIGNOFF_ARGS=--release`
+built the flows of both levels to GDS in about 12 minutes, their final DEFs
+equal to the working checkout's byte for byte, and passed the partition's
+sign-off at the release bars (SIGNOFF PASS, 27 groups, the record check
+against M13 included). That commit ran the two sign-offs side by side, and
+the top's sign-off read the partition's run before it had ended: its power
+group counted each partition at its Liberty figure (33.4 mW against the
+recorded 60.4 mW, so its record check failed) and its levels group found no
+run that had judged the partition's GDS (SIGNOFF FAIL on those two groups,
+27 passed, 73 minutes in all). `make signoff` runs them one after the other
+again from commit `75eab0d`. The top's sign-off, run again alone in the same clone
+with `--release` once the partition's had ended, passed: SIGNOFF PASS, 29
+groups, levels and the record check against S17 included, in 52 minutes.
+The project's checks of R8
+were stopped; they ran in the working checkout as C9, on the same layouts.
+A second fresh clone of `0505d7d` wrote the hand-off views and reports in
+`doc/views/` and `doc/reports/` with `make views views-reports
+VIEWS_RELEASE=1` after the flows, and passed `make views-check` in modes
+func and shift at SS and FF (V8, about 65 minutes), its final DEFs equal to
+the working checkout's too.
+
 **Release run of 2.0 (clean checkout, R6).** On a fresh clone of commit
 `6b611f3` with an empty build folder and an empty HOME, `make signoff
 SIGNOFF_ARGS=--release` ran to its end in 5,390 s (90 minutes) with exit
@@ -449,16 +466,21 @@ were still running in that checkout when release 1.1 was written; its results
 - `make bench` also runs the partition bench in both simulators, with the
   entry delay model (`tb/lmr_entry_delay.sv`) that shows the elastic
   buffer's race between tag and data.
-- Both levels laid out again: the partition with the new buffer (run 27),
-  the top with the three clock-path transition fixes of T31c, a copy of
-  `THRESHOLD` beside each engine, SRAM clocks fed three tree levels up, and
-  a BUFx6f at each partition's word clock pin (T33d).
+- Both levels laid out again: the partition with the new buffer and a
+  BUFx8 at its scan clock port (run 30), the top with the three clock-path
+  transition fixes of T31c, a copy of `THRESHOLD` beside each engine, SRAM
+  clocks fed three tree levels up through repeaters at most 60 um apart, a
+  BUFx6f at each partition's word clock pin, a tree of x12 and x16 buffers
+  behind one delay buffer, and surplus hold buffers taken back after
+  routing (T35h).
+- `make mutants-equivalence` proves the repair's start survivor on the
+  whole miter; the cut proof is gone.
 - Documents: the limit on a word clock stop outside idle, four passages
   corrected, fourteen rules added to the interface; the specification's
   sections "Elastic buffer" and the repair's row of the unit table follow
   the new RTL.
-- Not signed off in full: the project's clock-slew and clock-tree checks
-  fail (`signoff/pending`). Both levels pass the machine's sign-off.
+- Both levels pass the machine's sign-off (M13, S17), and every one of the
+  project's checks passes (C9). `signoff/pending` is empty.
 
 ### 2.0
 
