@@ -3344,6 +3344,28 @@ module lmr_tb;
     check_errors(32'h0, 32'h00FF_FFFF, "cleared after the word resets");
     case_end();
 
+    // A write to ERRORS clears only the bits written as one: bits 19:0 keep their value
+    // through a write of zero and through a write that clears another bit
+    case_begin("reset_word_errors_write_clears_only_ones");
+    for (int k = 1; k < 4; k += 2) begin
+      /*verilator unroll_disable*/
+      wait_flits(20, 200);
+      mark_link();
+      word_reset_pulse(k, 8.0);
+      wait_link(8, 4000, $sformatf("word reset of module %0d", k));
+    end
+    wait_cycles(5);
+    ring_read(REG_ERRORS, data);
+    if (data[15:12] !== 4'b1010)
+      fail($sformatf("ERRORS is %08h after word resets of modules 1 and 3", data));
+    ring_write(REG_ERRORS, 32'h0);
+    check_errors(data & 32'h000F_FFFF, 32'h00FF_FFFF, "after a write of zero");
+    ring_write(REG_ERRORS, 32'h0000_2000);
+    check_errors(data & 32'h000F_DFFF, 32'h00FF_FFFF, "after a write of one to bit 13");
+    clear_errors();
+    check_errors(32'h0, 32'h00FF_FFFF, "after a write of all ones");
+    case_end();
+
     // Word resets before a sweep are not reported by it
     case_begin("reset_word_before_sweep_not_reported", "R2-4");
     lanes = '0;
