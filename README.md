@@ -75,6 +75,22 @@ table.
 
 ## What is closed and what is open
 
+Closed since release 2.1, in the bench alone (no design file and no layout
+changed, so the table's figures stand):
+
+- **`ERRORS` write-one-to-clear**: case
+  `reset_word_errors_write_clears_only_ones` (run `resets`) checks that a
+  write to `ERRORS` keeps the bits [19:0] that it does not write as one,
+  after a write of zero and after a write that clears one other bit. Every
+  earlier case wrote `ERRORS` only as all ones, so a write that ANDed the new
+  errors with the kept bits, in place of ORing them, passed every test; the
+  case fails on a copy of the RTL with that change (`tb/README.rst`, "Faults
+  that passed the bench"). The landing checks (`.ci/run`, empty HOME) on a
+  fresh clone of commit `980cf52` passed in 28.7 minutes, with the top's
+  bench at 29.2 s of simulation, coverage 98.7% / 97.1% and mutants 93.3% /
+  80%, S17's figures. An error that arrives in the cycle of a write to
+  `ERRORS` is still not run (the interface does not say which wins).
+
 Closed in release 2.1 (`runs/release-2.1.rst`, M13, S17 and C9 in
 `runs/runs.rst`):
 
